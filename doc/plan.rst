@@ -1,0 +1,828 @@
+=================
+Nautical-CC plan
+=================
+
+Nautical-CC compresses multisampled color tiles at a fixed ratio of 4:1 on
+the write path into the system cache. A tile is 4 x 4 pixels with four
+samples a pixel in RGBA8, 2,048 bits in all. It enters on a 128-bit
+valid/ready port at one pixel a cycle and leaves as one 512-bit line, in four
+beats with its address, on a second 128-bit valid/ready port. Lines leave in
+the order in which their tiles arrived.
+
+The block is one flat ASAP7 design at 1.1 GHz (909 ps) with about 50,000
+standard cells and 16 register-file macros at ``LANES`` = 4. It accepts one
+tile every 16 cycles, and every unit has an initiation interval of 16 cycles.
+Each pixel's four samples are first folded into at most two colors and a
+coverage mask. The tile's colors are then split into up to four partitions,
+each with an endpoint pair, and two refinement passes fit the endpoints by
+least squares. Every lane then quantizes the tile under its own split of the
+512 bits between coverage, endpoints and indices, and measures the squared
+error. The lane with the smallest error wins, and its encoding is sent.
+
+The top module is ``nautical_cc``. Its parameter ``LANES`` (3 to 5, default
+4) sets the number of lanes, which is also the number of modes tried for each
+tile. Throughput does not depend on it. The register port runs on its own
+10 ns clock ``cfg_clk``, which is asynchronous to ``clk``. The ports and
+registers are specified in *Nautical-CC interface*, and the clocks, resets,
+port budgets and views that the chip sees in *Nautical-CC integration notes*.
+
+::
+
+   tile port (west)                                         line port (east)
+        |                                                          ^
+        v                                                          |
+     ingest --------------------> address FIFO (48) ----------> output
+        |                                                          ^
+        v                                                          |
+     raw 0..3                                                  queue 0..3
+        |                                                          ^
+        v                                                          |
+     clustering --> seeding                                      packer <----- mode select
+        |              |                                           ^               ^
+        v              v                                           |               |
+        R1 ------> refine 1 --> R2 --> refine 2               trial 0..3           |
+                                          |                        ^               |
+                                          v                        |               |
+                                       L0, L1 ---------------> lanes 0..3 ---------+
+
+   register port (south, cfg_clk) --> synchronizers --> registers (clk)
+                                                        settings copied at launch
+
+Function
+========
+
+Pixels arrive in raster order, pixel ``p = 4y + x`` (``x = p mod 4``,
+``y = p div 4``). Sample ``s`` of a pixel is a color of four 8-bit channels
+R, G, B and A. The bit layout on the tile port is given in *Nautical-CC
+interface*, section Ports.
+
+The arithmetic below is exact integer arithmetic. The reference model in the
+repository implements it bit for bit, and where this text and the model
+disagree, the model decides and the difference is to be reported.
+
+Clustering
+----------
+
+Clustering works on one pixel at a time. The distance between two samples is
+the sum of the absolute channel differences (0 to 1020)::
+
+   dist(a, b) = |Ra - Rb| + |Ga - Gb| + |Ba - Bb| + |Aa - Ab|
+
+The six sample pairs are taken in the order k = 0 to 5: (0,1), (0,2),
+(0,3), (1,2), (1,3), (2,3). The pair (a, b) with a < b and the largest
+distance ``dmax`` is picked, and the lowest k wins a tie.
+
+If ``dmax <= CLUSTER_THRESHOLD`` the pixel keeps one color. Both colors are
+set to the rounded mean of the four samples, and the mask is 0::
+
+   c0 = c1 = (s0 + s1 + s2 + s3 + 2) >> 2      per channel
+
+Otherwise sample ``s`` takes color 1 (mask bit ``s`` = 1) when
+``dist(s, b) < dist(s, a)``, and color 0 otherwise, so sample ``a`` has
+color 0 and sample ``b`` color 1. With ``n1`` the number of set mask bits and
+``n0 = 4 - n1``, each color is the rounded mean of its ``n`` samples
+(``n`` is 1, 2 or 3)::
+
+   c = floor((sum + floor(n/2)) / n)           per channel
+
+For ``n = 3`` this is ``floor((sum + 1) / 3)``, which equals
+``((sum + 1) * 683) >> 11`` for every ``sum <= 765``, so no divider is
+needed.
+
+The clustered word of a pixel holds color 0 in bits 31:0 and color 1 in bits
+63:32 and is written to R1. The 4-bit mask stays in flops. Clustering reads
+pixel ``p`` only after ingest has written it, and a valid bit travels with
+each pixel through clustering and seeding, so a pause on the tile port only
+delays the tile.
+
+Seeding
+-------
+
+Seeding watches the clustered stream and needs no memory. It projects every
+color onto four fixed signed axes::
+
+   X0 = R + G + B
+   X1 = R - B
+   X2 = 2G - R - B
+   X3 = A
+
+The quadrant of pixel ``p`` is ``q = 2 * (y >> 1) + (x >> 1)``. For each
+quadrant and axis, seeding keeps the minimum value with its color and the
+maximum value with its color, over the quadrant's colors in stream order:
+pixels in increasing ``p``, color 0 before color 1, and both colors always
+count, including equal ones. A later color replaces the minimum only if its
+value is strictly smaller, and the maximum only if strictly larger, so the
+first occurrence wins a tie.
+
+The regions are whole = {q0, q1, q2, q3}, left = {q0, q2}, right = {q1, q3},
+top = {q0, q1} and bottom = {q2, q3}. A region's minimum (maximum) on an axis
+is the smallest (largest) of its quadrants' values, and the lower quadrant
+number wins a tie. The spread of a region on an axis is its maximum less its
+minimum. The region's axis is the one with the largest spread, with the
+lowest axis number winning a tie. ``S(region)`` is that spread, and the
+region's endpoints are ``e0``, the minimum color on that axis, and ``e1``,
+the maximum color.
+
+The partition choice is made from three spreads::
+
+   S1   = S(whole)
+   S_LR = max(S(left), S(right))
+   S_TB = max(S(top), S(bottom))
+
+If ``S1 <= T1`` the choice is 0 (one partition). Otherwise the better split
+is left/right when ``S_LR <= S_TB`` and top/bottom when not, and ``S2`` is
+its value. If ``S2 <= T2`` the choice is that split (1 for left/right, 2 for
+top/bottom). Otherwise the choice is 3 (quadrants).
+
+.. list-table:: Partitions of each choice
+   :header-rows: 1
+
+   * - choice
+     - partitions and their seed regions
+     - partition of pixel ``p``
+     - sizes in pixels
+   * - 0
+     - 0 = whole
+     - 0
+     - 16
+   * - 1
+     - 0 = left, 1 = right
+     - ``x >> 1``
+     - 8, 8
+   * - 2
+     - 0 = top, 1 = bottom
+     - ``y >> 1``
+     - 8, 8
+   * - 3
+     - ``q`` = quadrant ``q``
+     - ``q``
+     - 4, 4, 4, 4
+
+Unused partitions have both endpoints 0. The read order ``j = 0..15`` lists
+the partitions in increasing number, and within a partition the pixels in
+increasing ``p``. Every later unit works in this order, and ``p(j)`` denotes
+the pixel at position ``j``.
+
+Refinement
+----------
+
+Two passes with identical arithmetic follow seeding. Pass 1 reads R1 in read
+order (address ``{tag[1:0], p(j)}``) and writes each word unchanged to R2 at
+``{tag[1:0], j}``. Pass 2 reads R2 at ``{tag[1:0], j}`` for ``j = 0..15``
+and writes each word unchanged to every L memory at the same address. Pass 1
+refines the seeds, and pass 2 refines pass 1's endpoints. Each pass produces
+new endpoints for every used partition.
+
+For a used partition with endpoints ``e0`` and ``e1``, the signed difference
+is ``d = e1 - e0`` per channel and ``L = sum d^2`` (0 to 260,100). Each pixel
+of the partition contributes both its colors, in read order. For a color
+``c``::
+
+   proj = sum over channels of (c - e0) * d          (signed)
+   idx  = 0                                          if L == 0
+   idx  = [6*proj >= L] + [6*proj >= 3L] + [6*proj >= 5L]   otherwise
+
+With ``a = 3 - idx`` and ``b = idx``, the pass sums over the partition's
+colors::
+
+   A = sum a^2    B = sum a*b    C = sum b^2
+   X = sum a*c    Y = sum b*c                        (per channel)
+   D = A*C - B*B
+
+If ``D == 0`` the partition keeps its incoming endpoints on every channel.
+Otherwise, per channel::
+
+   N0 = 3 * (C*X - B*Y)
+   N1 = 3 * (A*Y - B*X)
+   q(N) = 0                                  if N < 0
+   q(N) = min(255, floor((2N + D) / (2D)))   otherwise
+   e0' = q(N0)    e1' = q(N1)
+
+Unused partitions stay 0. The ranges are ``A, B, C <= 288``,
+``D <= 82,944``, ``X, Y <= 24,480`` and ``|N| < 2^25``.
+
+The solver is pipelined. It accepts one partition every 4 cycles with
+double-buffered sums, because quadrant tiles deliver a partition every 4
+cycles. Only the last partition's solve, at most 6 cycles, adds latency. A
+pass can start a new tile 16 cycles after the previous one while that tile is
+still being solved.
+
+Lanes
+-----
+
+Lane ``k`` (``k = 0..LANES-1``) reads L memory ``k/2`` at
+``{tag[1:0], j}``, ``j = 0..15``, so lanes ``2i`` and ``2i+1`` read the same
+word in the same cycle. Its coverage kind and bit widths are given in the lane
+table in `Line format`_.
+
+Every endpoint channel value ``e`` of a used partition is quantized to
+``EB`` bits, giving the stored value ``q`` and the value ``e'`` used for
+rebuilding::
+
+   EB = 8:   q = e                        e' = e
+   EB = 7:   q = min(127, (e + 1) >> 1)   e' = (q << 1) | (q >> 6)
+
+Unused partitions store ``q = 0``. For a used partition, ``d' = e1' - e0'``
+per channel (signed) and ``L' = sum d'^2``. With ``M = 2^IB - 1``, the index
+of a color ``c`` and its rebuilt color ``r`` are::
+
+   proj = sum over channels of (c - e0') * d'
+   idx  = 0                                        if L' == 0 or proj <= 0
+   idx  = min(M, floor((2*proj*M + L') / (2*L')))  otherwise
+   w    = idx + (idx >> (IB - 1))                  (0 to 2^IB)
+   r    = (e0' * (2^IB - w) + e1' * w + 2^(IB-1)) >> IB      (per channel)
+
+The lane mask ``m'`` of a pixel follows from the exact mask ``m`` that
+clustering produced:
+
+* exact: ``m' = m``.
+* 2-bit code: the masks are code 0 = 0x0, 1 = 0xA (samples 1 and 3),
+  2 = 0xC (samples 2 and 3) and 3 = 0x6 (samples 1 and 2). The code is the
+  one at the smallest Hamming distance from ``m``, the lowest code on a tie,
+  and ``m'`` is its mask.
+* 1-bit code: the masks are code 0 = 0x0 and 1 = 0xA. The nearer one is
+  taken, and code 0 wins a tie.
+
+Every sample ``s`` of pixel ``p`` is rebuilt as ``r[m'_s]`` (``r0`` from
+color 0's index, ``r1`` from color 1's) and compared with the clustered color
+``c[m_s]``. Each channel's error is summed over the 64 samples::
+
+   E_ch = sum over samples of (r[m'_s]_ch - c[m_s]_ch)^2     (each < 2^22)
+
+The four channel sums are then added one channel a cycle, in the order R, G,
+B, A, to the lane total ``E`` (below ``2^24``).
+
+Mode select and packing
+-----------------------
+
+The enabled lanes are ``CONTROL[LANES-1:0]`` from the tile's settings. If
+none of them is set, lane 0 alone is enabled. The winner is the enabled lane
+with the smallest ``E``, and the lowest lane number wins a tie.
+
+The packer reads the winner's 8 trial words, puts the winner's lane number
+into bits 2:0 and the partition choice into bits 4:3 of word 0, and writes
+each word ``w`` to the output queue. Word ``w`` belongs to beat ``b = w / 2``
+as half ``h = w mod 2``, and goes to macro ``queue[(b mod 2)*2 + h]`` at
+address ``{tag[4:0], b / 2}``.
+
+
+Line format
+===========
+
+A line is 512 bits. Beat ``b`` on the line port carries bits
+``128b+127`` to ``128b``, so beat ``b`` is queue words ``2b`` (bits 63:0 of
+the beat) and ``2b+1`` (bits 127:64).
+
+.. list-table:: Header
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 2:0
+     - mode, the winning lane number
+   * - 4:3
+     - partition choice: 0 one, 1 left/right, 2 top/bottom, 3 quadrants
+
+Each lane fills bits 5 and up with its own encoding and leaves bits 4:0 at 0
+for the header. The fields follow one another without gaps, and every bit
+above the last field is 0.
+
+* Coverage field, ``COVW`` bits from bit 5. An exact lane stores ``m`` of
+  pixel ``p`` at bits ``4p+3..4p`` of the field, a 2-bit lane the code at
+  ``2p+1..2p`` and a 1-bit lane the code at bit ``p``.
+* Endpoints, ``32*EB`` bits. Partition ``j`` (0 to 3), end ``e`` (0 for
+  ``e0``, 1 for ``e1``) and channel ``ch`` (R, G, B, A as 0 to 3) sit at
+  field offset ``((j*2 + e)*4 + ch) * EB``. Unused partitions are 0.
+* Indices, ``32*IB`` bits. The index of color ``k`` of pixel ``p`` is number
+  ``2p + k`` at field offset ``(2p + k) * IB``.
+
+.. list-table:: Lane table
+   :header-rows: 1
+
+   * - lane
+     - coverage
+     - COVW
+     - EB
+     - IB
+     - coverage bits
+     - endpoint bits
+     - index bits
+     - total
+   * - 0
+     - exact masks
+     - 64
+     - 8
+     - 5
+     - 68:5
+     - 324:69
+     - 484:325
+     - 485
+   * - 1
+     - exact masks
+     - 64
+     - 7
+     - 6
+     - 68:5
+     - 292:69
+     - 484:293
+     - 485
+   * - 2
+     - 2-bit code
+     - 32
+     - 8
+     - 6
+     - 36:5
+     - 292:37
+     - 484:293
+     - 485
+   * - 3
+     - 2-bit code
+     - 32
+     - 7
+     - 7
+     - 36:5
+     - 260:37
+     - 484:261
+     - 485
+   * - 4
+     - 1-bit code
+     - 16
+     - 8
+     - 7
+     - 20:5
+     - 276:21
+     - 500:277
+     - 501
+
+Every lane's per-color work has the same shape, so the lanes differ only in
+their widths. A lane writes its line as 8 words of 64 bits to its trial
+memory, word ``w`` (line bits ``64w+63..64w``) at ``{tag[2:0], w}``.
+
+
+Pipeline
+========
+
+Ingest writes each accepted pixel into the raw buffer, which holds 16 tiles
+in 16 slots taken in circular order. A slot is taken at pixel 0 and freed when
+clustering has issued the read of its pixel 15, or at once when its tile is
+dropped, in which case the next tile reuses it. The framing rules that drop a
+tile are in *Nautical-CC interface*, section Tile port. A good tile's address
+is pushed into the address FIFO (48 entries of 34 bits, in flops) when its
+16th beat is accepted, and the output pops it after the line's last beat. The
+48 entries cover the 16 raw slots and the 32 credits.
+
+A tile is launched into clustering when all of these hold:
+
+* its pixel 0 has been written,
+* clustering is idle, which means it has issued the read of the previous
+  tile's pixel 15 or has aborted that tile,
+* one of the 32 credits is free.
+
+The credits stand for the 32 lines of the output queue. A launch takes one,
+and it returns when the line's last beat is sent, or when the launched tile is
+dropped by framing before clustering completes. Because a launched tile
+always has its line reserved, the line port can stall without stopping
+anything inside the block.
+
+Each launch gets a 5-bit tag, the number of launches since reset modulo 32.
+A dropped launched tile gives its tag back, and the next launch reuses it. A
+tile dropped while it is in clustering is cancelled in clustering and
+seeding, its raw slot, credit and tag are returned, and its address is never
+pushed.
+
+Clustering is the only unit that waits for data. Every later unit starts on
+the previous unit's done pulse, which comes at most once every 16 cycles,
+and none of them ever stalls. The sustained interval is one tile every 16
+cycles (16.0).
+
+The latency of a tile runs from the cycle in which its first beat is
+transferred to the cycle in which its line's last beat is transferred, with
+``line_ready`` held high. It is at most 136 cycles, and the target is about
+128. The budget below is counted in cycles after the first beat's transfer.
+
+.. list-table:: Latency budget
+   :header-rows: 1
+
+   * - event
+     - cycle
+   * - last clustered word written to R1
+     - about 22
+   * - seeds ready (``seed_valid``)
+     - about 25
+   * - pass 1 endpoints (done)
+     - about 54
+   * - pass 2 endpoints (done)
+     - about 82
+   * - lane errors final, after the 4-cycle channel combine
+     - about 110
+   * - mode selected
+     - about 111
+   * - last queue word written
+     - about 121
+   * - last output beat
+     - about 128
+
+The multiply-accumulate paths of each endpoint fit must meet the 909 ps
+cycle as they stand. The number of passes is fixed at two and the latency
+bound is part of the architecture, so deeper pipelining cannot absorb them.
+
+
+Memories
+========
+
+Every memory is an ASAP7 ``fakeregfile`` 1R1W macro. A read samples
+``raddr_in`` and ``ren_in`` at a rising ``rclk``, and the data appears on
+``rdata_out`` 218 ps after the edge and holds until the next read. A write
+samples ``waddr_in``, ``wdata_in``, ``wen_in`` and ``wmask_in`` at a rising
+``wclk``. ``wmask_in`` is tied to all ones. Read data is valid in the cycle
+after the read enable and is registered once, within about 30 um of the
+macro, before any logic uses it.
+
+The macro's Liberty view is typical-only. Every timing and power figure that
+uses it is an estimate, and the macros carry a 10% derate in timing.
+
+.. list-table:: Memories
+   :header-rows: 1
+
+   * - group
+     - instances
+     - cell
+     - count
+     - organization and address
+   * - raw
+     - ``u_raw0`` to ``u_raw3``
+     - fakeregfile_128x64
+     - 4
+     - Pixel ``p`` of slot ``s`` goes to pair ``p mod 2`` (pair 0 is raw0
+       and raw1, pair 1 is raw2 and raw3) at word ``{s[3:0], p[3:1]}``.
+       The first macro of a pair holds ``tile_data[63:0]``, the second
+       ``tile_data[127:64]``.
+   * - R1
+     - ``u_r1``
+     - fakeregfile_64x64
+     - 1
+     - 4 regions of 16 words, word ``{tag[1:0], p}``
+   * - R2
+     - ``u_r2``
+     - fakeregfile_64x64
+     - 1
+     - 4 regions of 16 words, word ``{tag[1:0], j}``
+   * - L
+     - ``u_lmem0`` to ``u_lmem{ceil(LANES/2)-1}``
+     - fakeregfile_64x64
+     - ceil(LANES/2)
+     - as R2. L memory ``i`` serves lanes ``2i`` and ``2i+1``.
+   * - trial
+     - ``u_trial0`` to ``u_trial{LANES-1}``
+     - fakeregfile_64x64
+     - LANES
+     - 8 regions of 8 words, line word ``w`` at ``{tag[2:0], w}``
+   * - output queue
+     - ``u_queue0`` to ``u_queue3``
+     - fakeregfile_64x64
+     - 4
+     - one line for each tag, beat ``b`` from pair ``b mod 2`` at word
+       ``{tag[4:0], b / 2}``
+
+With ``LANES`` = 4 there are 16 macros. ``LANES`` = 3 gives 15 and
+``LANES`` = 5 gives 18. The L and trial memories are instantiated in
+generate blocks, so their full names are ``g_lmem[i].u_lmem`` and
+``g_trial[k].u_trial``.
+
+Every macro sits inside the wrapper ``cc_sram`` (``DEPTH`` 64 or 128) as
+instance ``u_macro``, with two clock gates. ``rclk`` is gated by the read
+enable and ``wclk`` by the write enable, so an idle macro sees no clock edge.
+This matters because the view charges 1.345 pJ on every clock edge. The
+clock gate wrapper ``cc_icg`` (ports ``clk``, ``enable``, ``test_enable``,
+``gated_clk``) holds one ``ICGx1_ASAP7_75t_L`` as ``u_cell``, with
+``test_enable`` on ``scan_en``. ``cc_sync`` is a 2-flop synchronizer with
+parameter ``WIDTH``, and ``cc_reset_sync`` is the reset synchronizer
+described in `Resets`_.
+
+Region reuse
+------------
+
+R1, R2 and every L memory hold four tiles, one region of 16 words for each
+value of ``tag[1:0]``. Launches are at least 16 cycles apart, because
+clustering reads at most one pixel a cycle, so a region is written by a new
+tile no sooner than 4 x 16 = 64 cycles after the previous tile with the same
+``tag[1:0]`` was launched. A dropped tile that hands its tag back does not
+shorten this, because the four launches before it each took a full 16
+cycles of clustering.
+
+Each pass forwards every word into the next memory as it reads it, so a tile
+stays in any one memory only from its first write to its last read. From the
+latency budget, with launch at about cycle 1:
+
+.. list-table:: Residency in the shared memories
+   :header-rows: 1
+
+   * - memory
+     - first write
+     - last read
+     - residency (cycles)
+   * - R1
+     - about 7 (clustering)
+     - about 41 (pass 1, after seeds at 25)
+     - about 34
+   * - R2
+     - about 27 (pass 1)
+     - about 70 (pass 2, after pass 1 at 54)
+     - about 44
+   * - L
+     - about 56 (pass 2)
+     - about 98 (lanes, after pass 2 at 82)
+     - about 43
+
+The longest stay, about 44 cycles in R2, ends 20 cycles before the region
+can be written again. A pause on the tile port stretches a tile's time in
+R1, but it delays the next launches by as much, so the margin holds. The
+trial memories have 8 regions, which are reused no sooner than 128 cycles
+later, and an output queue line is reused only after its credit has
+returned.
+
+
+Settings and registers
+======================
+
+The registers sit in the clk domain. The cfg_clk side of the port holds the
+request, and a synchronized request level starts exactly one access on the
+clk side. The register map, the bits, the reset values and the handshake are
+specified in *Nautical-CC interface*, sections Registers and Register port.
+
+At launch, ``CLUSTER_THRESHOLD``, ``PARTITION_THRESHOLD`` (``T1`` and
+``T2``) and the ``CONTROL`` lane mask are copied with the tag into the
+tile's context (``ctx_t``, 40 bits), which travels with the tile to the
+packer. A write therefore never splits a tile. It applies to every tile
+launched after the clk-side access, and the acknowledge rises after that
+access.
+
+Address 5 is reserved for the late change, which adds per-channel 4-bit
+error weights to every lane. In the frozen design it reads 0 and ignores
+writes.
+
+
+Degenerate tiles
+================
+
+Zero lengths and zero determinants have fixed results, so that every tile
+has a defined line:
+
+* A refinement segment with ``L == 0`` gives every color index 0.
+* A partition whose determinant ``D`` is 0 keeps its incoming endpoints.
+* In a lane, ``L' == 0`` (two endpoints that quantize to one value, such as
+  100 and 101 at 7 bits) or ``proj <= 0`` gives index 0.
+* A ``CONTROL`` value with no implemented lane set enables lane 0 alone.
+
+A flat tile (all 64 samples equal) clusters to one color, takes choice 0
+and keeps its seeds through both passes. Every lane with 8-bit endpoints then
+rebuilds it with zero error, so the tile is encoded exactly whenever such a
+lane is enabled.
+
+
+Resets
+======
+
+``rst_n`` resets the clk domain and ``cfg_rst_n`` the cfg_clk domain. Both
+are active low. Each reset pin is synchronized in every domain that uses it
+by a 2-flop ``cc_reset_sync``, whose flops are plain flops with the pin on
+their D input. Assertion and release are both synchronous, so every reset
+effect and every output change happens on an edge of the domain's own clock.
+
+* ``rst_n`` on clk gives ``rst``, the active-high reset of all clk logic.
+* ``rst_n`` on cfg_clk forces ``cfg_ack`` low and clears the acknowledge
+  synchronizer.
+* ``cfg_rst_n`` on cfg_clk resets the cfg_clk side of the register port.
+
+``tile_ready`` and ``line_valid`` are ANDed with the inverse of ``rst``, and
+``cfg_ack`` with the inverse of both cfg_clk resets, so no port accepts a
+transfer while the logic behind it is in reset.
+
+Every flop has a synchronous reset, because no ASAP7 scan flop has an
+asynchronous one. Each unit's datapath registers sit behind a ``cc_icg``
+whose enable holds while the unit holds a tile or while its reset is
+asserted, so a synchronous reset always sees a clock, even with no traffic.
+Port registers and small control state may run on the free-running clock.
+
+A reset of clk alone (``rst_n``) returns the settings to their reset values
+and drops every tile in flight: the raw buffer, the pipeline, the output
+queue, the address FIFO and the credits. Tags restart at 0. A line that is
+partly sent is cut, and framing restarts, so the next accepted beat is pixel
+0. A register access in progress waits and completes after the reset, on the
+cleared registers.
+
+A reset of cfg_clk alone (``cfg_rst_n``) drops the port's request and clears
+``cfg_ack`` and ``cfg_rdata``. The clk domain, its settings and the traffic
+are not affected. The next request waits until the previous acknowledge has
+fallen on the clk side.
+
+The outcome of each reset at the ports is listed in *Nautical-CC interface*,
+section Requests that meet, and the rules for the chip in *Nautical-CC
+integration notes*, section Resets.
+
+
+Floorplan
+=========
+
+The outline is a rectangle, 1.5:1 and wider than tall, sized for 54%
+utilization of standard cells and macros at the start of placement. The
+current estimate gives a core of about 182 x 121 um (see `Sizes and
+margins`_). Data flows from west to east. The tile port is on the west edge,
+the line port on the east edge, and the register port, the scan ports, the
+resets and both clocks on the south edge, with ``clk`` near the middle of
+that edge.
+
+The macros stand in two rows, flush with the north and south core edges,
+with the logic in the band between them.
+
+.. list-table:: Macro rows, pairs from west to east
+   :header-rows: 1
+
+   * - row
+     - pair 1
+     - pair 2
+     - pair 3
+     - pair 4
+   * - north
+     - raw 0, raw 1
+     - R1, L0
+     - trial 0, trial 1
+     - queue 0, queue 1
+   * - south
+     - raw 2, raw 3
+     - R2, L1
+     - trial 2, trial 3
+     - queue 2, queue 3
+
+Every pin of a ``fakeregfile`` lies on its west edge on M4, with the read
+data at the low end. The macros are therefore never rotated by 90 degrees.
+The two macros of a pair face each other across one shared pin channel about
+10 um wide, with the west macro mirrored so that its pins face east:
+
+* north row: west macro MY, east macro R0,
+* south row: west macro R180, east macro MX.
+
+The read data pins then sit at the band end of each channel. A pair's outer
+backs may touch the core edge, a pin edge never. The floorplan script finds
+the macros by query and builds the rows for any ``LANES``.
+
+Each macro has a 2 um halo. The pin channels carry soft placement blockages,
+which keep ordinary logic out and still let repair place hold buffers there.
+The macros block only M1 to M4, so M5 to M7 cross them.
+
+Ingest and clustering sit at the west end of the band, refinement pass 1
+north of the center and pass 2 south of it. Lanes 0 and 1 sit north and lanes
+2 and 3 south in the east half, the packer between the trial macros, and the
+output logic at the east edge. Read data is registered within about 30 um of
+its macro, and every port register sits within 20 um of its pin. Signals are
+routed on M1 to M7. M8 and M9 carry power only.
+
+
+Clocking
+========
+
+``clk`` enters at the middle of the south edge, is driven to the core center
+and is buffered out from there to the clock gates, which are placed beside
+their registers. The 32 macro clock pins, each behind its own clock gate, hang
+on the same tree as the registers, not on a tree of their own. They may lead
+the registers' mean arrival by up to 30 ps, inside the skew bound. This eases
+the macros' 50 ps hold and lengthens the read window.
+
+.. list-table:: Clock tree targets for clk at the slow corner
+   :header-rows: 1
+
+   * - figure
+     - target
+     - bound
+   * - insertion delay to every flop and macro clock pin
+     - under 300 ps
+     - 350 ps
+   * - skew
+     - under 60 ps
+     - 80 ps
+
+Clock buffers may use SLVT cells. ``cfg_clk`` has its own small tree beside
+the register port. Measured insertion and skew are recorded in the run
+records.
+
+
+Power
+=====
+
+The grid uses M1 and M2 rails, M5 and M6 straps, short M7 straps, and M8 and
+M9 straps. The block's supply pins are on M9. Each macro gets M5 straps over
+its M4 supply pins, at least three a net across the macro's rails.
+
+The static drop is at most 3% per rail at the typical corner, which is 21 mV
+at 0.7 V. For the drop, sign-off adds 2.5 mW to every fakeregfile_128x64 and
+2.0 mW to every fakeregfile_64x64 on top of the Liberty power. The Liberty
+power alone is 2.96 mW for each clock pin that toggles every cycle (1.345 pJ
+on each of two edges at 1.1 GHz). The estimate for the gated macros is in
+`Sizes and margins`_.
+
+
+Test
+====
+
+The design is full scan with 9 chains, stitched by placement after the first
+global placement. Chains 0 to 7 are on clk and balanced to within one flop,
+and chain 8 is on cfg_clk. The ASAP7 scan flops have only a QN output, so
+every flop of a chain inverts, and the shift test expects that. The reset
+synchronizers are plain flops, but they stay off the chains, so a reset in
+test comes only from the reset pins. In the shift mode both clocks run at
+10 ns with ``scan_en`` and ``scan_mode`` high. The port budgets for scan are
+in *Nautical-CC integration notes*, section Scan.
+
+
+Sizes and margins
+=================
+
+Cells and area
+--------------
+
+.. list-table:: Cell estimate at LANES = 4
+   :header-rows: 1
+
+   * - unit
+     - cells
+   * - ingest, raw control, address FIFO
+     - 4,000
+   * - clustering
+     - 3,500
+   * - seeding
+     - 4,500
+   * - refinement, two passes of about 8,500
+     - 17,000
+   * - lanes, four of about 7,500 (about 18 small multipliers each)
+     - 30,000
+   * - mode select and packer
+     - 1,500
+   * - output, registers, port, synchronizers
+     - 2,000
+   * - total before hold padding
+     - 62,500
+
+The estimate is above the planned 50,000 cells. The first synthesis counts
+cells at ``LANES`` = 3, 4 and 5, and ``LANES`` is set to the value whose
+count is nearest 50,000, even where that changes the number of macros. LVT is
+the main flavor, and SLVT stays under 32% of the cells.
+
+The outline starts from about 8,000 um2 of standard cells, scan flops
+included, and the 3,933 um2 of the 16 macros (4 x 8.36 x 33.6 um plus
+12 x 8.36 x 28.0 um). At 54% this needs::
+
+   (8,000 + 3,933) / 0.54 = 22,100 um2
+   width  = sqrt(1.5 * 22,100) = 182 um
+   height = 22,100 / 182       = 121 um
+
+The two macro rows take 2 x 33.6 um of the height, which leaves a logic band
+of about 54 um, less the halos. A row of four pairs is 4 x (2 x 8.36 + 10)
+= 107 um before halos, about 120 um with them, inside the 182 um width. The
+macros cover about 18% of the core. The outline is fixed from the first
+synthesis's cell area. If the count stays near the 62,500 estimate, the
+cell area grows by about a quarter and the starting utilization in this
+outline would be about 63%.
+
+SRAM read window
+----------------
+
+A macro read must fit its access and its wire into one 909 ps cycle. The
+derated access is 1.1 x 218 = 240 ps, and the setup uncertainty is 30 ps,
+which leaves about 640 ps for the wire from ``rdata_out`` to its read
+register and that register's setup. The register is placed within about
+30 um of the macro, so the wire takes a small part of this. A macro clock
+that leads the register mean by up to 30 ps adds to the window. The fan-out
+of the read data across the die, to the lanes and the packer, starts from
+that register in the next cycle. These figures rest on the typical-only view
+and are estimates.
+
+line_ready margin
+-----------------
+
+``line_ready`` has a 500 ps input delay against the mean clock arrival and
+drives the load enable of the line output registers directly. With 30 ps of
+setup uncertainty and about 30 ps of flop setup, about
+909 - 500 - 30 - 30 = 350 ps remain for the input buffer and the enable's
+fan-out to the 164 output flops and the second register behind them. The port
+registers sit within 20 um of their pins to keep that fan-out short.
+
+Hold padding
+------------
+
+The macros have 1,256 data, address and enable inputs (78 on each 64x64,
+80 on each 128x64, with ``wmask_in`` tied off). Each needs 60 ps of hold at
+the fast corner, the macro's 50 ps hold plus 10 ps of hold uncertainty. The
+estimate of about 2,000 delay cells (about 1.6 a pin) is added to the cell
+count, with the HB delay cells freed for it. The lead of up to 30 ps on the
+macro clocks is kept as margin and not counted. The figure rests on the
+typical-only hold value and is an estimate.
+
+Macro power
+-----------
+
+At one tile every 16 cycles the gated macro clock pins toggle about as
+often as 15.5 pins that toggle every cycle: raw 4, R1 and R2 2 each, the L
+memories 4, the trial memories 2.5 and the output queue 1. That is about
+46 mW of Liberty power. With the 34 mW added by sign-off, the macros draw
+about 80 to 85 mW in 18% of the core. This figure is an estimate, and the
+measured power and drop are recorded in the run records.
