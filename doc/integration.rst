@@ -1,0 +1,187 @@
+==============================
+Nautical-CC integration notes
+==============================
+
+Nautical-CC is delivered as one flat hard block in ASAP7. The tile port
+faces the GPU L2 on the west edge, the line port faces the system-cache slice
+on the east edge, and the register port, the scan ports, both clocks and both
+resets are on the south edge. The port behaviour is specified in *Nautical-CC
+interface*, and the block's own floorplan in *Nautical-CC plan*, section
+Floorplan. This document gives what the chip must provide and what it
+receives.
+
+Every figure below is a target of the block or a budget derived from one.
+The results of each build are recorded in the run records, and timing and
+power that rest on the register-file macros' typical-only view are
+estimates.
+
+
+Clocks
+======
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - functional period
+     - shift period
+     - source
+   * - ``clk``
+     - 909 ps (1.1 GHz)
+     - 10 ns
+     - pin near the middle of the south edge
+   * - ``cfg_clk``
+     - 10 ns (100 MHz)
+     - 10 ns
+     - south edge, beside the register port
+
+The two clocks are asynchronous to each other, and every crossing between
+them is inside the block. Timing uses 30 ps of setup uncertainty and 10 ps of
+hold uncertainty, at the slow corner (SS, 0.63 V, 100 C, 5% OCV) for setup
+and at the fast corner as well for hold.
+
+The block's clock insertion delay is at most 350 ps to every flop and macro
+clock pin, with skew at most 80 ps. The block aims at under 300 ps and under
+60 ps. The GPU L2 and the slice balance their port registers to the same
+insertion figure, so that the port budgets below hold across the boundary.
+The insertion delay of each build, per macro as well, is recorded in the run
+records.
+
+
+Resets
+======
+
+``rst_n`` and ``cfg_rst_n`` are asynchronous and active low. The block
+synchronizes each of them in every domain that uses it, for assertion as well
+as release, so the chip needs no timing on them beyond the pulse width. A
+reset pulse must be at least 4 ``cfg_clk`` cycles (40 ns) long, so that both
+domains see ``rst_n``. A shorter pulse can reset one domain and not the
+other.
+
+A reset of ``rst_n`` alone does the following at the ports:
+
+* ``tile_ready`` and ``line_valid`` are low, and ``cfg_ack`` stays low.
+* Every tile accepted and not yet sent as a complete line is lost. The GPU
+  L2 must not rely on those tiles reaching the cache.
+* The settings return to their reset values, so the driver writes them again
+  after the reset.
+* A line that was being sent is cut.
+
+The slice must treat the block's reset as a reset of its own line port: it
+discards the partial line and clears its beat count, and expects the next
+line from beat 0. The simplest way is to reset the slice's line port from
+the same ``rst_n``. The GPU L2 need not be reset with the block. If it
+finishes a tile that the reset cut, the block drops the remainder as a short
+tile and frames the next tile correctly.
+
+A reset of ``cfg_rst_n`` alone drops the request in progress and holds
+``cfg_ack`` and ``cfg_rdata`` low. The tile and line ports carry on. A write
+that was in progress may or may not have been applied, so the master repeats
+it after the release. The exact outcome of every reset case at the ports is
+in *Nautical-CC interface*, section Requests that meet.
+
+
+Port budgets
+============
+
+The input and output delays below are measured against the mean clock
+arrival at the block's registers. Every input is modelled as driven by a
+``BUFx4_ASAP7_75t_L``, and every output drives a 10 fF load.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - input delay
+     - output delay
+   * - ``tile_valid``, ``tile_last``, ``tile_data``, ``tile_addr``
+     - clk
+     - 360 ps
+     -
+   * - ``tile_ready``
+     - clk
+     -
+     - 400 ps
+   * - ``line_valid``, ``line_data``, ``line_addr``, ``line_last``
+     - clk
+     -
+     - 450 ps
+   * - ``line_ready``
+     - clk
+     - 500 ps
+     -
+   * - ``cfg_req``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata``
+     - cfg_clk
+     - 4 ns
+     -
+   * - ``cfg_ack``, ``cfg_rdata``
+     - cfg_clk
+     -
+     - 4 ns
+   * - every port in the shift mode
+     - its 10 ns clock
+     - 4 ns
+     - 4 ns
+
+The slice lies across a routing channel from the block, which is why the
+line port has the largest delays. ``line_ready`` is the tightest input,
+because it drives the load enable of the line output registers directly.
+Its margin is derived in *Nautical-CC plan*, section Sizes and margins.
+
+
+Scan
+====
+
+The block is full scan with 9 chains. Chains 0 to 7 are on ``clk`` and chain
+8 is on ``cfg_clk``, on ``scan_in[8:0]`` and ``scan_out[8:0]``. Shift runs at
+100 MHz on both clocks with ``scan_en`` and ``scan_mode`` high. The ASAP7
+scan flops have only a QN output, so every flop of a chain inverts the data
+that passes through it. A bit leaves a chain inverted when the chain's length
+is odd, and the test patterns must account for that. The chain lengths are
+taken from the stitched netlist.
+
+``scan_out`` is ANDed with ``scan_en`` and is therefore 0 in functional mode.
+In functional mode, tie ``scan_en`` and ``scan_mode`` low.
+
+
+Power and routing
+=================
+
+The supply pins ``VDD`` and ``VSS`` are on M9. The block keeps its own static
+drop within 3% per rail, as stated in *Nautical-CC plan*, section Power. The
+drop of the chip's grid up to the M9 pins adds to it, so the chip budgets its
+own share separately.
+
+Signals are routed inside the block on M1 to M7, and M8 and M9 carry the
+block's power grid. Chip routing over the block is limited to what the LEF
+leaves free.
+
+A later revision adds per-channel error weights through a register at address
+5. It keeps the outline, the pins and the macro placement of this block.
+
+
+Hand-off views
+==============
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - contents
+   * - GDS
+     - the merged layout of the block
+   * - LEF
+     - the abstract: outline, pins and obstructions
+   * - Liberty
+     - one timing model for each sign-off corner
+   * - netlist
+     - the routed Verilog netlist with the scan chains stitched
+   * - SPEF
+     - the extracted parasitics of each corner
+   * - SDC
+     - one constraint file for each mode, ``func`` and ``shift``
+
+The views are built by make from the repository, and the exact targets are
+listed in the README. The Liberty and SDC timing of paths through the
+register-file macros rests on their typical-only view and is an estimate.
