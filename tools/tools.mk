@@ -1,0 +1,90 @@
+# Nautical-CC tool rules
+
+BUILD ?= build
+LANES ?= 4
+THREADS ?= 4
+
+# Tool commands
+SYNTH := gatesyn
+PNR_RUN = laypnr -no_init -no_splash -exit -threads $(THREADS)
+SIM := poppy sim
+SIM_VERILATE := poppy verilate
+EQUIV := eqcheck
+
+RTL_FILES := rtl/cc_pkg.sv $(filter-out rtl/cc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+FUNC_SDC := constraints/nautical_cc.func.sdc
+
+# Synthesis
+SYNTH_DIR := $(BUILD)/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/nautical_cc.v
+SYNTH_LOG := $(SYNTH_DIR)/synth.log
+
+.PHONY: synth synth-unit equiv FORCE
+
+synth: $(SYNTH_NETLIST)
+
+# Rewrite the settings file only when LANES changes, so that a new value rebuilds
+$(SYNTH_DIR)/settings.txt: FORCE
+	@mkdir -p $(@D)
+	@echo "LANES=$(LANES)" | cmp -s - $@ || echo "LANES=$(LANES)" > $@
+
+$(SYNTH_NETLIST): tools/synth.tcl $(FUNC_SDC) $(RTL_FILES) $(SYNTH_DIR)/settings.txt
+	@echo "synth: nautical_cc at LANES=$(LANES), log in $(SYNTH_LOG)"
+	@$(SYNTH) tools/synth.tcl $(SYNTH_DIR) nautical_cc $(THREADS) $(FUNC_SDC) LANES=$(LANES) > $(SYNTH_LOG) 2>&1 \
+	  || { tail -n 30 $(SYNTH_LOG); echo "synth: failed"; exit 1; }
+	@grep -h -e 'ERROR' -e 'FLOW-04[0-2]' -e 'PROOF-001' $(SYNTH_LOG) || true
+
+# One unit alone at the clk period: make synth-unit UNIT=cc_lane UNIT_PARAMETERS="LANE=0"
+UNIT ?= cc_seed
+UNIT_PARAMETERS ?=
+UNIT_DIR = $(BUILD)/synth/units/$(UNIT)
+
+synth-unit:
+	@mkdir -p $(UNIT_DIR)
+	@echo "synth: $(UNIT) $(UNIT_PARAMETERS) at 909 ps, log in $(UNIT_DIR)/synth.log"
+	@$(SYNTH) tools/synth.tcl $(UNIT_DIR) $(UNIT) $(THREADS) 909 $(UNIT_PARAMETERS) > $(UNIT_DIR)/synth.log 2>&1 \
+	  || { tail -n 30 $(UNIT_DIR)/synth.log; echo "synth: failed"; exit 1; }
+	@grep -h -e 'ERROR' -e 'FLOW-04[0-2]' $(UNIT_DIR)/synth.log || true
+
+# Equivalence of a netlist with the RTL. The checker refuses symbolic links and
+# inputs in its own folder, so it runs in the real path of the build folder with
+# its inputs copied one folder below. Scan outputs are taken off both sides, and
+# the scan controls are held at their functional values.
+EQUIV_NETLIST ?= $(SYNTH_NETLIST)
+EQUIV_DIR := $(BUILD)/equiv
+EQUIV_BUDGET_S ?= 3600
+STRIP_SCAN_OUT = perl -0777 -pe 's{^(module\s+nautical_cc\s*\()(.*?)\);}{my ($$head, $$list) = ($$1, $$2); $$list =~ s/\s*,\s*scan_out\b|\bscan_out\s*,\s*//; "$$head$$list);"}ems; s{^(\s*)output(\s+\[\d+:\d+\])?\s+scan_out;}{$$1wire$$2 scan_out;}m'
+
+equiv: $(EQUIV_NETLIST) $(SYNTH_NETLIST)
+	@rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
+	@echo "equiv: $(EQUIV_NETLIST) against the RTL at LANES=$(LANES)"
+	@set -e; dir=$$(cd $(EQUIV_DIR) && pwd -P); \
+	libraries=$$(cat $(SYNTH_DIR)/libraries.txt); \
+	$(SYNTH) ref --top nautical_cc $$(printf -- '--lib %s ' $$libraries) -G LANES=$(LANES) --remove-port scan_out \
+	  --findings $$dir/in/ref.findings -o $$dir/in/ref.v $(RTL_FILES) > $$dir/ref.log 2>&1 \
+	  || { tail -n 20 $$dir/ref.log; echo "equiv: no reference"; exit 5; }; \
+	$(STRIP_SCAN_OUT) $(EQUIV_NETLIST) > $$dir/in/net.v; \
+	if grep -q 'output.*scan_out' $$dir/in/net.v; then echo "equiv: scan_out is still a port of the netlist copy"; exit 5; fi; \
+	cp -r $(SYNTH_DIR)/stages $$dir/in/stages; \
+	golden_x=free; \
+	if grep -q -E '^(x|undriven|full_case|parallel_case) ' $$dir/in/ref.findings; then golden_x=dont_care; fi; \
+	{ echo "input_paths:"; \
+	  echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
+	  echo "  - ['in/net.v', 'in/ref.v.boxes']"; \
+	  echo "verilog_design1_top: 'nautical_cc'"; \
+	  echo "verilog_design2_top: 'nautical_cc'"; \
+	  echo "liberty_files: [$$(printf "'%s', " $$libraries | sed 's/, $$//')]"; \
+	  echo "mode: replace"; \
+	  echo "golden_x: $$golden_x"; \
+	  echo "coarse_cells: true"; \
+	  echo "clock: ['clk', 'cfg_clk']"; \
+	  echo "control_rule: off"; \
+	  echo "constants: {scan_en: 0, scan_mode: 0}"; \
+	  echo "hints: ['in/stages']"; \
+	  echo "budget_wall_s: $(EQUIV_BUDGET_S)"; \
+	  echo "threads: $(THREADS)"; \
+	  echo "report_json: equiv.json"; } > $$dir/job.yaml; \
+	cd $$dir; status=0; $(EQUIV) --config job.yaml > equiv.log 2>&1 || status=$$?; \
+	grep -h 'Verdict' equiv.log || tail -n 20 equiv.log; \
+	echo "equiv: exit $$status, log in $(EQUIV_DIR)/equiv.log"; \
+	exit $$status
