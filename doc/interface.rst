@@ -215,9 +215,9 @@ also falls when a reset asserts. It stays high from pixel 0 until the beat
 that ends the tile, and while beats are being discarded.
 
 Between tiles, ``tile_ready`` is low while no raw slot is free for the next
-tile. The block holds 16 raw slots and 32 output credits, so with the line
-port stalled it accepts 48 good tiles and then holds ``tile_ready`` low
-before the 49th, without losing any of them. Once lines leave again, credits
+tile. The block holds 16 raw slots and 32 output credits. With the line
+port stalled from an empty block, it accepts 48 good tiles and then holds
+``tile_ready`` low before the 49th, without losing any of them. Once lines leave again, credits
 return, tiles move on and ``tile_ready`` rises at the next tile boundary.
 
 
