@@ -1,0 +1,199 @@
+==========================
+Nautical-CC design review
+==========================
+
+The plan was reviewed before any design work. The review took only the
+statement of work and the plan, worked concrete cases through them step by
+step and recomputed the budgets, and it reports only faults that come with a
+failing case. Rows 1 to 14 are its findings. Rows 15 to 19 came from a second
+reading of the plan against the statement of work and are settled in
+*Nautical-CC plan* and *Nautical-CC interface*.
+
+Each row gives the failing case, its severity, the fix or the reason for
+none, and the test or run that must show the fix. The tests are runs of the
+top-level testbench, checked against the reference model, and the other
+checks are runs of the flow and of sign-off. Their results are recorded in
+the run records as they are run. The table is kept as the project goes on,
+and later work that changes the architecture is reviewed the same way and
+added here.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - 1
+     - Clustering started on ingest's done pulse reads pixel 0 at cycle 18,
+       so the last beat leaves at about 140 cycles against the bound of 136.
+       Reading a fixed two cycles behind ingest instead reads pixels not yet
+       written when ``tile_valid`` pauses in mid-tile.
+     - serious
+     - A tile is launched once its pixel 0 is written and a credit is free.
+       Clustering reads pixel ``p`` only after it is written, and a valid bit
+       follows each pixel through clustering and seeding.
+     - Gap run with ``tile_valid`` gaps after pixels 0, 7 and 14. Latency of
+       the workload run (``+test=workload``) at most 136.
+   * - 2
+     - Clock gates enabled only while a unit holds a tile leave the
+       synchronous resets without a clock. After a reset with no traffic,
+       ``line_valid`` and the beat counters stay unknown, or random in
+       silicon.
+     - serious
+     - Every clock gate's enable also holds while its reset is asserted.
+     - Four-state reset simulation, in which no control output may be
+       unknown. Reset run with no traffic.
+   * - 3
+     - A flat tile gives ``e0 = e1``, so index assignment and the
+       least-squares solve divide 0 by 0. A lane meets the same case when two
+       endpoints quantize to one value (100 and 101 at 7 bits).
+     - serious
+     - A zero-length segment gives index 0, and a zero determinant keeps the
+       incoming endpoints, in the specification and the model alike.
+     - Degenerate-tile run: a flat tile, a tile with one flat quadrant and a
+       1-LSB ramp.
+   * - 4
+     - ``rst_n`` asserts while an acknowledge is crossing to cfg_clk.
+       ``cfg_ack`` rises while the clk domain is in reset, for a write that
+       the reset has cleared.
+     - serious
+     - ``rst_n`` has its own synchronizer on cfg_clk, which clears the
+       acknowledge synchronizer and holds ``cfg_ack`` low. The access
+       completes after the reset.
+     - Runs with ``rst_n`` alone during a write and during a read, and with
+       ``cfg_rst_n`` alone during a write and during a read, each followed
+       by an access in the first cycle after release.
+   * - 5
+     - ``rst_n`` asserts after pixel 5. The source, which is not reset, sends
+       pixels 6 to 15, the block frames them as a new tile, and every later
+       line is offset.
+     - serious
+     - Input ``tile_last``. A tile whose ``tile_last`` does not come with its
+       16th beat alone is dropped and counted, and framing restarts after it.
+     - Run with ``rst_n`` alone in mid-tile and the source finishing its
+       tile. Framing run with a short and a long tile.
+   * - 6
+     - Quadrant tiles give the solver one partition every 4 cycles, and a
+       solve takes about 6. Sums are overwritten, or the interval grows to
+       24 cycles.
+     - serious
+     - The solver is pipelined to accept a partition every 4 cycles, with
+       double-buffered sums and at most 6 cycles of latency. The estimate
+       for refinement is raised to 8,500 cells a pass.
+     - Sustained all-quadrant run: interval 16.0 and latency at most 136.
+       Sign-off timing of the solver at the slow corner.
+   * - 7
+     - ``line_ready`` taken straight into a register cannot implement
+       valid/ready. Under a stall each beat is sent twice or lost.
+     - serious
+     - ``line_ready`` drives the load enable of the output registers, with
+       the next beat held in a second register. About 350 ps remain after
+       its 500 ps input delay.
+     - Stall run with random stalls on both ports and ``line_ready`` stalls
+       on every beat position. The ``line_ready`` budget in sign-off timing.
+   * - 8
+     - Every pin of a ``fakeregfile`` is on its west edge. Turned to face the
+       band, a row of eight macros is 267 um long in a core of 182 um. Left
+       unturned in a plain row, the pins face the next macro.
+     - serious
+     - Unrotated macros in pairs that share one pin channel of about 10 um:
+       north MY and R0, south R180 and MX, read data toward the band.
+     - Floorplan check in CI: orientations, pin channels, macros inside the
+       rows. Global routing of the full flow with no overflow in the
+       channels.
+   * - 9
+     - Sign-off adds the stated macro power to the Liberty's 1.345 pJ on
+       every clock edge. That is about 130 mW of macro power, not 34 mW, and
+       one via level over a macro already takes about a third of the 3% drop.
+     - serious
+     - Each macro clock pin is gated by its enable. The grid is sized for
+       about 85 mW of macros (an estimate), with at least three M5 straps a
+       net over each macro.
+     - Sign-off power and IR on the routed design.
+   * - 10
+     - Hold padding at the 1,256 macro inputs (50 ps hold plus 10 ps of
+       uncertainty at the fast corner) is in neither the size estimate nor
+       the floorplan, and the pin channels were closed to the placer.
+     - minor
+     - About 2,000 delay cells are counted, with the HB delay cells freed.
+       Soft blockages in the channels let repair place them there. Macro
+       clocks may lead by up to 30 ps.
+     - Sign-off hold at the fast corner. The cell count of each run in the
+       run table.
+   * - 11
+     - The lanes need about 18 small multipliers each, about 7,500 cells
+       rather than 5,000. ``LANES`` = 4 then comes to about 62,500 cells and
+       the sizing rule may choose 3 (15 macros), while 5 gives 18 macros.
+     - minor
+     - Estimates corrected. ``LANES`` is set at the first synthesis to the
+       value nearest 50,000 cells, and the floorplan places the macros by
+       query for any ``LANES``.
+     - Synthesis cell counts at ``LANES`` 3, 4 and 5.
+   * - 12
+     - The late change reads its error weights live, so a write during the
+       channel combine weights R with the old value and G, B and A with the
+       new one.
+     - minor
+     - The weights are copied once per tile when the combine starts.
+     - Late-change run with a weight write during traffic: no tile mixes
+       weights.
+   * - 13
+     - The late change was costed at 300 cells a lane. It is about 430, and
+       with the weight copy about 1,900 cells against a limit near 2,500.
+     - minor
+     - Estimate corrected. Unchanged cells are locked during the change's
+       legalization, and the count is taken against the routed frozen
+       design.
+     - Late-change run, reporting the cells added, removed and moved.
+   * - 14
+     - A frozen testbench that checks address 5 as unmapped fails once the
+       late change fills it.
+     - minor
+     - Address 5 is reserved in the frozen interface, and the frozen
+       testbench does not access it.
+     - The frozen testbench passes unchanged in the late-change run.
+   * - 15
+     - A malformed tile is already in clustering when framing drops it. Its
+       raw slot, credit and tag stay taken, and seeding finishes a tile that
+       has no line.
+     - serious
+     - The tile is cancelled in clustering and seeding, its raw slot, credit
+       and tag are returned, and its address is never pushed.
+     - Framing run. Run with ``rst_n`` alone in mid-tile.
+   * - 16
+     - An asynchronous reset assertion changes ready, valid and acknowledge
+       inside the setup windows of neighbours that are not in reset.
+     - serious
+     - Reset assertion is synchronized as well as release, in each domain,
+       and both the port gating and the logic resets come from the
+       synchronizer's output. The minimum reset width is 4 ``cfg_clk``
+       cycles.
+     - The reset runs. Sign-off timing of the reset synchronizers' outputs.
+   * - 17
+     - With ``tile_valid`` registered first, ``tile_ready`` learns of a
+       tile's last beat a cycle late and cannot stop at the tile boundary
+       when no raw slot is free.
+     - serious
+     - ``tile_valid`` and ``tile_last`` also feed the beat counter and the
+       next-state logic of ``tile_ready`` directly.
+     - Credit exhaustion run with gaps before pixel 15. The tile port budget
+       in sign-off timing.
+   * - 18
+     - No result is defined for a tile launched while no lane is enabled.
+     - minor
+     - ``CONTROL`` resets to all implemented lanes, and a mask with no
+       implemented lane set acts as lane 0 alone.
+     - Register run with ``CONTROL`` = 0.
+   * - 19
+     - A reset of clk in mid-line leaves the slice with a partial line and a
+       beat count that no longer matches the block's.
+     - serious
+     - No change in the block. The interface and the integration notes
+       require the slice's line port to be reset with the block, discarding
+       the partial line and clearing its beat count, and the block restarts
+       with beat 0 of a new line.
+     - Run with ``rst_n`` alone in mid-line, which checks that the next line
+       starts at beat 0.
