@@ -49,7 +49,7 @@ added here.
    * - 3
      - A flat tile gives ``e0 = e1``, so index assignment and the
        least-squares solve divide 0 by 0. A lane meets the same case when two
-       endpoints quantize to one value (100 and 101 at 7 bits).
+       endpoints quantize to one value (99 and 100 at 7 bits).
      - serious
      - A zero-length segment gives index 0, and a zero determinant keeps the
        incoming endpoints, in the specification and the model alike.

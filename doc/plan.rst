@@ -514,7 +514,7 @@ Each pass forwards every word into the next memory as it reads it, so a tile
 stays in any one memory only from its first write to its last read. From the
 latency budget, with launch at about cycle 1:
 
-.. list-table:: Residency in the shared memories
+.. list-table:: Residency in R1, R2 and the L memories
    :header-rows: 1
 
    * - memory
@@ -571,7 +571,7 @@ has a defined line:
 * A refinement segment with ``L == 0`` gives every color index 0.
 * A partition whose determinant ``D`` is 0 keeps its incoming endpoints.
 * In a lane, ``L' == 0`` (two endpoints that quantize to one value, such as
-  100 and 101 at 7 bits) or ``proj <= 0`` gives index 0.
+  99 and 100 at 7 bits) or ``proj <= 0`` gives index 0.
 * A ``CONTROL`` value with no implemented lane set enables lane 0 alone.
 
 A flat tile (all 64 samples equal) clusters to one color, takes choice 0
