@@ -30,7 +30,11 @@ module cc_lane
   localparam int COVW = KIND == 0 ? 64 : (KIND == 1 ? 32 : 16);
   localparam int EB = (LANE == 1 || LANE == 3) ? 7 : 8;
   localparam int IB = LANE == 0 ? 5 : (LANE < 3 ? 6 : 7);
-  localparam int TOTAL = 5 + COVW + 32 * EB + 32 * IB;
+  localparam int HEAD = 5 + COVW + 32 * EB;
+  localparam int TOTAL = HEAD + 32 * IB;
+  localparam int HEAD_WORDS = HEAD / 64;
+  localparam int TAIL = HEAD - 64 * HEAD_WORDS;
+  localparam int UPPER = 512 - 64 * HEAD_WORDS;
 
   // Events are timed from start: age[k] is high k cycles after it.
   // Starts are at least 16 cycles apart, so two tiles never share an event.
@@ -38,6 +42,8 @@ module cc_lane
   localparam int FIRST_INDEX = 8;
   localparam int COPY = FIRST_INDEX + 15;
   localparam int COMBINE = COPY + 2;
+  localparam int LAST_WRITE = COPY + 7 - HEAD_WORDS;
+  localparam int HEAD_WRITE = 12;
 
   function automatic logic [3:0] pixel_of(input logic [1:0] choice, input logic [3:0] j);
     case (choice)
@@ -139,7 +145,7 @@ module cc_lane
         reading <= read_count != 4'd15;
         read_count <= read_count + 4'd1;
       end
-      tr_we <= |age[COPY+7:COPY];
+      tr_we <= (|age[HEAD_WRITE+HEAD_WORDS-1:HEAD_WRITE]) | (|age[LAST_WRITE:COPY]);
       err_valid <= age[COMBINE+3];
     end
   end
@@ -323,45 +329,55 @@ module cc_lane
   end
 
   // Encoding assembly
-  // The header fields are loaded with the first index and copied to the write
-  // buffer with the last one, which keeps them clear of the next tile's start.
-  logic [COVW-1:0]             enc_cover;
-  logic [32*EB-1:0]            enc_ends;
+  // Words that hold only header fields are written 13 cycles after start. That
+  // window stays clear of the index words of the tile before and after it for
+  // any start interval of 16 or more. The index words follow from a write
+  // buffer loaded with the last index, so the next tile can start assembling.
+  logic [HEAD-1:0]             header;
+  logic [HEAD_WORDS-1:0][63:0] header_words;
+  logic [2:0]                  header_word;
+  logic [TAIL-1:0]             enc_tail;
   logic [15:0][1:0][IB-1:0]    enc_index;
   logic [15:0][1:0][IB-1:0]    index_merged;
-  logic [511:0]                encoding;
-  logic [447:0]                write_buffer;
+  logic [UPPER-1:0]            upper;
+  logic [UPPER-65:0]           write_buffer;
   ctx_t                        late_ctx;
   logic [1:0]                  late_part;
   ctx_t                        end_ctx;
   logic [1:0]                  end_part;
 
   always_comb begin
+    header = {quant, coverage(tile_masks), 5'b0};
+    header_words = header[64*HEAD_WORDS-1:0];
+    header_word = age[HEAD_WRITE] ? 3'd0 : tr_waddr[2:0] + 3'd1;
     index_merged = enc_index;
     index_merged[tag_pixel[7]] = index;
-    encoding = '0;
-    encoding[TOTAL-1:5] = {index_merged, enc_ends, enc_cover};
+    upper = '0;
+    upper[TOTAL-64*HEAD_WORDS-1:0] = {index_merged, enc_tail};
   end
 
   always_ff @(posedge gated_clk) begin
     if (age[FIRST_INDEX]) begin
-      enc_cover <= coverage(tile_masks);
-      enc_ends <= quant;
+      enc_tail <= header[HEAD-1:64*HEAD_WORDS];
       late_ctx <= tile_ctx;
       late_part <= tile_part;
     end
     if (|age[COPY:FIRST_INDEX]) begin
       enc_index <= index_merged;
     end
+    if (|age[HEAD_WRITE+HEAD_WORDS-1:HEAD_WRITE]) begin
+      tr_wdata <= header_words[header_word];
+      tr_waddr <= {tile_ctx.tag[2:0], header_word};
+    end
     if (age[COPY]) begin
-      tr_wdata <= encoding[63:0];
-      write_buffer <= encoding[511:64];
-      tr_waddr <= {late_ctx.tag[2:0], 3'd0};
+      tr_wdata <= upper[63:0];
+      write_buffer <= upper[UPPER-1:64];
+      tr_waddr <= {late_ctx.tag[2:0], 3'(HEAD_WORDS)};
       end_ctx <= late_ctx;
       end_part <= late_part;
-    end else if (|age[COPY+7:COPY+1]) begin
+    end else if (|age[LAST_WRITE:COPY+1]) begin
       tr_wdata <= write_buffer[63:0];
-      write_buffer <= {64'd0, write_buffer[447:64]};
+      write_buffer <= write_buffer >> 64;
       tr_waddr[2:0] <= tr_waddr[2:0] + 3'd1;
     end
   end
