@@ -1,0 +1,404 @@
+# Floorplan
+
+source [file join [file dirname [info script]] settings.tcl]
+set out $::env(FLOW_OUT)
+
+# Read the design
+read_lef $tech_lef
+foreach lef $cell_lefs { read_lef $lef }
+foreach lef $macro_lefs { read_lef $lef }
+foreach lib $slow_libs { read_liberty $lib }
+read_verilog $::env(NETLIST)
+link_design nautical_cc
+
+set db [ord::get_db]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+proc clean_name {inst} {
+    return [string map {\\ ""} [$inst getName]]
+}
+
+# Scan twin of a plain flop master, or "" for any other master
+proc scan_twin {master_name} {
+    if {[regexp {^DFF([HL])QN(x[0-9]+_ASAP7_75t_[A-Z]+)$} $master_name -> edge rest]} {
+        return SDF${edge}${rest}
+    }
+    return ""
+}
+
+# Sum cell area after the scan swap
+set cell_area 0.0
+set macro_area 0.0
+set flops 0
+set sync_flops 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+        continue
+    }
+    set twin [scan_twin [$master getName]]
+    if {$twin ne "" && ![regexp $scan_sync_pattern [clean_name $inst]]} {
+        set twin_master [$db findMaster $twin]
+        if {$twin_master eq "NULL"} {
+            error "no scan twin $twin for [$master getName]"
+        }
+        set area [expr {[$twin_master getWidth] * [$twin_master getHeight] / double($dbu * $dbu)}]
+        incr flops
+    } elseif {$twin ne ""} {
+        incr sync_flops
+    }
+    set cell_area [expr {$cell_area + $area}]
+}
+
+# Add the scan output gates and an estimate of the taps
+set and_master [$db findMaster AND2x2_ASAP7_75t_L]
+set cell_area [expr {$cell_area + $scan_chains * [$and_master getWidth] * [$and_master getHeight] / double($dbu * $dbu)}]
+set tap [$db findMaster $tap_master]
+set tap_area [expr {[$tap getWidth] * [$tap getHeight] / double($dbu * $dbu)}]
+set core_estimate [expr {($cell_area + $macro_area) / $utilization}]
+set height_estimate [expr {sqrt($core_estimate / $aspect)}]
+set rows_estimate [expr {$height_estimate / $row_height}]
+set taps_per_row [expr {$aspect * $height_estimate / (2.0 * $tap_distance) + 2}]
+set tap_estimate [expr {$rows_estimate * $taps_per_row * $tap_area}]
+
+# Size the core
+set core_area [expr {($cell_area + $macro_area + $tap_estimate) / $utilization}]
+set rows [expr {int(round(sqrt($core_area / $aspect) / $row_height))}]
+if {$rows % 2} { incr rows }
+set core_height [expr {$rows * $row_height}]
+set sites [expr {int(round($core_area / $core_height / $site_width))}]
+set core_width [expr {$sites * $site_width}]
+puts [format "Floorplan: %d scan flops, %d synchronizer flops left plain" $flops $sync_flops]
+puts [format "Floorplan: cells %.1f um2 after scan swap, macros %.1f um2, taps about %.1f um2" \
+    $cell_area $macro_area $tap_estimate]
+puts [format "Floorplan: core %.3f x %.3f um (%d rows of %d sites), aspect %.3f, area %.1f um2" \
+    $core_width $core_height $rows $sites [expr {$core_width / $core_height}] [expr {$core_width * $core_height}]]
+
+initialize_floorplan -rows $rows -sites $sites -core_space $core_margin -site $site
+source $track_script
+align_tracks
+
+set core [$block getCoreArea]
+set core_lx [$core xMin]
+set core_ly [$core yMin]
+set core_ux [$core xMax]
+set core_uy [$core yMax]
+set halo [expr {round($macro_halo * $dbu)}]
+set channel [expr {round($pin_channel * $dbu)}]
+
+# Find the macros by master and name
+set lanes 0
+set lmem_count 0
+set macro_by_key [dict create]
+foreach inst [$block getInsts] {
+    if {[lsearch -exact $macro_masters [[$inst getMaster] getName]] < 0} {
+        continue
+    }
+    set name [clean_name $inst]
+    if {[regexp {^u_raw([0-9]+)\.} $name -> index]} {
+        set key raw$index
+    } elseif {[regexp {^u_(r[12])\.} $name -> which]} {
+        set key $which
+    } elseif {[regexp {^g_lmem\[([0-9]+)\]\.} $name -> index]} {
+        set key lmem$index
+        set lmem_count [expr {max($lmem_count, $index + 1)}]
+    } elseif {[regexp {^g_trial\[([0-9]+)\]\.} $name -> index]} {
+        set key trial$index
+        set lanes [expr {max($lanes, $index + 1)}]
+    } elseif {[regexp {^u_queue([0-9]+)\.} $name -> index]} {
+        set key queue$index
+    } else {
+        error "macro $name has no place in the floorplan"
+    }
+    dict set macro_by_key $key $inst
+}
+puts "Floorplan: [dict size $macro_by_key] macros, $lanes lanes, $lmem_count L memories"
+
+# Order each row west to east
+# Lane k works from L memory k/2, so its trial memory shares that memory's row.
+set north_middle [list r1]
+set south_middle [list r2]
+for {set i 0} {$i < $lmem_count} {incr i} {
+    if {$i % 2 == 0} { lappend north_middle lmem$i } else { lappend south_middle lmem$i }
+}
+for {set k 0} {$k < $lanes} {incr k} {
+    if {($k / 2) % 2 == 0} { lappend north_middle trial$k } else { lappend south_middle trial$k }
+}
+
+proc pairs_of {keys} {
+    set result {}
+    for {set i 0} {$i < [llength $keys]} {incr i 2} {
+        lappend result [lrange $keys $i [expr {$i + 1}]]
+    }
+    return $result
+}
+
+set rows_plan [dict create \
+    north [concat [list {raw0 raw1}] [pairs_of $north_middle] [list {queue0 queue1}]] \
+    south [concat [list {raw2 raw3}] [pairs_of $south_middle] [list {queue2 queue3}]]]
+
+# Distance inward that puts the macro's M4 pins on M4 tracks
+set m4_grid [$block findTrackGrid [[ord::get_db_tech] findLayer $pin_layer_ew]]
+set m4_first [lindex [$m4_grid getGridY] 0]
+set m4_pitch [expr {[lindex [$m4_grid getGridY] 1] - $m4_first}]
+
+proc track_offset {inst} {
+    global m4_first m4_pitch
+    set box [[$inst findITerm {rdata_out[0]}] getBBox]
+    set center [expr {([$box yMin] + [$box yMax]) / 2}]
+    set below [expr {($center - $m4_first) % $m4_pitch}]
+    return [expr {[$inst getOrient] in {MY R0} ? $below : ($m4_pitch - $below) % $m4_pitch}]
+}
+
+# Place the pairs
+# The west macro of a pair is mirrored so that both pin edges face the shared channel.
+set placed 0
+set channels {}
+dict for {row pairs} $rows_plan {
+    set widths {}
+    set total 0
+    foreach pair $pairs {
+        set width $channel
+        foreach key $pair {
+            if {![dict exists $macro_by_key $key]} { error "macro $key is missing" }
+            incr width [[[dict get $macro_by_key $key] getMaster] getWidth]
+        }
+        lappend widths $width
+        incr total $width
+    }
+    set gaps [expr {[llength $pairs] - 1}]
+    set free [expr {$core_ux - $core_lx - $total}]
+    if {$free < $gaps * 2 * $halo} {
+        error "row $row needs [expr {$total / double($dbu)}] um and the core is [expr {($core_ux - $core_lx) / double($dbu)}] um wide"
+    }
+    set gap [expr {$gaps > 0 ? $free / $gaps : 0}]
+    set x $core_lx
+    foreach pair $pairs width $widths {
+        set west [dict get $macro_by_key [lindex $pair 0]]
+        set west_width [[$west getMaster] getWidth]
+        set orients [expr {$row eq "north" ? {MY R0} : {R180 MX}}]
+        set xs [list $x [expr {$x + $west_width + $channel}]]
+        foreach key $pair orient $orients macro_x $xs {
+            set inst [dict get $macro_by_key $key]
+            set height [[$inst getMaster] getHeight]
+            set macro_y [expr {$row eq "north" ? $core_uy - $height : $core_ly}]
+            $inst setOrient $orient
+            $inst setLocation $macro_x $macro_y
+            set shift [expr {[track_offset $inst] * ($row eq "north" ? -1 : 1)}]
+            $inst setLocation $macro_x [expr {$macro_y + $shift}]
+            $inst setPlacementStatus FIRM
+            incr placed
+        }
+        set channel_lx [expr {$x + $west_width}]
+        set channel_ux [expr {$channel_lx + $channel}]
+        set channel_height 0
+        foreach key $pair {
+            set channel_height [expr {max($channel_height, [[[dict get $macro_by_key $key] getMaster] getHeight])}]
+        }
+        if {$row eq "north"} {
+            lappend channels [list $channel_lx [expr {$core_uy - $channel_height}] $channel_ux $core_uy]
+        } else {
+            lappend channels [list $channel_lx $core_ly $channel_ux [expr {$core_ly + $channel_height}]]
+        }
+        set x [expr {$x + $width + $gap}]
+    }
+}
+if {$placed != [dict size $macro_by_key]} {
+    error "placed $placed of [dict size $macro_by_key] macros"
+}
+
+# Report macro places
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} { continue }
+    set box [$inst getBBox]
+    puts [format "Floorplan: macro %-28s %-4s (%.3f, %.3f) to (%.3f, %.3f)" [clean_name $inst] [$inst getOrient] \
+        [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+        [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+}
+
+# Set halos and fix the macros
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        odb::dbBox_create $inst $halo $halo $halo $halo
+        $inst setPlacementStatus FIRM
+    }
+}
+
+# Keep logic out of the pin channels
+# The blockage is soft, so repair can still put hold buffers next to the macro pins.
+foreach box $channels {
+    lassign $box lx ly ux uy
+    set blockage [odb::dbBlockage_create $block $lx $ly $ux $uy]
+    $blockage setSoft
+}
+puts "Floorplan: [llength $channels] soft blockages over the pin channels"
+
+# Cut rows and insert taps
+tapcell -distance $tap_distance -tapcell_master $tap_master -endcap_master $tap_master \
+    -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# Pin places
+proc bus_sorted {pattern} {
+    set names {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+        set name [$bterm getName]
+        if {[string match $pattern $name]} { lappend names $name }
+    }
+    return [lsort -command bus_compare $names]
+}
+
+proc bus_compare {a b} {
+    regexp {^([^\[]*)(\[([0-9]+)\])?$} $a -> base_a - index_a
+    regexp {^([^\[]*)(\[([0-9]+)\])?$} $b -> base_b - index_b
+    if {$base_a ne $base_b} { return [string compare $base_a $base_b] }
+    if {$index_a eq ""} { set index_a -1 }
+    if {$index_b eq ""} { set index_b -1 }
+    return [expr {$index_a - $index_b}]
+}
+
+# Free spans of an edge: the edge minus every macro that lies within reach of it
+proc free_spans {edge reach} {
+    global block dbu halo core_lx core_ly core_ux core_uy
+    if {$edge eq "south"} {
+        set spans [list [list $core_lx $core_ux]]
+    } else {
+        set spans [list [list $core_ly $core_uy]]
+    }
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} { continue }
+        set box [$inst getBBox]
+        switch $edge {
+            west  { set near [expr {[$box xMin] - $core_lx < $reach}]; set lo [$box yMin]; set hi [$box yMax] }
+            east  { set near [expr {$core_ux - [$box xMax] < $reach}]; set lo [$box yMin]; set hi [$box yMax] }
+            south { set near [expr {[$box yMin] - $core_ly < $reach}]; set lo [$box xMin]; set hi [$box xMax] }
+        }
+        if {!$near} { continue }
+        set lo [expr {$lo - 2 * $halo}]
+        set hi [expr {$hi + 2 * $halo}]
+        set cut {}
+        foreach span $spans {
+            lassign $span a b
+            if {$hi <= $a || $lo >= $b} { lappend cut $span; continue }
+            if {$lo > $a} { lappend cut [list $a $lo] }
+            if {$hi < $b} { lappend cut [list $hi $b] }
+        }
+        set spans $cut
+    }
+    return $spans
+}
+
+# Spread pins evenly over one span
+proc spread_pins {names edge span layer} {
+    global dbu die_lx die_ly die_ux
+    lassign $span lo hi
+    set step [expr {($hi - $lo) / double([llength $names] + 1)}]
+    set position [expr {$lo + $step}]
+    foreach name $names {
+        set along [expr {$position / double($dbu)}]
+        switch $edge {
+            west  { set location [list [expr {$die_lx / double($dbu)}] $along] }
+            east  { set location [list [expr {$die_ux / double($dbu)}] $along] }
+            south { set location [list $along [expr {$die_ly / double($dbu)}]] }
+        }
+        place_pin -pin_name $name -layer $layer -location $location -force_to_die_boundary
+        set position [expr {$position + $step}]
+    }
+}
+
+# Walk pins along the free spans from a start point, one pitch apart, west or east
+proc walk_pins {names spans start direction pitch layer} {
+    global dbu die_ly
+    set position $start
+    foreach name $names {
+        set position [expr {$position + $direction * $pitch}]
+        set inside 0
+        while {!$inside} {
+            set inside 0
+            foreach span [lsort -real -index 0 $spans] {
+                lassign $span a b
+                if {$position >= $a + $pitch && $position <= $b - $pitch} { set inside 1; break }
+            }
+            if {$inside} { break }
+            set position [expr {$position + $direction * $pitch}]
+            if {$position < 0 || $position > 1e9} { error "no room for pin $name" }
+        }
+        place_pin -pin_name $name -layer $layer \
+            -location [list [expr {$position / double($dbu)}] [expr {$die_ly / double($dbu)}]] -force_to_die_boundary
+    }
+}
+
+set die [$block getDieArea]
+set die_lx [$die xMin]
+set die_ly [$die yMin]
+set die_ux [$die xMax]
+set reach [expr {round(20 * $dbu)}]
+
+# Place the tile port on the west edge
+set west_spans [free_spans west $reach]
+if {[llength $west_spans] != 1} { error "west edge spans: $west_spans" }
+set tile_pins [concat [bus_sorted tile_valid] [bus_sorted tile_ready] [bus_sorted tile_last] \
+    [bus_sorted {tile_addr*}] [bus_sorted {tile_data*}]]
+spread_pins $tile_pins west [lindex $west_spans 0] $pin_layer_ew
+
+# Place the line port on the east edge
+set east_spans [free_spans east $reach]
+if {[llength $east_spans] != 1} { error "east edge spans: $east_spans" }
+set line_pins [concat [bus_sorted line_valid] [bus_sorted line_ready] [bus_sorted line_last] \
+    [bus_sorted {line_addr*}] [bus_sorted {line_data*}]]
+spread_pins $line_pins east [lindex $east_spans 0] $pin_layer_ew
+
+# Place the clock at the middle of the south edge, the register port west of it, scan and resets east
+set south_spans [free_spans south $reach]
+set middle [expr {($core_lx + $core_ux) / 2}]
+set pitch [expr {round($pin_pitch_south * $dbu)}]
+set clock_x $middle
+foreach span $south_spans {
+    lassign $span a b
+    if {$middle >= $a && $middle <= $b} { set clock_x $middle; break }
+    set clock_x ""
+}
+if {$clock_x eq ""} { error "the middle of the south edge is under a macro" }
+walk_pins [bus_sorted clk] $south_spans [expr {$clock_x + $pitch}] -1 $pitch $pin_layer_south
+set cfg_pins [concat [bus_sorted cfg_clk] [bus_sorted cfg_rst_n] [bus_sorted cfg_req] [bus_sorted cfg_ack] \
+    [bus_sorted cfg_write] [bus_sorted {cfg_addr*}] [bus_sorted {cfg_wdata*}] [bus_sorted {cfg_rdata*}]]
+walk_pins $cfg_pins $south_spans [expr {$clock_x - 2 * $pitch}] -1 $pitch $pin_layer_south
+set scan_pins [concat [bus_sorted rst_n] [bus_sorted scan_en] [bus_sorted scan_mode] \
+    [bus_sorted {scan_in*}] [bus_sorted {scan_out*}]]
+walk_pins $scan_pins $south_spans [expr {$clock_x + 2 * $pitch}] 1 $pitch $pin_layer_south
+
+# Check that every port has a place
+set unplaced {}
+foreach bterm [$block getBTerms] {
+    set placed_pin 0
+    foreach bpin [$bterm getBPins] {
+        if {[$bpin getPlacementStatus] ne "NONE"} { set placed_pin 1 }
+    }
+    if {!$placed_pin} { lappend unplaced [$bterm getName] }
+}
+if {[llength $unplaced]} { error "ports without a place: $unplaced" }
+puts "Floorplan: [llength [$block getBTerms]] ports placed"
+
+# Report the starting utilization
+set used 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    set twin [scan_twin [$master getName]]
+    if {$twin ne "" && ![regexp $scan_sync_pattern [clean_name $inst]]} {
+        set twin_master [$db findMaster $twin]
+        set area [expr {[$twin_master getWidth] * [$twin_master getHeight] / double($dbu * $dbu)}]
+    }
+    set used [expr {$used + $area}]
+}
+set used [expr {$used + $scan_chains * [$and_master getWidth] * [$and_master getHeight] / double($dbu * $dbu)}]
+set core_um2 [expr {($core_ux - $core_lx) * ($core_uy - $core_ly) / double($dbu * $dbu)}]
+puts [format "Floorplan: utilization at the start of placement %.2f%% (cells, scan flops, taps and macros over the core)" \
+    [expr {100.0 * $used / $core_um2}]]
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+write_db $out/1_1_floorplan.odb
+write_def $out/1_1_floorplan.def

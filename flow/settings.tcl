@@ -1,0 +1,80 @@
+# Layout settings
+
+# Platform
+set platform $::env(FLOW_HOME)/platforms/asap7
+set tech_lef $platform/lef/asap7_tech_1x_201209.lef
+set cell_lefs [list \
+    $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+    $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+    $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+set macro_lefs [list \
+    $platform/lef/fakeregfile_128x64.lef \
+    $platform/lef/fakeregfile_64x64.lef]
+set rc_script $platform/setRC.tcl
+set track_script $platform/openRoad/make_tracks.tcl
+set site asap7sc7p5t
+set row_height 0.27
+set site_width 0.054
+
+# Slow corner libraries
+set slow_libs {}
+foreach vt {L R SL} {
+    foreach group {AO_ INVBUF_ OA_ SIMPLE_} stamp {211120 220122 211120 211120} {
+        lappend slow_libs $platform/lib/NLDM/asap7sc7p5t_${group}${vt}VT_SS_nldm_${stamp}.lib.gz
+    }
+    lappend slow_libs $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}VT_SS_nldm_220123.lib
+}
+lappend slow_libs $platform/lib/NLDM/fakeregfile_128x64.lib $platform/lib/NLDM/fakeregfile_64x64.lib
+
+# Outline
+set utilization 0.54
+set aspect 1.5
+set core_margin 2.0
+
+# Macros
+set macro_masters {fakeregfile_128x64 fakeregfile_64x64}
+set macro_halo 2.0
+set pin_channel 10.0
+
+# Pins
+set pin_layer_ew M4
+set pin_layer_south M5
+set pin_pitch_south 0.192
+
+# Taps
+set tap_master TAPCELL_ASAP7_75t_L
+set tap_distance 25
+
+# Routing layers
+# M1 carries the cell pins and rails, so signal routing starts on M2 within the M1 to M7 budget.
+set signal_layers M2-M7
+set clock_layers M4-M7
+set supply_layers {M8 M9}
+set supply_pin_layer M9
+
+# Scan
+set scan_chains 9
+set scan_clk_chains 8
+set scan_enable scan_en
+set scan_sync_pattern {(^|\.)u_[a-z_]*sync[a-z_0-9]*\.}
+
+# Placement
+set place_density 0.62
+
+# Power grid
+set rail_width 0.018
+set m5_width 0.12
+set m5_pitch 5.4
+set m6_width 0.288
+set m6_pitch 5.4
+set m7_width 0.544
+set m7_pitch 21.6
+set m8_width 1.6
+set m8_pitch 21.6
+set m9_width 1.6
+set m9_pitch 21.6
+set macro_m5_width 0.12
+set macro_m5_pitch 2.4
+set macro_grid_halo 1.0
+set cut_pitch_m6_m7 0.078
+set cut_pitch_m8_m9 0.114
