@@ -1,0 +1,38 @@
+# Detailed placement
+
+source [file join [file dirname [info script]] settings.tcl]
+set out $::env(FLOW_OUT)
+
+read_lef $tech_lef
+foreach lef $cell_lefs { read_lef $lef }
+foreach lef $macro_lefs { read_lef $lef }
+foreach lib $slow_libs { read_liberty $lib }
+read_db $out/3_2_stitch.odb
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Legalize, then improve wire length in place
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# Check that every supply pin is on its net
+set block [ord::get_db_block]
+set loose {}
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        set kind [[$iterm getMTerm] getSigType]
+        if {$kind ni {POWER GROUND}} { continue }
+        set net [$iterm getNet]
+        set want [expr {$kind eq "POWER" ? "VDD" : "VSS"}]
+        if {$net eq "NULL" || [$net getName] ne $want} {
+            lappend loose "[$inst getName]/[[$iterm getMTerm] getName]"
+        }
+    }
+}
+if {[llength $loose]} { error "[llength $loose] supply pins off their net, first [lrange $loose 0 9]" }
+puts "Detailed placement: every supply pin is on its net"
+
+write_db $out/3_place.odb
+write_def $out/3_place.def
+write_verilog -remove_cells [list $tap_master] $out/3_place.v
