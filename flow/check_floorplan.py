@@ -1,0 +1,426 @@
+#!/usr/bin/env python3
+"""Floorplan and scan target check."""
+
+import argparse
+import re
+import subprocess
+import sys
+from collections import defaultdict
+
+SETTINGS = ["utilization", "aspect", "macro_halo", "pin_channel", "pin_layer_ew", "pin_layer_south",
+            "signal_layers", "clock_layers", "supply_layers", "supply_pin_layer", "scan_chains",
+            "scan_clk_chains", "scan_enable", "scan_sync_pattern", "tech_lef", "cell_lefs", "macro_lefs"]
+
+failures = []
+
+
+def check(ok, what):
+    print(("  pass  " if ok else "  FAIL  ") + what)
+    if not ok:
+        failures.append(what)
+    return ok
+
+
+def read_settings(path):
+    script = f"source {{{path}}}\n" + "".join(f'puts "{name}=[set {name}]"\n' for name in SETTINGS)
+    result = subprocess.run(["tclsh"], input=script, capture_output=True, text=True, check=True)
+    values = {}
+    for line in result.stdout.splitlines():
+        name, _, value = line.partition("=")
+        values[name] = value
+    missing = [name for name in SETTINGS if name not in values]
+    if missing:
+        raise ValueError(f"settings lack {missing}")
+    return values
+
+
+def read_lef(paths):
+    """Size of each macro and the direction of each of its pins."""
+    sizes = {}
+    directions = defaultdict(dict)
+    for path in paths:
+        macro = pin = None
+        with open(path) as lef:
+            for line in lef:
+                words = line.split()
+                if not words:
+                    continue
+                if words[0] in ("MACRO", "SITE") and len(words) == 2:
+                    macro, pin = words[1], None
+                elif words[0] == "SIZE" and macro:
+                    sizes[macro] = (float(words[1]), float(words[3]))
+                elif words[0] == "PIN" and macro:
+                    pin = words[1]
+                elif words[0] == "DIRECTION" and macro and pin:
+                    directions[macro][pin] = words[1]
+                elif words[0] == "END" and len(words) > 1 and words[1] == pin:
+                    pin = None
+    return sizes, directions
+
+
+def unescape(name):
+    return name.replace("\\", "")
+
+
+def read_def(path):
+    """Units, die, rows, components, pins, nets, blockages and special wire layers of a DEF."""
+    with open(path) as handle:
+        text = handle.read()
+    design = {"components": {}, "pins": {}, "nets": {}, "blockages": [], "rows": [], "special_layers": defaultdict(set)}
+    design["dbu"] = int(re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M).group(1))
+    die = re.search(r"^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \) ;", text, re.M)
+    design["die"] = tuple(int(value) for value in die.groups())
+    for row in re.finditer(r"^ROW \S+ (\S+) (-?\d+) (-?\d+) \S+ DO (\d+) BY (\d+) STEP (\d+) (\d+) ;", text, re.M):
+        site = row.group(1)
+        x, y, count_x, count_y, step_x, step_y = (int(value) for value in row.groups()[1:])
+        design["rows"].append((x, y, x + count_x * step_x, y, site))
+    sections = {name: body for name, body in
+                re.findall(r"^(COMPONENTS|PINS|NETS|SPECIALNETS|BLOCKAGES) \d+ ;\n(.*?)^END \1", text, re.M | re.S)}
+    for name in ("COMPONENTS", "PINS", "NETS"):
+        if name not in sections:
+            raise ValueError(f"{path} has no {name} section")
+    for statement in sections["COMPONENTS"].split(";"):
+        words = statement.split()
+        if len(words) < 3 or words[0] != "-":
+            continue
+        component = {"master": words[2], "status": None, "halo": None}
+        place = re.search(r"\+ (PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\w+)", statement)
+        if place:
+            component["status"] = place.group(1)
+            component["location"] = (int(place.group(2)), int(place.group(3)))
+            component["orient"] = place.group(4)
+        halo = re.search(r"\+ HALO (?:SOFT )?(\d+) (\d+) (\d+) (\d+)", statement)
+        if halo:
+            component["halo"] = tuple(int(value) for value in halo.groups())
+        design["components"][unescape(words[1])] = component
+    for statement in sections["PINS"].split(";"):
+        words = statement.split()
+        if len(words) < 2 or words[0] != "-":
+            continue
+        layer = re.search(r"\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", statement)
+        rect = tuple(int(value) for value in layer.groups()[1:]) if layer else None
+        place = re.search(r"\+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \)", statement)
+        direction = re.search(r"\+ DIRECTION (\w+)", statement)
+        design["pins"][words[1]] = {
+            "layer": layer.group(1) if layer else None,
+            "location": (int(place.group(2)), int(place.group(3))) if place else None,
+            "rect": rect,
+            "direction": direction.group(1) if direction else None,
+            "special": "+ SPECIAL" in statement,
+        }
+    for statement in sections["NETS"].split(";"):
+        words = statement.split()
+        if len(words) < 2 or words[0] != "-":
+            continue
+        design["nets"][unescape(words[1])] = [(unescape(a), b) for a, b in re.findall(r"\( (\S+) (\S+) \)", statement)]
+    for statement in sections.get("SPECIALNETS", "").split(";"):
+        words = statement.split()
+        if len(words) < 2 or words[0] != "-":
+            continue
+        for layer in re.findall(r"(?:ROUTED|NEW) (\S+) ", statement):
+            design["special_layers"][words[1]].add(layer)
+    for statement in sections.get("BLOCKAGES", "").split(";"):
+        box = re.search(r"PLACEMENT \+ SOFT RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", statement)
+        if box:
+            design["blockages"].append(tuple(int(value) for value in box.groups()))
+    return design
+
+
+def box_of(component, sizes, dbu):
+    width, height = sizes[component["master"]]
+    x, y = component["location"]
+    if component["orient"] in ("E", "W", "FE", "FW"):
+        width, height = height, width
+    return (x, y, x + round(width * dbu), y + round(height * dbu))
+
+
+def core_of(design, sizes):
+    """Core box: the bounding box of the rows."""
+    rows = design["rows"]
+    if not rows:
+        raise ValueError("the DEF has no rows")
+    height = round(sizes[rows[0][4]][1] * design["dbu"])
+    return (min(r[0] for r in rows), min(r[1] for r in rows), max(r[2] for r in rows), max(r[1] for r in rows) + height)
+
+
+def macro_key(name):
+    for pattern, key in ((r"^u_raw(\d+)\.", "raw{}"), (r"^u_(r[12])\.", "{}"), (r"^g_lmem\[(\d+)\]\.", "lmem{}"),
+                         (r"^g_trial\[(\d+)\]\.", "trial{}"), (r"^u_queue(\d+)\.", "queue{}")):
+        match = re.match(pattern, name)
+        if match:
+            return key.format(match.group(1))
+    return None
+
+
+def planned_rows(keys):
+    """Macro pairs of each row, west to east, from the floorplan plan."""
+    lanes = len([key for key in keys if key.startswith("trial")])
+    lmems = len([key for key in keys if key.startswith("lmem")])
+    middle = {"north": ["r1"], "south": ["r2"]}
+    for index in range(lmems):
+        middle["north" if index % 2 == 0 else "south"].append(f"lmem{index}")
+    for lane in range(lanes):
+        middle["north" if (lane // 2) % 2 == 0 else "south"].append(f"trial{lane}")
+    rows = {}
+    for row, raw, queue in (("north", ["raw0", "raw1"], ["queue0", "queue1"]),
+                            ("south", ["raw2", "raw3"], ["queue2", "queue3"])):
+        pairs = [middle[row][i:i + 2] for i in range(0, len(middle[row]), 2)]
+        rows[row] = [raw] + pairs + [queue]
+    return rows
+
+
+def check_utilization(start, sizes, settings):
+    print("Utilization at the start of placement")
+    dbu = start["dbu"]
+    core = core_of(start, sizes)
+    core_area = (core[2] - core[0]) * (core[3] - core[1]) / dbu ** 2
+    used = 0.0
+    unknown = set()
+    for component in start["components"].values():
+        if component["master"] not in sizes:
+            unknown.add(component["master"])
+            continue
+        width, height = sizes[component["master"]]
+        used += width * height
+    check(not unknown, f"every master has a LEF size (unknown: {sorted(unknown)[:5]})")
+    target = 100 * float(settings["utilization"])
+    utilization = 100 * used / core_area
+    check(abs(utilization - target) <= 1.0, f"utilization {utilization:.2f}% within 1 point of {target:.0f}%")
+
+
+def check_outline(design, sizes, settings):
+    print("Outline")
+    core = core_of(design, sizes)
+    aspect = (core[2] - core[0]) / (core[3] - core[1])
+    target = float(settings["aspect"])
+    check(abs(aspect / target - 1) <= 0.02, f"core aspect {aspect:.3f} within 2% of {target}")
+    return core
+
+
+def check_macros(design, sizes, settings, core):
+    print("Macros")
+    dbu = design["dbu"]
+    macros = {name: comp for name, comp in design["components"].items() if comp["master"].startswith("fakeregfile")}
+    check(len(macros) >= 15, f"{len(macros)} macros found")
+    loose = [name for name, comp in macros.items() if comp["status"] not in ("FIXED", "FIRM")]
+    check(not loose, f"every macro is fixed {loose[:3]}")
+    boxes = {name: box_of(comp, sizes, dbu) for name, comp in macros.items() if comp["status"]}
+    outside = [name for name, box in boxes.items()
+               if box[0] < core[0] or box[1] < core[1] or box[2] > core[2] or box[3] > core[3]]
+    check(not outside, f"every macro inside the core {outside[:3]}")
+    halo = round(float(settings["macro_halo"]) * dbu)
+    no_halo = [name for name, comp in macros.items() if comp["halo"] is None or min(comp["halo"]) < halo]
+    check(not no_halo, f"every macro has a halo of at least {settings['macro_halo']} um {no_halo[:3]}")
+    names = sorted(boxes)
+    overlaps = [(a, b) for i, a in enumerate(names) for b in names[i + 1:]
+                if boxes[a][0] < boxes[b][2] and boxes[b][0] < boxes[a][2] and boxes[a][1] < boxes[b][3] and boxes[b][1] < boxes[a][3]]
+    check(not overlaps, f"no two macros overlap {overlaps[:3]}")
+
+    keys = {macro_key(name): name for name in boxes}
+    check(None not in keys, "every macro has a known role")
+    flush = 0.05 * dbu
+    channel = float(settings["pin_channel"]) * dbu
+    # Pins lie on the west edge in R0 (N); MY (FN) and R180 (S) put them on the east edge
+    pin_east = {"N": False, "FS": False, "FN": True, "S": True}
+    for row, pairs in planned_rows([key for key in keys if key]).items():
+        orients = ("FN", "N") if row == "north" else ("S", "FS")
+        problems = []
+        west_to_east = []
+        for pair in pairs:
+            members = [keys.get(key) for key in pair]
+            if not all(members):
+                problems.append(f"{pair} missing")
+                continue
+            boxes_pair = [boxes[m] for m in members]
+            for member, box, orient in zip(members, boxes_pair, orients):
+                if macros[member]["orient"] != orient:
+                    problems.append(f"{member} is {macros[member]['orient']}, not {orient}")
+                if (core[3] - box[3] if row == "north" else box[1] - core[1]) > flush:
+                    problems.append(f"{member} is not flush with the {row} core edge")
+                pin_x = box[2] if pin_east.get(macros[member]["orient"]) else box[0]
+                if pin_x in (core[0], core[2]):
+                    problems.append(f"{member} has its pin edge on the core edge")
+            if len(members) == 2:
+                gap = boxes_pair[1][0] - boxes_pair[0][2]
+                if abs(gap - channel) > 0.5 * dbu:
+                    problems.append(f"{pair} pin channel is {gap / dbu:.2f} um")
+                if not any(b[0] <= boxes_pair[0][2] and b[2] >= boxes_pair[1][0] for b in design["blockages"]):
+                    problems.append(f"{pair} channel has no soft blockage")
+            west_to_east.append(boxes_pair[0][0])
+        if west_to_east != sorted(west_to_east):
+            problems.append("pairs out of plan order")
+        plan = ", ".join("(" + ", ".join(pair) + ")" for pair in pairs)
+        check(not problems, f"{row} row {plan} west to east, flush with the edge, {'/'.join(orients)} pairs "
+              f"facing a {settings['pin_channel']} um channel under a soft blockage {problems[:4]}")
+
+
+def port_groups(pins):
+    groups = {"west": [], "east": [], "south": []}
+    for name in pins:
+        base = name.split("[")[0]
+        if base.startswith("tile_"):
+            groups["west"].append(name)
+        elif base.startswith("line_"):
+            groups["east"].append(name)
+        elif base.startswith(("cfg_", "scan_")) or base in ("clk", "rst_n"):
+            groups["south"].append(name)
+    return groups
+
+
+def check_pins(design, settings, core):
+    print("Pins")
+    die = design["die"]
+    pins = {name: pin for name, pin in design["pins"].items() if not pin["special"]}
+    unplaced = [name for name, pin in pins.items() if pin["location"] is None]
+    check(not unplaced, f"every port is placed {unplaced[:5]}")
+    groups = port_groups(pins)
+    other = set(pins) - set(sum(groups.values(), []))
+    check(not other, f"every port belongs to an edge group {sorted(other)[:5]}")
+    layers = {"west": settings["pin_layer_ew"], "east": settings["pin_layer_ew"], "south": settings["pin_layer_south"]}
+    for edge, names in groups.items():
+        wrong = []
+        for name in names:
+            x, y = pins[name]["location"]
+            rect = pins[name]["rect"] or (0, 0, 0, 0)
+            on_edge = {"west": x + rect[0] == die[0], "east": x + rect[2] == die[2], "south": y + rect[1] == die[1]}[edge]
+            if not on_edge or pins[name]["layer"] != layers[edge]:
+                wrong.append(name)
+        check(not wrong, f"{len(names)} ports on the {edge} edge on {layers[edge]} {wrong[:5]}")
+    buses = defaultdict(list)
+    for name, pin in pins.items():
+        match = re.match(r"^(\w+)\[(\d+)\]$", name)
+        if match and pin["location"]:
+            buses[match.group(1)].append((int(match.group(2)), pin["location"]))
+    for bus, bits in sorted(buses.items()):
+        along = [loc[1] if bus.startswith(("tile_", "line_")) else loc[0] for _, loc in sorted(bits)]
+        ordered = along == sorted(along) or along == sorted(along, reverse=True)
+        check(ordered, f"{bus} pins in bus order")
+    if "clk" in pins and pins["clk"]["location"]:
+        middle = (core[0] + core[2]) / 2
+        offset = abs(pins["clk"]["location"][0] - middle) / design["dbu"]
+        check(offset <= 0.05 * (core[2] - core[0]) / design["dbu"], f"clk {offset:.1f} um from the middle of the south edge")
+    else:
+        check(False, "clk pin placed")
+
+
+def check_chains(design, directions, settings):
+    print("Scan chains")
+    nets = design["nets"]
+    pins_of = defaultdict(dict)
+    for net, members in nets.items():
+        for component, pin in members:
+            pins_of[component][pin] = net
+    components = design["components"]
+
+    def driver(net):
+        for component, pin in nets.get(net, []):
+            if component == "PIN":
+                if design["pins"].get(pin, {}).get("direction") == "INPUT":
+                    return ("PIN", pin)
+            elif directions.get(components[component]["master"], {}).get(pin) == "OUTPUT":
+                return (component, pin)
+        return None
+
+    clock_cache = {}
+
+    def clock_of(net, depth=0):
+        if net in clock_cache:
+            return clock_cache[net]
+        source = driver(net)
+        result = None
+        if source and source[0] == "PIN":
+            result = source[1]
+        elif source and depth < 64:
+            master = components[source[0]]["master"]
+            input_pin = "CLK" if master.startswith("ICG") else "A" if re.match(r"^(BUF|INV|CKINV|HB)", master) else None
+            if input_pin and input_pin in pins_of[source[0]]:
+                result = clock_of(pins_of[source[0]][input_pin], depth + 1)
+        clock_cache[net] = result
+        return result
+
+    sync = re.compile(settings["scan_sync_pattern"])
+    enable_net = pins_of["PIN"].get(settings["scan_enable"])
+    count = int(settings["scan_chains"])
+    clk_chains = int(settings["scan_clk_chains"])
+    lengths = []
+    seen = set()
+    for chain in range(count):
+        net = pins_of["PIN"].get(f"scan_in[{chain}]")
+        flops = []
+        while net is not None and len(flops) <= len(components):
+            sinks = [component for component, pin in nets.get(net, []) if component != "PIN" and pin == "SI"]
+            if len(sinks) != 1:
+                break
+            flops.append(sinks[0])
+            net = pins_of[sinks[0]].get("QN")
+        gate = driver(pins_of["PIN"].get(f"scan_out[{chain}]"))
+        gated = (gate is not None and gate[0] != "PIN" and components[gate[0]]["master"].startswith("AND2")
+                 and sorted(str(pins_of[gate[0]].get(pin)) for pin in ("A", "B")) == sorted([str(net), str(enable_net)]))
+        check(bool(flops) and gated, f"chain {chain}: scan_in[{chain}] through {len(flops)} flops, "
+              f"then an AND with {settings['scan_enable']}, to scan_out[{chain}]")
+        want = "clk" if chain < clk_chains else "cfg_clk"
+        clocks = {clock_of(pins_of[flop].get("CLK")) for flop in flops}
+        check(clocks == {want}, f"chain {chain}: every flop on {want} ({sorted(map(str, clocks))})")
+        check(not flops or not sync.search(flops[-1]), f"chain {chain}: does not end on a synchronizer")
+        lengths.append(len(flops))
+        seen.update(flops)
+    clk_lengths = lengths[:clk_chains]
+    check(len(lengths) == count and clk_lengths and max(clk_lengths) - min(clk_lengths) <= 1,
+          f"chains 0 to {clk_chains - 1} balanced within one flop ({min(clk_lengths, default=0)} to {max(clk_lengths, default=0)})")
+    scan_flops = {name for name, comp in components.items() if comp["master"].startswith("SDF")}
+    check(scan_flops == seen, f"every scan flop is on exactly one chain ({len(scan_flops)} scan flops, {len(seen)} chained)")
+    synchronizers = [name for name in seen if sync.search(name)]
+    check(not synchronizers, f"no synchronizer flop on a chain {synchronizers[:3]}")
+
+
+def check_layers(design, settings):
+    print("Routing layers")
+    signal = re.match(r"^M(\d+)-M(\d+)$", settings["signal_layers"])
+    clock = re.match(r"^M(\d+)-M(\d+)$", settings["clock_layers"])
+    check(bool(signal) and int(signal.group(1)) >= 1 and int(signal.group(2)) == 7,
+          f"signal layers {settings['signal_layers']} within M1 to M7, up to M7")
+    check(bool(clock) and int(clock.group(1)) >= 1 and int(clock.group(2)) <= 7, f"clock layers {settings['clock_layers']} within M1 to M7")
+    check(sorted(settings["supply_layers"].split()) == ["M8", "M9"], f"M8 and M9 reserved for supplies ({settings['supply_layers']})")
+    check(settings["supply_pin_layer"] == "M9", "supply pins on M9")
+    supply_pins = [pin for pin in design["pins"].values() if pin["special"]]
+    check(bool(supply_pins) and all(pin["layer"] == "M9" for pin in supply_pins), "VDD and VSS pins on M9 in the DEF")
+    high = [name for name, pin in design["pins"].items() if not pin["special"] and pin["layer"] in ("M8", "M9")]
+    check(not high, f"no signal pin on M8 or M9 {high[:3]}")
+    for net in ("VDD", "VSS"):
+        layers = design["special_layers"].get(net, set())
+        check({"M8", "M9"} <= layers, f"{net} has straps on M8 and M9 ({sorted(layers)})")
+    others = [net for net, layers in design["special_layers"].items() if net not in ("VDD", "VSS") and layers & {"M8", "M9"}]
+    check(not others, f"only supplies on M8 and M9 {others[:3]}")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--settings", required=True)
+    parser.add_argument("--start", required=True, help="DEF at the start of placement")
+    parser.add_argument("--placed", required=True, help="placed and stitched DEF")
+    arguments = parser.parse_args()
+    try:
+        settings = read_settings(arguments.settings)
+        lefs = [settings["tech_lef"]] + settings["cell_lefs"].split() + settings["macro_lefs"].split()
+        print(f"Reading {len(lefs)} LEF files, {arguments.start} and {arguments.placed}")
+        sizes, directions = read_lef(lefs)
+        start = read_def(arguments.start)
+        placed = read_def(arguments.placed)
+        check_utilization(start, sizes, settings)
+        core = check_outline(placed, sizes, settings)
+        check_macros(placed, sizes, settings, core)
+        check_pins(placed, settings, core)
+        check_chains(placed, directions, settings)
+        check_layers(placed, settings)
+    except (OSError, ValueError, KeyError, AttributeError, IndexError, subprocess.CalledProcessError) as error:
+        print(f"  FAIL  could not read the inputs: {error!r}")
+        return 2
+    if failures:
+        print(f"check_floorplan: {len(failures)} checks failed")
+        return 1
+    print("check_floorplan: all checks passed")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
