@@ -1,0 +1,64 @@
+include = "signoff/nautical_cc.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/synth/nautical_cc.v"
+def = "build/flow/final.def"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/nautical_cc.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/nautical_cc.shift.sdc"]
+
+# Register files
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.v"]
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are inserted after placement; scan_out is tied to 0 in the RTL"
+
+# Crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "cfg_rst_n"]
+modes = ["func"]
+reason = "reset pins, each sampled by plain 2-flop synchronizers in the domains that use it"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "cfg_rst_n"]
+modes = ["shift"]
+reason = "the reset synchronizers stay off the scan chains, so shift leaves them as in functional mode"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_port.req_level"]
+reason = "request level from cfg_clk into u_req_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.req_seen"]
+reason = "acknowledge level from clk into u_ack_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_port.req_write", "u_cfg_port.req_addr", "u_cfg_port.req_wdata"]
+reason = "request fields held stable while the synchronized request is high; the access starts on its rising edge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.rdata_hold"]
+reason = "read data held while the acknowledge is high; cfg_rdata loads it when the synchronized acknowledge rises"
