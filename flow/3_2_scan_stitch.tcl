@@ -106,6 +106,28 @@ proc output_net {inst} {
     return $net
 }
 
+# Remove a net that nothing reads, and the ties and buffers that drive only it
+proc sweep {net} {
+    if {[llength [$net getBTerms]]} { return }
+    set drivers {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} { return }
+        lappend drivers [$iterm getInst]
+    }
+    foreach inst $drivers {
+        if {![regexp {^(TIE|HB|BUF|INV)} [[$inst getMaster] getName]]} { return }
+    }
+    set inputs {}
+    foreach inst $drivers {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} { lappend inputs [$iterm getNet] }
+        }
+        odb::dbInst_destroy $inst
+    }
+    odb::dbNet_destroy $net
+    foreach input [lsort -unique $inputs] { sweep $input }
+}
+
 # Free a scan output from the constant that the RTL drives it with
 proc free_output {name} {
     global block
@@ -113,20 +135,7 @@ proc free_output {name} {
     set old [$bterm getNet]
     if {$old eq "NULL"} { return }
     $bterm disconnect
-    if {[llength [$old getBTerms]]} { return }
-    set loads 0
-    set ties {}
-    foreach iterm [$old getITerms] {
-        if {[$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]]} {
-            lappend ties [$iterm getInst]
-        } else {
-            incr loads
-        }
-    }
-    if {$loads == 0} {
-        foreach tie $ties { odb::dbInst_destroy $tie }
-        odb::dbNet_destroy $old
-    }
+    sweep $old
 }
 
 # Stitch each chain from scan_in to scan_out
