@@ -57,10 +57,10 @@ proc read_paths {file} {
     return $paths
 }
 
-# Unit of an instance: the first level of its name
+# Unit of an instance: the first level of its name, or two for a generate block
 proc unit_of {name} {
     set name [string map {\\ ""} $name]
-    if {[regexp {^([^./]+)[./]} $name -> unit]} { return $unit }
+    if {[regexp {^(g_[^.]+\.[^./]+|[^./]+)[./]} $name -> unit]} { return $unit }
     return $name
 }
 
@@ -143,6 +143,30 @@ foreach {path slack} $paths {
         lappend parts "[lindex $stage 0] [ps [lindex $stage 1]]"
     }
     puts $channel [format "%44s slowest cells: %s" "" [join $parts ", "]]
+}
+
+# Failing endpoints by unit
+set failing_json $reports/place_${mode}_failing.json
+report_checks -path_delay max -group_path_count 100000 -slack_max 0 -format json > $failing_json
+set by_unit [dict create]
+if {$setup_failing > 0} {
+    foreach path [read_paths $failing_json] {
+        set unit [unit_of [dict get $path endpoint]]
+        set slack [dict get $path slack]
+        if {![dict exists $by_unit $unit]} { dict set by_unit $unit [list 0 0.0 0.0] }
+        lassign [dict get $by_unit $unit] count worst total
+        dict set by_unit $unit [list [incr count] [expr {min($worst, $slack)}] [expr {$total + $slack}]]
+    }
+}
+puts $channel ""
+puts $channel "Failing setup endpoints by the unit that holds them"
+puts $channel ""
+puts $channel [format "%-28s %9s %10s %10s" unit endpoints "WNS (ps)" "TNS (ps)"]
+foreach unit [lsort -command {apply {{a b} {
+        upvar by_unit by_unit
+        expr {[lindex [dict get $by_unit $a] 1] < [lindex [dict get $by_unit $b] 1] ? -1 : 1}}}} [dict keys $by_unit]] {
+    lassign [dict get $by_unit $unit] count worst total
+    puts $channel [format "%-28s %9d %10s %10s" $unit $count [ps $worst] [ps $total]]
 }
 close $channel
 
