@@ -1,0 +1,117 @@
+# Nautical-CC build
+
+include tools/tools.mk
+
+FLOW := $(BUILD)/flow
+FLOW_LOGS := $(FLOW)/logs
+SETTINGS := flow/settings.tcl
+SDC_FUNC := constraints/nautical_cc.func.sdc
+SDC_SHIFT := constraints/nautical_cc.shift.sdc
+PICTURE := doc/layout_placed.png
+
+export FLOW_OUT = $(abspath $(FLOW))
+export NETLIST = $(abspath $(SYNTH_NETLIST))
+
+.PHONY: floorplan pdn place timing picture check-floorplan early ci-flow equiv-place clean-flow
+
+floorplan: $(FLOW)/1_2_scan.odb
+pdn: $(FLOW)/2_pdn.odb
+place: $(FLOW)/3_place.odb timing
+timing: $(FLOW)/reports/place_func.rpt $(FLOW)/reports/place_shift.rpt
+picture: $(PICTURE)
+
+# A stage reruns only when the content of one of its inputs changes: each stage
+# depends on a list of its inputs' checksums, which is rewritten only when it differs.
+define checksums
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) | cmp -s - $@ || sha256sum $(filter-out FORCE,$^) > $@
+endef
+
+.SECONDARY: $(FLOW)/reports/place_func.sums $(FLOW)/reports/place_shift.sums
+
+# Run one layout script with its log, and report its time
+define run_stage
+	@mkdir -p $(FLOW_LOGS)
+	@echo "flow: $(1), log in $(FLOW_LOGS)/$(1).log"
+	@start=$$(date +%s); \
+	$(2) $(PNR_RUN) flow/$(1).tcl > $(FLOW_LOGS)/$(1).log 2>&1 \
+	  || { tail -n 30 $(FLOW_LOGS)/$(1).log; echo "flow: $(1) failed"; exit 1; }; \
+	grep -h -E '^(Floorplan|Scan|Power grid|Global placement|Detailed placement|Timing|Checks)' $(FLOW_LOGS)/$(1).log || true; \
+	echo "flow: $(1) took $$(( $$(date +%s) - start )) s"
+endef
+
+# Floorplan and scan swap
+$(FLOW)/1_1_floorplan.sums: flow/1_1_floorplan.tcl $(SETTINGS) $(SYNTH_NETLIST) FORCE
+	$(checksums)
+$(FLOW)/1_1_floorplan.odb: $(FLOW)/1_1_floorplan.sums
+	$(call run_stage,1_1_floorplan)
+
+$(FLOW)/1_2_scan.sums: flow/1_2_scan_swap.tcl $(SETTINGS) $(FLOW)/1_1_floorplan.odb FORCE
+	$(checksums)
+$(FLOW)/1_2_scan.odb: $(FLOW)/1_2_scan.sums
+	$(call run_stage,1_2_scan_swap)
+
+# Power grid
+$(FLOW)/2_pdn.sums: flow/2_pdn.tcl $(SETTINGS) $(FLOW)/1_2_scan.odb FORCE
+	$(checksums)
+$(FLOW)/2_pdn.odb: $(FLOW)/2_pdn.sums
+	$(call run_stage,2_pdn)
+
+# Placement and scan stitching
+$(FLOW)/3_1_global.sums: flow/3_1_global_place.tcl flow/timing_setup.tcl $(SETTINGS) $(SDC_FUNC) $(FLOW)/2_pdn.odb FORCE
+	$(checksums)
+$(FLOW)/3_1_global.odb: $(FLOW)/3_1_global.sums
+	$(call run_stage,3_1_global_place,SDC_FILE=$(abspath $(SDC_FUNC)))
+
+$(FLOW)/3_2_stitch.sums: flow/3_2_scan_stitch.tcl $(SETTINGS) $(FLOW)/3_1_global.odb FORCE
+	$(checksums)
+$(FLOW)/3_2_stitch.odb: $(FLOW)/3_2_stitch.sums
+	$(call run_stage,3_2_scan_stitch)
+
+$(FLOW)/3_place.sums: flow/3_3_detail_place.tcl $(SETTINGS) $(FLOW)/3_2_stitch.odb FORCE
+	$(checksums)
+$(FLOW)/3_place.odb: $(FLOW)/3_place.sums
+	$(call run_stage,3_3_detail_place)
+$(FLOW)/3_place.def $(FLOW)/3_place.v: $(FLOW)/3_place.odb
+
+# Placed timing, one session a mode
+$(FLOW)/reports/place_%.sums: flow/3_4_timing.tcl flow/timing_setup.tcl $(SETTINGS) constraints/nautical_cc.%.sdc $(FLOW)/3_place.odb FORCE
+	$(checksums)
+$(FLOW)/reports/place_%.rpt: $(FLOW)/reports/place_%.sums
+	$(call run_stage,3_4_timing,MODE=$* SDC_FILE=$(abspath constraints/nautical_cc.$*.sdc))
+	@mv $(FLOW_LOGS)/3_4_timing.log $(FLOW_LOGS)/3_4_timing_$*.log
+
+# Picture of the placed layout
+# The viewer leaves out cells smaller than a pixel, so the picture is drawn large and then reduced.
+$(PICTURE): flow/picture.tcl $(FLOW)/3_place.def
+	@echo "flow: picture of $(FLOW)/3_place.def"
+	@PICTURE_DEF=$(FLOW)/3_place.def PICTURE_PNG=$(abspath $(FLOW))/layout_placed_full.png PICTURE_WIDTH=2400 \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/picture.tcl > $(FLOW_LOGS)/picture.log 2>&1 \
+	  || { tail -n 20 $(FLOW_LOGS)/picture.log; exit 1; }
+	@convert $(FLOW)/layout_placed_full.png -resize 900x -colors 32 $@
+	@size=$$(stat -c %s $@); echo "flow: $@ is $$size bytes"; \
+	  if [ $$size -ge 300000 ]; then echo "flow: the picture is over 300 KB"; exit 1; fi
+
+# Floorplan and scan targets
+check-floorplan: $(FLOW)/3_place.def $(FLOW)/2_pdn.def
+	python3 flow/check_floorplan.py --settings $(SETTINGS) --start $(FLOW)/2_pdn.def --placed $(FLOW)/3_place.def
+
+# Constraints and taps before routing
+early: $(FLOW)/3_place.def
+	signoff run signoff/nautical_cc.toml --early $(FLOW)/3_place.def
+
+# Equivalence of the placed, stitched netlist with the RTL
+equiv-place: $(FLOW)/3_place.v
+	$(MAKE) equiv EQUIV_NETLIST=$(FLOW)/3_place.v
+
+# CI: place, then fail on an unconstrained endpoint, an unmatched constraint, an
+# illegal macro, a loose supply or a miss of the floorplan and scan targets
+ci-flow: $(FLOW)/3_place.odb
+	$(call run_stage,ci_checks,MODE=func SDC_FILE=$(abspath $(SDC_FUNC)))
+	@mv $(FLOW_LOGS)/ci_checks.log $(FLOW_LOGS)/ci_checks_func.log
+	$(call run_stage,ci_checks,MODE=shift SDC_FILE=$(abspath $(SDC_SHIFT)))
+	@mv $(FLOW_LOGS)/ci_checks.log $(FLOW_LOGS)/ci_checks_shift.log
+	@$(MAKE) --no-print-directory check-floorplan
+
+clean-flow:
+	rm -rf $(FLOW)
