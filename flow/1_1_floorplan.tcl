@@ -310,20 +310,17 @@ proc spread_pins {names edge span layer} {
 
 # Walk pins along the free spans from a start point, one pitch apart, west or east
 proc walk_pins {names spans start direction pitch layer} {
-    global dbu die_ly
+    global dbu die_lx die_ly die_ux
     set position $start
     foreach name $names {
-        set position [expr {$position + $direction * $pitch}]
         set inside 0
         while {!$inside} {
-            set inside 0
-            foreach span [lsort -real -index 0 $spans] {
-                lassign $span a b
-                if {$position >= $a + $pitch && $position <= $b - $pitch} { set inside 1; break }
-            }
-            if {$inside} { break }
             set position [expr {$position + $direction * $pitch}]
-            if {$position < 0 || $position > 1e9} { error "no room for pin $name" }
+            if {$position < $die_lx || $position > $die_ux} { error "no room on the south edge for pin $name" }
+            foreach span $spans {
+                lassign $span low high
+                if {$position >= $low + $pitch && $position <= $high - $pitch} { set inside 1 }
+            }
         }
         place_pin -pin_name $name -layer $layer \
             -location [list [expr {$position / double($dbu)}] [expr {$die_ly / double($dbu)}]] -force_to_die_boundary
@@ -354,11 +351,10 @@ spread_pins $line_pins east [lindex $east_spans 0] $pin_layer_ew
 set south_spans [free_spans south $reach]
 set middle [expr {($core_lx + $core_ux) / 2}]
 set pitch [expr {round($pin_pitch_south * $dbu)}]
-set clock_x $middle
+set clock_x ""
 foreach span $south_spans {
-    lassign $span a b
-    if {$middle >= $a && $middle <= $b} { set clock_x $middle; break }
-    set clock_x ""
+    lassign $span low high
+    if {$middle >= $low && $middle <= $high} { set clock_x $middle }
 }
 if {$clock_x eq ""} { error "the middle of the south edge is under a macro" }
 walk_pins [bus_sorted clk] $south_spans [expr {$clock_x + $pitch}] -1 $pitch $pin_layer_south

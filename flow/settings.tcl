@@ -3,10 +3,12 @@
 # Platform
 set platform $::env(FLOW_HOME)/platforms/asap7
 set tech_lef $platform/lef/asap7_tech_1x_201209.lef
-set cell_lefs [list \
-    $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef \
-    $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef \
-    $platform/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+# Threshold flavors: the ones synthesis maps to, so that repair adds no other
+set vt_flavors {L SL}
+set cell_lefs {}
+foreach vt $vt_flavors {
+    lappend cell_lefs $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
 set macro_lefs [list \
     $platform/lef/fakeregfile_128x64.lef \
     $platform/lef/fakeregfile_64x64.lef]
@@ -18,7 +20,7 @@ set site_width 0.054
 
 # Slow corner libraries
 set slow_libs {}
-foreach vt {L R SL} {
+foreach vt $vt_flavors {
     foreach group {AO_ INVBUF_ OA_ SIMPLE_} stamp {211120 220122 211120 211120} {
         lappend slow_libs $platform/lib/NLDM/asap7sc7p5t_${group}${vt}VT_SS_nldm_${stamp}.lib.gz
     }
