@@ -56,6 +56,7 @@ $(FLOW)/2_pdn.sums: flow/2_pdn.tcl $(SETTINGS) $(FLOW)/1_2_scan.odb FORCE
 	$(checksums)
 $(FLOW)/2_pdn.odb: $(FLOW)/2_pdn.sums
 	$(call run_stage,2_pdn)
+$(FLOW)/2_pdn.def: $(FLOW)/2_pdn.odb
 
 # Placement and scan stitching
 $(FLOW)/3_1_global.sums: flow/3_1_global_place.tcl flow/timing_setup.tcl $(SETTINGS) $(SDC_FUNC) $(FLOW)/2_pdn.odb FORCE
