@@ -61,6 +61,13 @@ if {[string is integer -strict $timing]} {
   lappend synthesize_options -period $timing
 } else {
   read_sdc -read_dir /opt/signoff $timing
+
+  # Count port budgets from the registers' clock edge, as sign-off does from the
+  # mean clock arrival. Without a latency at the clock pins, synthesis would move
+  # every port budget by its own estimate of the tree (about 180 ps here).
+  foreach clock [all_clocks] {
+    set_clock_latency 0 [get_property $clock sources]
+  }
 }
 
 # Keep the instantiated clock gates, also one whose enable turns out constant
