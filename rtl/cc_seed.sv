@@ -224,7 +224,6 @@ module cc_seed
 
   // Stage b: region axes and the partition choice
   logic [4:0][1:0] region_axis;
-  logic [4:0][9:0] region_width;
   logic            one_fits;
   logic            halves_lr_fit;
   logic            halves_tb_fit;
@@ -234,7 +233,6 @@ module cc_seed
   always_comb begin
     for (int r = 0; r < 5; r++) begin
       region_axis[r] = widest(a_spread[r]);
-      region_width[r] = a_spread[r][region_axis[r]];
     end
     one_fits = 1'b1;
     halves_lr_fit = 1'b1;
@@ -244,8 +242,23 @@ module cc_seed
       halves_lr_fit = halves_lr_fit & (a_spread[LEFT][x] <= a_ctx.part_t2) & (a_spread[RIGHT][x] <= a_ctx.part_t2);
       halves_tb_fit = halves_tb_fit & (a_spread[TOP][x] <= a_ctx.part_t2) & (a_spread[BOTTOM][x] <= a_ctx.part_t2);
     end
-    lr_not_wider = ((region_width[LEFT] <= region_width[TOP]) | (region_width[LEFT] <= region_width[BOTTOM]))
-                 & ((region_width[RIGHT] <= region_width[TOP]) | (region_width[RIGHT] <= region_width[BOTTOM]));
+
+    // The left and right halves are not wider when the widest of their eight
+    // spreads is at most the widest of the top and bottom ones. Every pair is
+    // compared at once, so the choice does not wait for the widest axes.
+    lr_not_wider = 1'b1;
+    for (int x = 0; x < 4; x++) begin
+      logic left_covered;
+      logic right_covered;
+      left_covered = 1'b0;
+      right_covered = 1'b0;
+      for (int y = 0; y < 4; y++) begin
+        left_covered = left_covered | (a_spread[LEFT][x] <= a_spread[TOP][y]) | (a_spread[LEFT][x] <= a_spread[BOTTOM][y]);
+        right_covered = right_covered | (a_spread[RIGHT][x] <= a_spread[TOP][y]) | (a_spread[RIGHT][x] <= a_spread[BOTTOM][y]);
+      end
+      lr_not_wider = lr_not_wider & left_covered & right_covered;
+    end
+
     if (one_fits) begin
       choice = 2'd0;
     end else if (lr_not_wider) begin
