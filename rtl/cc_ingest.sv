@@ -84,6 +84,12 @@ module cc_ingest (
   assign full_if_good = complete == 5'd15 && !slot_release;
   assign ready_next = ~(full_kept | (full_if_good & good));
 
+  // The status pulses leave for the register file across the block, so they
+  // have their own flops. Two copies of the push split the load of the entry
+  // write enables from the pointer and head logic.
+  logic push;
+  logic push_entry;
+
   // Framing registers
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -99,6 +105,8 @@ module cc_ingest (
       raw_we <= 2'b00;
       tile_accepted <= 1'b0;
       tile_dropped <= 1'b0;
+      push <= 1'b0;
+      push_entry <= 1'b0;
     end else begin
       tile_ready <= ready_next;
       beat <= beat_next;
@@ -126,6 +134,8 @@ module cc_ingest (
       raw_we[1] <= take & beat[0];
       tile_accepted <= good;
       tile_dropped <= drop;
+      push <= good;
+      push_entry <= good;
     end
   end
 
@@ -166,15 +176,12 @@ module cc_ingest (
   logic [5:0]  write_ptr;
   logic [5:0]  read_ptr;
   logic [5:0]  fill;
-  logic        push;
-
-  assign push = tile_accepted;
 
   always_ff @(posedge gated_clk) begin
     if (first_taken) begin
       tile_addr_hold <= port_addr;
     end
-    if (push) begin
+    if (push_entry) begin
       entry[write_ptr] <= tile_addr_hold;
     end
   end

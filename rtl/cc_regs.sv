@@ -83,6 +83,24 @@ module cc_regs #(
   assign cfg_part_t1 = part_t1;
   assign cfg_part_t2 = part_t2;
 
+  // Register the status pulses beside the counters, because their sources are
+  // placed far away. STATUS then trails the events by one cycle.
+  logic accepted_pulse;
+  logic dropped_pulse;
+  logic sent_pulse;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      accepted_pulse <= 1'b0;
+      dropped_pulse <= 1'b0;
+      sent_pulse <= 1'b0;
+    end else begin
+      accepted_pulse <= tile_accepted;
+      dropped_pulse <= tile_dropped;
+      sent_pulse <= line_sent;
+    end
+  end
+
   // Count status events, wrapping
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -90,9 +108,9 @@ module cc_regs #(
       sent_count <= '0;
       dropped_count <= '0;
     end else begin
-      accepted_count <= accepted_count + 12'(tile_accepted);
-      sent_count <= sent_count + 12'(line_sent);
-      dropped_count <= dropped_count + 8'(tile_dropped);
+      accepted_count <= accepted_count + 12'(accepted_pulse);
+      sent_count <= sent_count + 12'(sent_pulse);
+      dropped_count <= dropped_count + 8'(dropped_pulse);
     end
   end
 
