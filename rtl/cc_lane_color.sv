@@ -131,6 +131,7 @@ module cc_lane_color #(
   logic            saturate_c;
   logic            zero_c;
   logic [18:0]     divisor_c;
+  logic [20:0]     divisor_triple_c;
   logic [3:0][8:0] delta_c;
   logic [3:0][8:0] span_c;
 
@@ -140,6 +141,7 @@ module cc_lane_color #(
     saturate_c <= saturate_b;
     zero_c <= zero_b;
     divisor_c <= divisor_b;
+    divisor_triple_c <= {2'b00, divisor_b} + {1'b0, divisor_b, 1'b0};
     delta_c <= delta_b;
     span_c <= span_b;
     for (int b = 2; b < IB; b++) begin
@@ -150,19 +152,27 @@ module cc_lane_color #(
   // Last two quotient bits and the rebuild offset
   // The upper index bits are settled at this stage's input, so their share of
   // span * w is formed beside the last two steps and only bits 1..0 follow them.
-  logic [19:0]     step_one;
-  logic [19:0]     last_window;
+  logic [20:0]     last_window;
+  logic            step_taken;
   logic [1:0]      index_low;
   logic [IB-1:0]   index_final;
   logic [3:0][8:0] offset_final;
 
+  // Both last steps compare the unreduced window, so no subtraction sits
+  // between them. With a remainder r below d, the second step after a taken
+  // first step asks 2 * (2r + b1 - d) + b0 >= d, which is window >= 3d.
+  // Saturated and zero tiles force the index, so the bound need not hold there.
   always_comb begin
     logic signed [17:0] upper;
     logic signed [17:0] total;
-    step_one = divide_step(remainder_c, low_bits_c[1], divisor_c);
-    last_window = {step_one[18:0], low_bits_c[0]};
-    index_low[1] = ~zero_c & (saturate_c | step_one[19]);
-    index_low[0] = ~zero_c & (saturate_c | (last_window >= {1'b0, divisor_c}));
+    last_window = {remainder_c, low_bits_c};
+    step_taken = last_window[20:1] >= {1'b0, divisor_c};
+    index_low[1] = ~zero_c & (saturate_c | step_taken);
+    if (step_taken) begin
+      index_low[0] = ~zero_c & (saturate_c | (last_window >= divisor_triple_c));
+    end else begin
+      index_low[0] = ~zero_c & (saturate_c | (last_window >= {2'b00, divisor_c}));
+    end
     index_final = {index_c, index_low};
     for (int ch = 0; ch < 4; ch++) begin
       upper = 18'($signed(span_c[ch]) * $signed({1'b0, index_c, 2'b00}));
