@@ -3,7 +3,7 @@
 module nautical_cc
   import cc_pkg::*;
 #(
-  parameter int LANES = 4
+  parameter int LANES = 3
 ) (
   input  logic         clk,
   input  logic         cfg_clk,
