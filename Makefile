@@ -69,10 +69,10 @@ $(FLOW)/3_2_stitch.sums: flow/3_2_scan_stitch.tcl $(SETTINGS) $(FLOW)/3_1_global
 $(FLOW)/3_2_stitch.odb: $(FLOW)/3_2_stitch.sums
 	$(call run_stage,3_2_scan_stitch)
 
-$(FLOW)/3_place.sums: flow/3_3_detail_place.tcl $(SETTINGS) $(FLOW)/3_2_stitch.odb FORCE
+$(FLOW)/3_place.sums: flow/3_3_detail_place.tcl flow/timing_setup.tcl $(SETTINGS) $(SDC_FUNC) $(FLOW)/3_2_stitch.odb FORCE
 	$(checksums)
 $(FLOW)/3_place.odb: $(FLOW)/3_place.sums
-	$(call run_stage,3_3_detail_place)
+	$(call run_stage,3_3_detail_place,SDC_FILE=$(abspath $(SDC_FUNC)))
 $(FLOW)/3_place.def $(FLOW)/3_place.v: $(FLOW)/3_place.odb
 
 # Placed timing, one session a mode

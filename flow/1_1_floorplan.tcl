@@ -182,6 +182,8 @@ dict for {row pairs} $rows_plan {
         set orients [expr {$row eq "north" ? {MY R0} : {R180 MX}}]
         set xs [list $x [expr {$x + $west_width + $channel}]]
         foreach key $pair orient $orients macro_x $xs {
+            # A lone macro at an odd count takes the west place, pins toward its channel
+            if {$key eq ""} { continue }
             set inst [dict get $macro_by_key $key]
             set height [[$inst getMaster] getHeight]
             set macro_y [expr {$row eq "north" ? $core_uy - $height : $core_ly}]

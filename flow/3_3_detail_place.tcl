@@ -9,7 +9,17 @@ foreach lef $macro_lefs { read_lef $lef }
 foreach lib $slow_libs { read_liberty $lib }
 read_db $out/3_2_stitch.odb
 
+set sdc_file $::env(SDC_FILE)
+source [file join [file dirname [info script]] timing_setup.tcl]
 set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# Repair slew, load and fanout, then the setup paths
+# Placement alone left weak gates on wide enables (a NOR5 driving 256 bank bits, 313 ps).
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin 0
+puts "Detailed placement: repaired"
+report_worst_slack -max
 
 # Legalize, then improve wire length in place
 detailed_placement
