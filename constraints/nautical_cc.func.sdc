@@ -13,6 +13,10 @@ set_clock_uncertainty -hold 10 [get_clocks {clk cfg_clk}]
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports scan_mode]
 
+# Hold the scan inputs too. Each reaches only the scan pin of the first flop of
+# its chain, which scan_en = 0 deselects, so no value of it reaches a register.
+set_case_analysis 0 [get_ports {scan_in[*]}]
+
 # Port drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 set_load 10 [all_outputs]
