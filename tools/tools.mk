@@ -1,7 +1,7 @@
 # Nautical-CC tool rules
 
 BUILD ?= build
-LANES ?= 4
+LANES ?= 3
 THREADS ?= 4
 
 # Tool commands
