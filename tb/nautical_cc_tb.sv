@@ -836,6 +836,7 @@ module nautical_cc_tb;
 
   // Register master, four-phase on cfg_clk; returns 0 when cfg_rst_n cut the access
   real last_ack_time;
+  real last_request_time;
 
   task automatic cfg_access(input bit write, input logic [5:0] addr, input logic [31:0] wdata,
                             output logic [31:0] rdata, output bit done);
@@ -860,6 +861,7 @@ module nautical_cc_tb;
     cfg_wdata = write ? wdata : rand32();
     cfg_req = 1'b1;
     access_in_flight = 1;
+    last_request_time = $realtime;
     if (write && is_setting(addr)) begin
       write_addr = addr;
       write_data = wdata;
@@ -1302,59 +1304,81 @@ module nautical_cc_tb;
     logic [31:0] data;
     bit done;
     real release_time;
+    real access_ns;
+    real latest_ns;
+    real delay_ns;
 
-    // rst_n during a read: the read returns the value after the reset
+    // Time a plain access from request to acknowledge
     set_config(config_by_name_tuned);
-    queue_busy(40);
-    wait_source_tiles(6, 3000);
-    note("rst_n low during a read of CLUSTER_THRESHOLD");
-    @(posedge cfg_clk);
-    #1;
-    fork
-      cfg_access(0, ADDR_CLUSTER, 32'd0, data, done);
-      begin
-        #15.3;
-        pulse_rst(43.1);
-        release_time = $realtime;
-      end
-    join
-    if (!cut_access)
-      fail("the reset did not find the read in flight");
-    if (!done || data !== reset_settings.cluster)
-      fail($sformatf("read cut by rst_n: done %b data %08h, expected %08h", done, data,
-                     reset_settings.cluster));
-    if (last_ack_time < release_time)
-      fail("cfg_ack rose before rst_n was released");
-    check_register(ADDR_PARTITION, "access after the read");
-    wait_drained(20000);
-    check_status("after rst_n during a read");
+    check_register(ADDR_ID, "timed access");
+    access_ns = last_ack_time - last_request_time;
 
-    // rst_n during a write: the write lands after the reset
-    queue_busy(40);
-    wait_source_tiles(source_tiles_sent + 4, 3000);
-    note("rst_n low during a write of CLUSTER_THRESHOLD");
-    @(posedge cfg_clk);
-    #1;
-    fork
-      cfg_access(1, ADDR_CLUSTER, config_settings[config_by_name_tuned].cluster, data, done);
-      begin
-        #18.7;
-        source_pause = 1;
-        pulse_rst(44.6);
-        release_time = $realtime;
-      end
-    join
-    if (!cut_write)
-      fail("the reset did not find the write in flight");
-    if (!done)
-      fail("write cut by rst_n did not complete");
-    if (last_ack_time < release_time)
-      fail("cfg_ack rose before rst_n was released");
-    cfg_write_reg(ADDR_PARTITION, config_settings[config_by_name_tuned].partition);
-    check_register(ADDR_CLUSTER, "write across rst_n");
-    source_pause = 0;
+    // The cfg side holds cfg_ack low from its third edge with rst_n low, so a reset
+    // later than this could meet an acknowledge that was already on its way out.
+    latest_ns = access_ns - 31.0;
+    note($sformatf("request to acknowledge %0.1f ns, rst_n placed 2.0 to %0.1f ns after the request",
+                   access_ns, latest_ns));
+    if (latest_ns < 2.0)
+      fail("acknowledge too fast to place a reset inside an access");
+
+    // rst_n during reads: each returns the value after the reset
+    for (int k = 0; k < 4; k++) begin
+      set_config(config_by_name_tuned);
+      queue_busy(10);
+      wait_source_tiles(source_tiles_sent + 4, 3000);
+      delay_ns = 2.0 + (latest_ns - 2.0) * k / 3.0;
+      note($sformatf("rst_n low %0.1f ns into a read of CLUSTER_THRESHOLD", delay_ns));
+      @(posedge cfg_clk);
+      #1;
+      fork
+        cfg_access(0, ADDR_CLUSTER, 32'd0, data, done);
+        begin
+          #(delay_ns);
+          pulse_rst(43.1);
+          release_time = $realtime;
+        end
+      join
+      if (!cut_access)
+        fail("the reset did not find the read in flight");
+      if (!done || data !== reset_settings.cluster)
+        fail($sformatf("read cut by rst_n: done %b data %08h, expected %08h", done, data,
+                       reset_settings.cluster));
+      if (last_ack_time < release_time)
+        fail("cfg_ack rose before rst_n was released");
+      check_register(ADDR_PARTITION, "access after the read");
+    end
     wait_drained(20000);
-    check_status("after rst_n during a write");
+    check_status("after rst_n during reads");
+
+    // rst_n during writes: each write lands after the reset
+    for (int k = 0; k < 3; k++) begin
+      queue_busy(10);
+      wait_source_tiles(source_tiles_sent + 4, 3000);
+      delay_ns = 2.0 + (latest_ns - 2.0) * k / 2.0;
+      note($sformatf("rst_n low %0.1f ns into a write of CLUSTER_THRESHOLD", delay_ns));
+      @(posedge cfg_clk);
+      #1;
+      fork
+        cfg_access(1, ADDR_CLUSTER, config_settings[config_by_name_tuned].cluster, data, done);
+        begin
+          #(delay_ns);
+          source_pause = 1;
+          pulse_rst(44.6);
+          release_time = $realtime;
+        end
+      join
+      if (!cut_write)
+        fail("the reset did not find the write in flight");
+      if (!done)
+        fail("write cut by rst_n did not complete");
+      if (last_ack_time < release_time)
+        fail("cfg_ack rose before rst_n was released");
+      cfg_write_reg(ADDR_PARTITION, config_settings[config_by_name_tuned].partition);
+      check_register(ADDR_CLUSTER, "write across rst_n");
+      source_pause = 0;
+    end
+    wait_drained(20000);
+    check_status("after rst_n during writes");
 
     // cfg_rst_n during a write and during a read; the clk side keeps running
     queue_busy(60);
@@ -1569,6 +1593,7 @@ module nautical_cc_tb;
     write_addr = '0;
     write_data = '0;
     last_ack_time = 0.0;
+    last_request_time = 0.0;
     sink_stall_percent = 0;
     sink_burst_percent = 0;
     sink_burst_left = 0;
