@@ -119,14 +119,20 @@ With the change the cell count fell by 307 at LANES = 3 (114,884 to 114,577).
 Checks
 ------
 
-At LANES = 4, the default of the RTL, the synthesized netlist was proved equal
-to the RTL with scan held off and ``scan_out`` removed from both sides. A copy
-with the NOR2 that drives ``tile_ready`` changed to a NAND2 was found different
-at ``tile_ready``, and a copy with an inner NOR2 changed ended without a proof,
-which also fails the rule. The early sign-off check (lock, sdc, constrained,
-exceptions) passed in both modes on the LANES = 4 netlist. The crossing check
-passed in both modes on an unplaced copy of the same netlist. The log excerpts are
-kept with the tool files.
+The RTL was then set to LANES = 3 (commit 3cbae80, which also holds small
+changes to ingest, seeding, the registers and the lane divider). Its netlist has
+116,107 cells (115,802 without buffers and ties), 20,408 registers and 29.6% SLVT,
+and meets the clock by the estimate with 0 ps to spare. It was proved equal to the
+RTL with scan held off and ``scan_out`` removed from both sides. The early
+sign-off check (lock, sdc, constrained, exceptions) passed in both modes on it,
+and on the placed and stitched design of the layout flow. The crossing check
+passed in both modes on an unplaced copy of the LANES = 4 netlist, and in
+functional mode on the stitched layout, where shift mode only shifts the chains.
 
-Not run: layout, hold, the fast corner, and synthesis at high effort. The
-LANES = 3 and 5 netlists were not checked for equivalence.
+At LANES = 4 the synthesized netlist was also proved equal to the RTL. A copy with
+the NOR2 that drives ``tile_ready`` changed to a NAND2 was found different at
+``tile_ready``, and a copy with an inner NOR2 changed ended without a proof, which
+also fails the rule. The log excerpts are kept with the tool files.
+
+Not run: layout timing, hold, the fast corner, and synthesis at high effort. The
+LANES = 5 netlist was not checked for equivalence.
