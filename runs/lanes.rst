@@ -119,8 +119,8 @@ With the change the cell count fell by 307 at LANES = 3 (114,884 to 114,577).
 Checks
 ------
 
-The RTL was then set to LANES = 3 (commit 3cbae80, which also holds small
-changes to ingest, seeding, the registers and the lane divider). Its netlist has
+The RTL was then set to LANES = 3 in commit 3cbae80, after small changes to
+ingest, seeding, the registers and the lane divider. Its netlist has
 116,107 cells (115,802 without buffers and ties), 20,408 registers and 29.6% SLVT,
 and meets the clock by the estimate with 0 ps to spare. It was proved equal to the
 RTL with scan held off and ``scan_out`` removed from both sides. The early
