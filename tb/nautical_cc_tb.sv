@@ -433,7 +433,7 @@ module nautical_cc_tb;
   int lines_checked;
   int tile_sequence;
 
-  // Settings epochs: every settings write opens one
+  // Settings epochs, one for every settings write
   settings_t epoch_settings [$];
   int epoch_started;
   int epoch_done;
@@ -834,7 +834,8 @@ module nautical_cc_tb;
     repeat (count) tick();
   endtask
 
-  // Register master, four-phase on cfg_clk; returns 0 when cfg_rst_n cut the access
+  // Register master, four-phase on cfg_clk. It drops the request like the block when cfg_rst_n
+  // asserts, and then returns with done low.
   real last_ack_time;
   real last_request_time;
 
@@ -1064,7 +1065,7 @@ module nautical_cc_tb;
       fail("line_valid high with no tile outstanding");
   endtask
 
-  // Settings change with flat tiles on the port; see predict_config
+  // Change the settings while flat tiles are on the port, see predict_config
   task automatic switch_in_traffic(int config_index);
     int start;
     start = source_tiles_sent + source_queue.size() + int'(source_busy);
@@ -1190,7 +1191,7 @@ module nautical_cc_tb;
     for (int a = 1; a <= 3; a++)
       check_register(6'(a), "after second pattern");
 
-    // Read-only and unmapped addresses; address 5 is reserved and never touched
+    // Read-only and unmapped addresses, leaving the reserved address 5 alone
     cfg_write_reg(ADDR_ID, 32'hffff_ffff);
     cfg_write_reg(ADDR_STATUS, 32'hffff_ffff);
     check_register(ADDR_ID, "ID after a write");
@@ -1380,7 +1381,9 @@ module nautical_cc_tb;
     wait_drained(20000);
     check_status("after rst_n during writes");
 
-    // cfg_rst_n during a write and during a read; the clk side keeps running
+    // cfg_rst_n during a write and during a read, with the clk side running on. The cut write
+    // carries the value already in the register, so the lines around it stay checkable whether
+    // or not it lands.
     queue_busy(60);
     wait_source_tiles(source_tiles_sent + 4, 3000);
     note("cfg_rst_n low during a write");
