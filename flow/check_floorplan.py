@@ -338,6 +338,29 @@ def check_chains(design, directions, settings):
         clock_cache[net] = result
         return result
 
+    buffer_cell = re.compile(r"^(BUF|HB|INV)")
+
+    # Sinks of a net, looking through the buffers and inverters that repair adds
+    def scan_sinks(net, depth=0):
+        found = []
+        for component, pin in nets.get(net, []):
+            if component == "PIN":
+                continue
+            master = components[component]["master"]
+            if buffer_cell.match(master) and pin == "A" and depth < 16:
+                found += scan_sinks(pins_of[component].get("Y"), depth + 1)
+            else:
+                found.append((component, pin))
+        return found
+
+    # Nets from which a net is reached through buffers and inverters
+    def upstream_nets(net, depth=0):
+        result = {net}
+        source = driver(net)
+        if source and source[0] != "PIN" and buffer_cell.match(components[source[0]]["master"]) and depth < 16:
+            result |= upstream_nets(pins_of[source[0]].get("A"), depth + 1)
+        return result
+
     sync = re.compile(settings["scan_sync_pattern"])
     enable_net = pins_of["PIN"].get(settings["scan_enable"])
     count = int(settings["scan_chains"])
@@ -348,14 +371,19 @@ def check_chains(design, directions, settings):
         net = pins_of["PIN"].get(f"scan_in[{chain}]")
         flops = []
         while net is not None and len(flops) <= len(components):
-            sinks = [component for component, pin in nets.get(net, []) if component != "PIN" and pin == "SI"]
+            sinks = [component for component, pin in scan_sinks(net) if pin == "SI"]
             if len(sinks) != 1:
                 break
             flops.append(sinks[0])
             net = pins_of[sinks[0]].get("QN")
         gate = driver(pins_of["PIN"].get(f"scan_out[{chain}]"))
-        gated = (gate is not None and gate[0] != "PIN" and components[gate[0]]["master"].startswith("AND2")
-                 and sorted(str(pins_of[gate[0]].get(pin)) for pin in ("A", "B")) == sorted([str(net), str(enable_net)]))
+        if gate is not None and gate[0] != "PIN" and not components[gate[0]]["master"].startswith("AND2"):
+            gate = None
+        gated = False
+        if gate is not None:
+            # Look back through repair buffers from both gate inputs
+            inputs = [upstream_nets(pins_of[gate[0]].get(pin)) for pin in ("A", "B")]
+            gated = any(net in first and enable_net in second for first, second in (inputs, inputs[::-1]))
         check(bool(flops) and gated, f"chain {chain}: scan_in[{chain}] through {len(flops)} flops, "
               f"then an AND with {settings['scan_enable']}, to scan_out[{chain}]")
         want = "clk" if chain < clk_chains else "cfg_clk"
