@@ -110,8 +110,13 @@ module cc_outq (
     end
   end
 
+  // Clear the port registers on reset, so no output is unknown before the first line
   always_ff @(posedge clk) begin
-    if (take) begin
+    if (rst) begin
+      line_data <= '0;
+      line_addr <= '0;
+      line_last <= 1'b0;
+    end else if (take) begin
       line_data <= entry_data[out_pair];
       line_addr <= addr_head;
       line_last <= (out_beat == 2'd3);
