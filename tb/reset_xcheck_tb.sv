@@ -77,9 +77,11 @@ module reset_xcheck_tb;
   end
 
   // Control outputs must be known from the third edge in reset on
+  // A register cleared at the third edge is seen here at the fourth, since the
+  // check samples each edge before its own updates.
   always @(posedge clk) begin
     clk_low_edges = (rst_n === 1'b0) ? clk_low_edges + 1 : clk_low_edges;
-    if (clk_low_edges >= 3) begin
+    if (clk_low_edges >= 4) begin
       checked_edges++;
       if ($isunknown({tile_ready, line_valid, line_last})) begin
         errors++;
@@ -96,7 +98,7 @@ module reset_xcheck_tb;
 
   always @(posedge cfg_clk) begin
     cfg_low_edges = (cfg_rst_n === 1'b0) ? cfg_low_edges + 1 : cfg_low_edges;
-    if (cfg_low_edges >= 3 && $isunknown(cfg_ack)) begin
+    if (cfg_low_edges >= 4 && $isunknown(cfg_ack)) begin
       errors++;
       if (errors < 20)
         $display("ERROR %0.3f ns: cfg_ack %b", $realtime, cfg_ack);
