@@ -113,6 +113,7 @@ ci-flow: $(FLOW)/3_place.odb
 	$(call run_stage,ci_checks,MODE=shift SDC_FILE=$(abspath $(SDC_SHIFT)))
 	@mv $(FLOW_LOGS)/ci_checks.log $(FLOW_LOGS)/ci_checks_shift.log
 	@$(MAKE) --no-print-directory check-floorplan
+	python3 flow/check_slvt.py $(FLOW)/3_place.def
 
 clean-flow:
 	rm -rf $(FLOW)
