@@ -497,10 +497,17 @@ module cc_refine
   assign result0 = keep ? bank_ep[result_bank][result_part][0][8*result_channel +: 8] : value0;
   assign result1 = keep ? bank_ep[result_bank][result_part][1][8*result_channel +: 8] : value1;
 
+  // Write the solved byte at a constant offset. A write at a variable bit
+  // offset reads in Yosys as a shift by a negative amount, which its Verilog
+  // output turns into a part-select that Verilator evaluates as unshifted.
   always_comb begin
     tile_ep = bank_ep[result_bank];
-    tile_ep[result_part][0][8*result_channel +: 8] = result0;
-    tile_ep[result_part][1][8*result_channel +: 8] = result1;
+    for (int ch = 0; ch < 4; ch++) begin
+      if (result_channel == 2'(ch)) begin
+        tile_ep[result_part][0][8*ch +: 8] = result0;
+        tile_ep[result_part][1][8*ch +: 8] = result1;
+      end
+    end
   end
 
   // Overwrite the incoming endpoints in place. A partition is solved only after
