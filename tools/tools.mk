@@ -9,6 +9,7 @@ SYNTH := gatesyn
 PNR_RUN = laypnr -no_init -no_splash -exit -threads $(THREADS)
 SIM := poppy sim
 SIM_VERILATE := poppy verilate
+CELL_MODELS := gatesyn models
 EQUIV := eqcheck
 
 RTL_FILES := rtl/cc_pkg.sv $(filter-out rtl/cc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
