@@ -12,13 +12,19 @@ PICTURE := doc/layout_placed.png
 export FLOW_OUT = $(abspath $(FLOW))
 export NETLIST = $(abspath $(SYNTH_NETLIST))
 
-.PHONY: floorplan pdn place timing picture check-floorplan early ci-flow equiv-place clean-flow
+.PHONY: floorplan pdn place timing picture check-floorplan early ci-flow equiv-place clean-flow \
+	cts route final gds clock-report
 
 floorplan: $(FLOW)/1_2_scan.odb
 pdn: $(FLOW)/2_pdn.odb
 place: $(FLOW)/3_place.odb timing
 timing: $(FLOW)/reports/place_func.rpt $(FLOW)/reports/place_shift.rpt
 picture: $(PICTURE)
+cts: $(FLOW)/4_cts.odb
+	@$(MAKE) --no-print-directory clock-report CLOCK_STAGE=4_cts CLOCK_PARASITICS=placement
+route: $(FLOW)/5_route.odb
+final: $(FLOW)/6_final.odb
+gds: $(FLOW)/6_final.gds
 
 # A stage reruns only when the content of one of its inputs changes: each stage
 # depends on a list of its inputs' checksums, which is rewritten only when it differs.
@@ -27,7 +33,7 @@ define checksums
 	@sha256sum $(filter-out FORCE,$^) | cmp -s - $@ || sha256sum $(filter-out FORCE,$^) > $@
 endef
 
-.SECONDARY: $(FLOW)/reports/place_func.sums $(FLOW)/reports/place_shift.sums
+.SECONDARY: $(FLOW)/reports/place_func.sums $(FLOW)/reports/place_shift.sums $(FLOW)/4_1_cts.odb $(FLOW)/5_1_grt.odb
 
 # Run one layout script with its log, and report its time
 define run_stage
@@ -36,7 +42,7 @@ define run_stage
 	@start=$$(date +%s); \
 	$(2) $(PNR_RUN) flow/$(1).tcl > $(FLOW_LOGS)/$(1).log 2>&1 \
 	  || { tail -n 30 $(FLOW_LOGS)/$(1).log; echo "flow: $(1) failed"; exit 1; }; \
-	grep -h -E '^(Floorplan|Scan|Power grid|Global placement|Detailed placement|Timing|Checks)' $(FLOW_LOGS)/$(1).log || true; \
+	grep -h -E '^(Floorplan|Scan|Power grid|Global placement|Detailed placement|Timing|Checks|Clock tree|Repair|Global route|Detailed route|Final|Clock report)' $(FLOW_LOGS)/$(1).log || true; \
 	echo "flow: $(1) took $$(( $$(date +%s) - start )) s"
 endef
 
@@ -81,6 +87,57 @@ $(FLOW)/reports/place_%.sums: flow/3_4_timing.tcl flow/timing_setup.tcl $(SETTIN
 $(FLOW)/reports/place_%.rpt: $(FLOW)/reports/place_%.sums
 	$(call run_stage,3_4_timing,MODE=$* SDC_FILE=$(abspath constraints/nautical_cc.$*.sdc))
 	@mv $(FLOW_LOGS)/3_4_timing.log $(FLOW_LOGS)/3_4_timing_$*.log
+
+# Clock tree and its repair, timed in both modes at both corners
+MODES := SDC_FUNC=$(abspath $(SDC_FUNC)) SDC_SHIFT=$(abspath $(SDC_SHIFT))
+
+$(FLOW)/4_1_cts.sums: flow/4_1_clock_tree.tcl flow/timing_setup.tcl $(SETTINGS) $(SDC_FUNC) $(SDC_SHIFT) $(FLOW)/3_place.odb FORCE
+	$(checksums)
+$(FLOW)/4_1_cts.odb: $(FLOW)/4_1_cts.sums
+	$(call run_stage,4_1_clock_tree,$(MODES))
+
+$(FLOW)/4_cts.sums: flow/4_2_repair.tcl flow/timing_setup.tcl $(SETTINGS) $(SDC_FUNC) $(SDC_SHIFT) $(FLOW)/4_1_cts.odb FORCE
+	$(checksums)
+$(FLOW)/4_cts.odb: $(FLOW)/4_cts.sums
+	$(call run_stage,4_2_repair,$(MODES))
+
+# Global and detailed route
+$(FLOW)/5_1_grt.sums: flow/5_1_global_route.tcl flow/timing_setup.tcl $(SETTINGS) $(SDC_FUNC) $(SDC_SHIFT) $(FLOW)/4_cts.odb FORCE
+	$(checksums)
+$(FLOW)/5_1_grt.odb: $(FLOW)/5_1_grt.sums
+	$(call run_stage,5_1_global_route,$(MODES))
+
+$(FLOW)/5_route.sums: flow/5_2_detail_route.tcl flow/timing_setup.tcl $(SETTINGS) $(SDC_FUNC) $(SDC_SHIFT) $(FLOW)/5_1_grt.odb FORCE
+	$(checksums)
+$(FLOW)/5_route.odb: $(FLOW)/5_route.sums
+	$(call run_stage,5_2_detail_route,$(MODES))
+
+# Fill, final database, DEF, netlist and extracted timing
+$(FLOW)/6_final.sums: flow/6_1_final.tcl flow/timing_setup.tcl $(SETTINGS) $(SDC_FUNC) $(SDC_SHIFT) $(FLOW)/5_route.odb FORCE
+	$(checksums)
+$(FLOW)/6_final.odb: $(FLOW)/6_final.sums
+	$(call run_stage,6_1_final,$(MODES))
+$(FLOW)/6_final.def $(FLOW)/6_final.v $(FLOW)/6_final.spef $(FLOW)/6_gds_inputs.txt: $(FLOW)/6_final.odb
+
+# GDS of the final DEF, with the cells' layouts merged in
+$(FLOW)/6_final_gds.sums: flow/6_2_merge_gds.py $(FLOW)/6_gds_inputs.txt $(FLOW)/6_final.def FORCE
+	$(checksums)
+$(FLOW)/6_final.gds: $(FLOW)/6_final_gds.sums
+	@echo "flow: GDS merge, log in $(FLOW_LOGS)/6_2_merge_gds.log"
+	@start=$$(date +%s); \
+	klayout -zz -rd input_file=$(abspath $(FLOW))/6_gds_inputs.txt -rd output_file=$(abspath $@) \
+	  -r flow/6_2_merge_gds.py > $(FLOW_LOGS)/6_2_merge_gds.log 2>&1 \
+	  || { tail -n 20 $(FLOW_LOGS)/6_2_merge_gds.log; rm -f $@; echo "flow: GDS merge failed"; exit 1; }; \
+	grep -h '^GDS merge' $(FLOW_LOGS)/6_2_merge_gds.log; \
+	echo "flow: GDS merge took $$(( $$(date +%s) - start )) s"
+
+# Clock insertion and skew at every register and register file clock pin, at both
+# corners; fails on a miss. CLOCK_INSERTION_LIMIT and CLOCK_SKEW_LIMIT override the
+# settings' limits.
+CLOCK_STAGE ?= 6_final
+CLOCK_PARASITICS ?= $(abspath $(FLOW))/6_final.spef
+clock-report: $(FLOW)/$(CLOCK_STAGE).odb
+	$(call run_stage,report_clock,SDC_FUNC=$(abspath $(SDC_FUNC)) CLOCK_STAGE=$(CLOCK_STAGE) CLOCK_PARASITICS=$(CLOCK_PARASITICS))
 
 # Picture of the placed layout
 # The viewer leaves out cells smaller than a pixel, so the picture is drawn large and then reduced.

@@ -12,7 +12,13 @@ foreach vt $vt_flavors {
 set macro_lefs [list \
     $platform/lef/fakeregfile_128x64.lef \
     $platform/lef/fakeregfile_64x64.lef]
+set cell_gds {}
+foreach vt $vt_flavors {
+    lappend cell_gds $platform/gds/asap7sc7p5t_28_${vt}_220121a.gds
+}
+set layer_tech $platform/KLayout/asap7.lyt
 set rc_script $platform/setRC.tcl
+set extraction_rules $platform/rcx_patterns.rules
 set track_script $platform/openRoad/make_tracks.tcl
 set site asap7sc7p5t
 set row_height 0.27
@@ -26,7 +32,16 @@ foreach vt $vt_flavors {
     }
     lappend slow_libs $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}VT_SS_nldm_220123.lib
 }
-lappend slow_libs $platform/lib/NLDM/fakeregfile_128x64.lib $platform/lib/NLDM/fakeregfile_64x64.lib
+set macro_libs [list $platform/lib/NLDM/fakeregfile_128x64.lib $platform/lib/NLDM/fakeregfile_64x64.lib]
+lappend slow_libs {*}$macro_libs
+
+# Fast corner libraries
+# The register files have a typical view only, so both corners share it.
+set fast_libs {}
+foreach lib [lrange $slow_libs 0 end-[llength $macro_libs]] {
+    lappend fast_libs [string map {_SS_ _FF_} $lib]
+}
+lappend fast_libs {*}$macro_libs
 
 # Outline
 set utilization 0.54
@@ -80,3 +95,31 @@ set macro_m5_pitch 2.4
 set macro_grid_halo 1.0
 set cut_pitch_m6_m7 0.078
 set cut_pitch_m8_m9 0.114
+
+# Clock tree
+# Clock wires are estimated on M5, where the tree is routed, rather than by the platform's average.
+set clock_wire_layer M5
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set clock_root_buffer BUFx24_ASAP7_75t_SL
+set clock_max_skew 40
+set macro_gate_master ICGx4_ASAP7_75t_SL
+set clock_insertion_limit 350
+set clock_skew_limit 80
+
+# Post-tree repair
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+set hold_margin 5
+set setup_margin 0
+
+# Routing
+set layer_adjustment 0.25
+
+# Register files have no layout, so the merge keeps their LEF pins and leaves them as black boxes
+set gds_allow_empty {fakeregfile_.*}
+
+# Fill
+# Each gap takes fill of the flavor of the cells beside it, so every flavor needs its own.
+set fill_masters {}
+foreach vt $vt_flavors {
+    lappend fill_masters FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}

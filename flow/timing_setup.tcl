@@ -1,6 +1,30 @@
-# Timing setup for one mode
+# Timing setup
 
-# The mode's constraints carry the clocks, uncertainty, port budgets and derates.
-read_sdc $sdc_file
+# Read the constraints of one mode, or of every mode at both corners
+# The scenes need the fast libraries, which only the stages from the clock tree on read.
+if {[info exists timing_modes]} {
+    foreach {mode file} $timing_modes {
+        read_sdc -mode $mode $file
+    }
+    foreach {mode file} $timing_modes {
+        define_scene ${mode}_slow -mode $mode -liberty $slow_libs
+        define_scene ${mode}_fast -mode $mode -liberty $fast_libs
+    }
+} else {
+    read_sdc $sdc_file
+}
 source $rc_script
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx*}
+
+# Print setup and hold slack of every scene, in ps
+proc report_scenes {label} {
+    foreach scene [sta::scenes] {
+        set name [$scene name]
+        set figures {}
+        foreach kind {max min} {
+            lappend figures [expr {[sta::worst_slack_scene $scene $kind] * 1e12}] \
+                [expr {[sta::total_negative_slack_scene_cmd $scene $kind] * 1e12}]
+        }
+        puts [format "%s: %-10s setup WNS %7.1f TNS %9.1f, hold WNS %7.1f TNS %9.1f ps" $label $name {*}$figures]
+    }
+}
