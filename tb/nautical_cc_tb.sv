@@ -13,6 +13,10 @@ module nautical_cc_tb;
   localparam logic [5:0] ADDR_PARTITION = 6'd3;
   localparam logic [5:0] ADDR_STATUS = 6'd4;
 
+  // cfg_clk edges at which cfg_ack must still be high after cfg_req changes:
+  // the input register, the request level and two synchronizer stages back
+  localparam int MIN_ACK_EDGES = 4;
+
   localparam int KIND_FLAT = 0;
   localparam int KIND_QUADRANT_FLAT = 1;
   localparam int KIND_RAMP = 2;
@@ -842,6 +846,7 @@ module nautical_cc_tb;
   task automatic cfg_access(input bit write, input logic [5:0] addr, input logic [31:0] wdata,
                             output logic [31:0] rdata, output bit done);
     int waited;
+    bit reset_seen;
     done = 0;
     rdata = 32'd0;
 
@@ -914,8 +919,11 @@ module nautical_cc_tb;
     cfg_addr = 6'(rand32());
     cfg_wdata = rand32();
     waited = 0;
+    reset_seen = 0;
     while (1) begin
       @(posedge cfg_clk);
+      if (rst_n !== 1'b1 || cfg_rst_n !== 1'b1)
+        reset_seen = 1;
       if (cfg_ack !== 1'b1)
         break;
       waited++;
@@ -924,6 +932,11 @@ module nautical_cc_tb;
         return;
       end
     end
+
+    // Check that the fall took the round trip through both synchronizers
+    if (!reset_seen && waited < MIN_ACK_EDGES)
+      fail($sformatf("cfg_ack low at cfg_clk edge %0d after cfg_req fell, before the fall could cross to clk and back",
+                     waited + 1));
     done = 1;
   endtask
 
