@@ -38,6 +38,14 @@ echo "scan_shift: cell models from $(grep -vc fakeregfile "$LIBRARIES") Liberty 
 $CELL_MODELS $(grep -v fakeregfile "$LIBRARIES" | sed 's/^/--lib /') -o "$BUILD_DIR/cells.v" \
   > "$BUILD_DIR/models.log" 2>&1 || fail "cell models failed, see $BUILD_DIR/models.log"
 
+# Model every other clock gate size as the modelled one, since they differ
+# only in drive strength and threshold voltage
+for cell in $(grep -oE '^ *ICG[A-Za-z0-9_]+' "$NETLIST" | sort -u); do
+  [ "$cell" = ICGx1_ASAP7_75t_L ] && continue
+  printf 'module %s (input CLK, input ENA, input SE, output GCLK);\n' "$cell"
+  printf '  ICGx1_ASAP7_75t_L u_cell (.CLK(CLK), .ENA(ENA), .SE(SE), .GCLK(GCLK));\nendmodule\n'
+done > "$BUILD_DIR/clock_gates.v"
+
 # Read each chain's length from the stitch log
 lengths=()
 total=0
@@ -58,6 +66,7 @@ echo "scan_shift: $flops scan flops in $NETLIST"
 files="$BUILD_DIR/files.f"
 {
   echo "$BUILD_DIR/cells.v"
+  echo "$BUILD_DIR/clock_gates.v"
   ls models/*.v
   echo "$NETLIST"
   echo tb/scan_shift_tb.sv
