@@ -20,7 +20,7 @@ least squares. Every lane then quantizes the tile under its own split of the
 error. The lane with the smallest error wins, and its encoding is sent.
 
 The top module is ``nautical_cc``. Its parameter ``LANES`` (3 to 5, default
-4) sets the number of lanes, which is also the number of modes tried for each
+3, set from the first synthesis as below) sets the number of lanes, which is also the number of modes tried for each
 tile. Throughput does not depend on it. The register port runs on its own
 10 ns clock ``cfg_clk``, which is asynchronous to ``clk``. The ports and
 registers are specified in *Nautical-CC interface*, and the clocks, resets,
@@ -782,6 +782,19 @@ macros cover about 18% of the core. The outline is fixed from the first
 synthesis's cell area. If the count stays near the 62,500 estimate, the
 cell area grows by about a quarter and the starting utilization in this
 outline would be about 63%.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ce10e80. The first synthesis counted 114,577,
+134,351 and 153,148 cells at ``LANES`` = 3, 4 and 5 (run record *Lane count
+at first synthesis*), so ``LANES`` is 3, with 15 macros. The frozen RTL
+synthesizes to 114,890 cells and 14,455 um2 of standard cells, with
+3,698.5 um2 of macros. After the scan swap the cells take 16,018 um2, and at
+54% the outline is 234.5 x 156.6 um (aspect 1.497). That is 2.3 times the
+planned cell count and 1.7 times the planned core area, because each lane
+takes about 19,000 cells and each refinement pass about 15,000. A later RTL
+change needs a reason from a report, a review or a failing test.
 
 SRAM read window
 ----------------

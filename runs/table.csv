@@ -4,3 +4,4 @@ place-02,2026-12-22,33343de,detailed placement,-0.155,-2.182,-0.010,,,19073
 place-03,2026-12-22,cffb025,detailed placement,-0.153,-0.746,-0.010,,,19179
 place-04,2026-12-22,49b6f5f,detailed placement,+0.041,0.000,-0.010,,,16605
 mutants-01,2026-12-22,dddb14f,function checks,,,,,,
+freeze,2026-12-22,ce10e80,detailed placement,,,,,,16018
