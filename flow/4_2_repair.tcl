@@ -22,6 +22,7 @@ foreach mode {func shift} {
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement
+read_modes_again
 report_scenes "Repair before"
 
 # Repair slew, load and setup

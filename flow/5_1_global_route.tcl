@@ -27,11 +27,12 @@ puts "Global route: routed"
 
 # Time on the global routes, and repair what the wires changed
 estimate_parasitics -global_routing
+read_modes_again
 report_scenes "Global route"
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $route_hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/reports/congestion_repair.rpt
 check_placement

@@ -18,24 +18,69 @@ foreach mode {func shift} {
     set_propagated_clock [all_clocks]
 }
 
-# Route on the guides, M2 to M7
-set_routing_layers -signal $signal_layers -clock $clock_layers
-lassign [split $signal_layers -] bottom_layer top_layer
-detailed_route -output_drc $out/reports/route_drc.rpt -bottom_routing_layer $bottom_layer \
-    -top_routing_layer $top_layer -spread_off_track -verbose 1
-report_wire_length -summary
-
-# Count what the router left
-set violations 0
-set channel [open $out/reports/route_drc.rpt]
-while {[gets $channel line] >= 0} {
-    if {[string match "violation type:*" $line]} { incr violations }
+# Count the violations that a route left
+proc violations {file} {
+    set count 0
+    set channel [open $file]
+    while {[gets $channel line] >= 0} {
+        if {[string match "violation type:*" $line]} { incr count }
+    }
+    close $channel
+    return $count
 }
-close $channel
-puts "Detailed route: $violations violations left, listed in reports/route_drc.rpt"
+
+# Route on the guides, then again from what is left while that gains
+# The router stops once its count no longer falls, and a new start from the routed
+# wires has cleared the last few markers at register file pins.
+proc route {label} {
+    global out signal_layers route_passes
+    lassign [split $signal_layers -] bottom_layer top_layer
+    set drc_report $out/reports/route_drc.rpt
+    set left -1
+    for {set pass 1} {$pass <= $route_passes} {incr pass} {
+        detailed_route -output_drc $drc_report -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
+        set before $left
+        set left [violations $drc_report]
+        puts "Detailed route: $left violations left after $label pass $pass"
+        if {$left == 0 || ($before >= 0 && $left >= $before)} { break }
+    }
+    return $left
+}
+
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set left [route route]
+write_db $out/5_route.odb
+# Time the extracted route in every scene
+extract_parasitics -ext_model_file $extraction_rules -allow_connection_faults
+write_spef $out/5_route.spef
+read_spef $out/5_route.spef
+read_modes_again
+report_scenes "Detailed route"
+
+# Mend hold on the extracted wires, then route the new buffers
+# The global routes' estimate read a long scan input wire 13 ps slower than
+# extraction, which left that input short of hold.
+set worst_hold 1.0
+foreach scene [sta::scenes] {
+    set worst_hold [expr {min($worst_hold, [sta::worst_slack_scene $scene min])}]
+}
+if {$worst_hold < 0} {
+    unset_dont_use $hold_cells
+    global_route -start_incremental
+    repair_timing -hold -hold_margin $hold_margin
+    detailed_placement
+    global_route -end_incremental
+    set left [route "hold repair"]
+    extract_parasitics -ext_model_file $extraction_rules -allow_connection_faults
+    write_spef $out/5_route.spef
+    read_spef $out/5_route.spef
+    read_modes_again
+    report_scenes "Detailed route after hold repair"
+    write_db $out/5_route.odb
+}
+report_wire_length -summary
+puts "Detailed route: $left violations left, listed in reports/route_drc.rpt"
 
 # Check antennas
 set antennas [check_antennas -report_file $out/reports/antenna.rpt]
 puts "Detailed route: $antennas antenna violations"
-
-write_db $out/5_route.odb

@@ -45,6 +45,7 @@ foreach mode {func shift} {
 extract_parasitics -ext_model_file $extraction_rules -allow_connection_faults
 write_spef $out/6_final.spef
 read_spef $out/6_final.spef
+read_modes_again
 report_scenes "Final"
 
 # Report timing, design rules and the cells by threshold flavor
@@ -62,14 +63,19 @@ foreach scene [sta::scenes] {
 }
 set counts [dict create]
 set total 0
+set area 0.0
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 foreach inst [[ord::get_db_block] getInsts] {
-    set name [[$inst getMaster] getName]
-    if {[[$inst getMaster] isBlock] || $name eq $tap_master || $name in $fill_masters} { continue }
+    set master [$inst getMaster]
+    set name [$master getName]
+    if {[$master isBlock] || $name eq $tap_master || $name in $fill_masters} { continue }
     incr total
+    set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
     dict incr counts [regsub {^.*_ASAP7_75t_} $name ""]
 }
 puts $report ""
-puts $report "Cells by flavor, without taps, fill and register files: $total"
+puts $report [format "Cells without taps, fill and register files: %d, %.0f um2" $total $area]
+puts [format "Final: %d cells, %.0f um2 without taps, fill and register files" $total $area]
 dict for {flavor count} $counts {
     puts $report [format "  %-4s %7d %5.1f%%" $flavor $count [expr {100.0 * $count / $total}]]
 }

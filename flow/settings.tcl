@@ -109,10 +109,14 @@ set clock_skew_limit 80
 # Post-tree repair
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set hold_margin 5
+# Extraction read hold up to 9 ps below the global route's estimate at the scan inputs,
+# so the repair on the global routes keeps a wider margin.
+set route_hold_margin 10
 set setup_margin 0
 
 # Routing
 set layer_adjustment 0.25
+set route_passes 3
 
 # Register files have no layout, so the merge keeps their LEF pins and leaves them as black boxes
 set gds_allow_empty {fakeregfile_.*}

@@ -28,3 +28,16 @@ proc report_scenes {label} {
         puts [format "%s: %-10s setup WNS %7.1f TNS %9.1f, hold WNS %7.1f TNS %9.1f ps" $label $name {*}$figures]
     }
 }
+
+# Read every mode's constraints again once the wires are known
+# The port budgets refer to the register nearest the mean clock arrival, which the
+# SDC picks while it is read. Read before the wires, it picked a register 3 ps off
+# the mean, and the repair then left a scan input 4 ps short of hold.
+proc read_modes_again {} {
+    global timing_modes
+    foreach {mode file} $timing_modes {
+        read_sdc -mode $mode $file
+        set_mode $mode
+        set_propagated_clock [all_clocks]
+    }
+}
