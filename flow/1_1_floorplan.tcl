@@ -145,6 +145,22 @@ set m4_grid [$block findTrackGrid [[ord::get_db_tech] findLayer $pin_layer_ew]]
 set m4_first [lindex [$m4_grid getGridY] 0]
 set m4_pitch [expr {[lindex [$m4_grid getGridY] 1] - $m4_first}]
 
+# M5 tracks, which reach the register file pins from above
+# An R0 or MX macro whose pin edge lies just outside an M5 track leaves the
+# router one landing track inside the pin and the next beside the macro's M4
+# supply rails (599 markers at u_raw1 and u_raw3), so the east macro of each
+# pair is moved east until its pin edge lies 12 nm east of a track.
+set m5_grid [$block findTrackGrid [[ord::get_db_tech] findLayer M5]]
+set m5_first [lindex [$m5_grid getGridX] 0]
+set m5_pitch [expr {[lindex [$m5_grid getGridX] 1] - $m5_first}]
+set pin_edge_offset [expr {round(0.012 * $dbu)}]
+
+proc pin_edge_x {x} {
+    global m5_first m5_pitch pin_edge_offset
+    set tracks [expr {int(ceil(double($x - $m5_first - $pin_edge_offset) / $m5_pitch))}]
+    return [expr {$m5_first + $tracks * $m5_pitch + $pin_edge_offset}]
+}
+
 proc track_offset {inst} {
     global m4_first m4_pitch
     set box [[$inst findITerm {rdata_out[0]}] getBBox]
@@ -170,7 +186,7 @@ dict for {row pairs} $rows_plan {
         incr total $width
     }
     set gaps [expr {[llength $pairs] - 1}]
-    set free [expr {$core_ux - $core_lx - $total}]
+    set free [expr {$core_ux - $core_lx - $total - [llength $pairs] * $m5_pitch}]
     if {$free < $gaps * 2 * $halo} {
         error "row $row needs [expr {$total / double($dbu)}] um and the core is [expr {($core_ux - $core_lx) / double($dbu)}] um wide"
     }
@@ -180,7 +196,7 @@ dict for {row pairs} $rows_plan {
         set west [dict get $macro_by_key [lindex $pair 0]]
         set west_width [[$west getMaster] getWidth]
         set orients [expr {$row eq "north" ? {MY R0} : {R180 MX}}]
-        set xs [list $x [expr {$x + $west_width + $channel}]]
+        set xs [list $x [pin_edge_x [expr {$x + $west_width + $channel}]]]
         foreach key $pair orient $orients macro_x $xs {
             # A lone macro at an odd count takes the west place, pins toward its channel
             if {$key eq ""} { continue }
@@ -195,7 +211,7 @@ dict for {row pairs} $rows_plan {
             incr placed
         }
         set channel_lx [expr {$x + $west_width}]
-        set channel_ux [expr {$channel_lx + $channel}]
+        set channel_ux [lindex $xs 1]
         set channel_height 0
         foreach key $pair {
             set channel_height [expr {max($channel_height, [[[dict get $macro_by_key $key] getMaster] getHeight])}]
