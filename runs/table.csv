@@ -5,3 +5,7 @@ place-03,2026-12-22,cffb025,detailed placement,-0.153,-0.746,-0.010,,,19179
 place-04,2026-12-22,49b6f5f,detailed placement,+0.041,0.000,-0.010,,,16605
 mutants-01,2026-12-22,dddb14f,function checks,,,,,,
 freeze,2026-12-22,ce10e80,detailed placement,,,,,,16018
+route-01,2026-12-22,bd7ea47,GDS,0.010,0.000,0.002,0,599,
+route-02,2026-12-22,bd7ea47 with a scratch floorplan change,GDS,0.016,0.000,-0.003,0,0,17111
+route-02 hold,2026-12-22,bd7ea47 with a scratch floorplan change,detailed route with hold repair,0.016,0.000,0.008,0,0,
+route-03,2026-12-22,723add8,GDS,0.018,0.000,0.004,0,603,16987
