@@ -47,10 +47,8 @@ cells (no taps, fill, macros)                126,670
 cell area (um2)                            17,111
 ============================= ============ ============ =============
 
-The placement change belongs to the floorplan stage, which this work does not
-edit, so the committed flow still leaves the pin access violations at
-``u_raw1`` and ``u_raw3`` until the floorplan puts R0 and MX register file pin
-edges 12 nm east of an M5 track.
+The floorplan now makes that placement change (31f9a4d), and route-03 routed
+the committed flow with no violation.
 
 Not run: sign-off, the equivalence check of the final netlist and the KLayout
 decks on the scratch build.

@@ -8,4 +8,5 @@ freeze,2026-12-22,ce10e80,detailed placement,,,,,,16018
 route-01,2026-12-22,bd7ea47,GDS,0.010,0.000,0.002,0,599,
 route-02,2026-12-22,bd7ea47 with a scratch floorplan change,GDS,0.016,0.000,-0.003,0,0,17111
 route-02 hold,2026-12-22,bd7ea47 with a scratch floorplan change,detailed route with hold repair,0.016,0.000,0.008,0,0,
-route-03,2026-12-22,723add8,GDS,0.018,0.000,0.004,0,603,16987
+route-03 old floorplan,2026-12-22,723add8,GDS,0.018,0.000,0.004,0,603,
+route-03,2026-12-22,ed947c4,GDS,0.015,0.000,0.006,0,0,17042
