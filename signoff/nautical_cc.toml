@@ -3,7 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/synth/nautical_cc.v"
-def = "build/flow/final.def"
+def = "build/flow/6_final.def"
+gds = "build/flow/6_final.gds"
 
 # Modes
 [[mode]]
