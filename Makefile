@@ -174,3 +174,27 @@ ci-flow: $(FLOW)/3_place.odb
 
 clean-flow:
 	rm -rf $(FLOW)
+
+# Whole sign-off: the layout to GDS, the sign-off command, then the project's
+# own checks of what the command does not measure. Every check runs, and the
+# target fails if any of them failed.
+.PHONY: signoff own-checks
+signoff: $(FLOW)/6_final.gds
+	@status=0; \
+	signoff run signoff/nautical_cc.toml -j 4 || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
+
+own-checks: $(FLOW)/6_final.gds
+	@failed=0; \
+	for check in "bash tests/run_xcheck.sh" \
+	    "bash tests/run_scan_shift.sh $(FLOW)/6_final.v" \
+	    "$(MAKE) --no-print-directory clock-report" \
+	    "$(MAKE) --no-print-directory check-floorplan" \
+	    "python3 flow/check_slvt.py $(FLOW)/6_final.def" \
+	    "$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(FLOW)/6_final.v"; do \
+	  echo "own check: $$check"; \
+	  if $$check; then echo "own check passed: $$check"; else echo "own check FAILED: $$check"; failed=$$((failed + 1)); fi; \
+	done; \
+	echo "own checks: $$failed failed"; \
+	test $$failed -eq 0
