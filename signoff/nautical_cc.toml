@@ -31,6 +31,17 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted after placement; scan_out is tied to 0 in the RTL"
 
+# Unread inputs
+[[allow]]
+what = "unread_input"
+names = ["cfg_wdata[10]", "cfg_wdata[11]", "cfg_wdata[12]", "cfg_wdata[13]", "cfg_wdata[14]", "cfg_wdata[15]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
+reason = "no register defines these write data bits (Nautical-CC interface, section Registers: writes to undefined bits are ignored)"
+
+[[allow]]
+what = "unread_input"
+names = ["scan_mode"]
+reason = "scan_mode is held at 1 in shift and 0 in functional mode and selects nothing: scan_en alone switches the scan flops and the clock gates' test enables"
+
 # Crossings
 [[crossing]]
 scheme = "reset"
