@@ -161,6 +161,15 @@ proc pin_edge_x {x} {
     return [expr {$m5_first + $tracks * $m5_pitch + $pin_edge_offset}]
 }
 
+# The west macro of a pair is mirrored, so its pin edge is its east edge: the
+# same rule, mirrored, puts that edge 12 nm west of an M5 track (the first
+# whole sign-off run found 46 M4 spacing markers at the pin edge of u_raw2).
+proc west_pin_edge_x {x} {
+    global m5_first m5_pitch pin_edge_offset
+    set tracks [expr {int(ceil(double($x + $pin_edge_offset - $m5_first) / $m5_pitch))}]
+    return [expr {$m5_first + $tracks * $m5_pitch - $pin_edge_offset}]
+}
+
 proc track_offset {inst} {
     global m4_first m4_pitch
     set box [[$inst findITerm {rdata_out[0]}] getBBox]
@@ -186,7 +195,8 @@ dict for {row pairs} $rows_plan {
         incr total $width
     }
     set gaps [expr {[llength $pairs] - 1}]
-    set free [expr {$core_ux - $core_lx - $total - [llength $pairs] * $m5_pitch}]
+    # Each macro may move east by up to one M5 track to put its pin edge on the grid
+    set free [expr {$core_ux - $core_lx - $total - [llength $pairs] * 2 * $m5_pitch}]
     if {$free < $gaps * 2 * $halo} {
         error "row $row needs [expr {$total / double($dbu)}] um and the core is [expr {($core_ux - $core_lx) / double($dbu)}] um wide"
     }
@@ -196,7 +206,8 @@ dict for {row pairs} $rows_plan {
         set west [dict get $macro_by_key [lindex $pair 0]]
         set west_width [[$west getMaster] getWidth]
         set orients [expr {$row eq "north" ? {MY R0} : {R180 MX}}]
-        set xs [list $x [pin_edge_x [expr {$x + $west_width + $channel}]]]
+        set west_x [expr {[west_pin_edge_x [expr {$x + $west_width}]] - $west_width}]
+        set xs [list $west_x [pin_edge_x [expr {$west_x + $west_width + $channel}]]]
         foreach key $pair orient $orients macro_x $xs {
             # A lone macro at an odd count takes the west place, pins toward its channel
             if {$key eq ""} { continue }
@@ -210,7 +221,7 @@ dict for {row pairs} $rows_plan {
             $inst setPlacementStatus FIRM
             incr placed
         }
-        set channel_lx [expr {$x + $west_width}]
+        set channel_lx [expr {$west_x + $west_width}]
         set channel_ux [lindex $xs 1]
         set channel_height 0
         foreach key $pair {
@@ -221,7 +232,8 @@ dict for {row pairs} $rows_plan {
         } else {
             lappend channels [list $channel_lx $core_ly $channel_ux [expr {$core_ly + $channel_height}]]
         }
-        set x [expr {$x + $width + $gap}]
+        set pair_end [expr {$channel_ux + ([llength $pair] > 1 && [lindex $pair 1] ne "" ? [[[dict get $macro_by_key [lindex $pair 1]] getMaster] getWidth] : 0)}]
+        set x [expr {$pair_end + $gap}]
     }
 }
 if {$placed != [dict size $macro_by_key]} {
