@@ -84,12 +84,16 @@ set m5_width 0.12
 set m5_pitch 5.4
 set m6_width 0.288
 set m6_pitch 5.4
+# At 21.6 um the first whole sign-off run read a static drop of 3.42% on VDD, worst
+# at a clock buffer in a north pin channel, which no M7 strap crossed; at half the
+# pitch every 10 um channel lies within about 5 um of an M7 strap and the M9 pins
+# and M8 crossings double.
 set m7_width 0.544
-set m7_pitch 21.6
+set m7_pitch 10.8
 set m8_width 1.6
-set m8_pitch 21.6
+set m8_pitch 10.8
 set m9_width 1.6
-set m9_pitch 21.6
+set m9_pitch 10.8
 set macro_m5_width 0.12
 set macro_m5_pitch 2.4
 set macro_grid_halo 1.0
