@@ -13,6 +13,11 @@ set sdc_file $::env(SDC_FILE)
 source [file join [file dirname [info script]] timing_setup.tcl]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
+# Put a buffer at every port that switches, so that no port meets logic directly
+# (the first whole sign-off run found 50 ports without one)
+buffer_ports -inputs -outputs
+puts "Detailed placement: port buffers inserted"
+
 # Repair slew, load and fanout, then the setup paths
 # Placement alone left weak gates on wide enables (a NOR5 driving 256 bank bits, 313 ps).
 estimate_parasitics -placement
