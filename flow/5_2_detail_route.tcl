@@ -44,7 +44,37 @@ proc route {label} {
         puts "Detailed route: $left violations left after $label pass $pass"
         if {$left == 0 || ($before >= 0 && $left >= $before)} { break }
     }
+    # Reroute the nets at the markers that are left, from their guides
+    # After a change of netlist, three markers stayed at one M4 pin of u_raw1
+    # through every pass: only the net's own wires, taken up, let it land anew.
+    for {set round 1} {$left > 0 && $round <= $route_passes} {incr round} {
+        set nets [violation_nets $drc_report]
+        if {![llength $nets]} { break }
+        foreach net $nets { odb::dbWire_destroy [$net getWire] }
+        puts "Detailed route: took up the wires of [llength $nets] nets at the markers: [lmap net $nets {$net getName}]"
+        detailed_route -output_drc $drc_report -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer -verbose 1
+        set left [violations $drc_report]
+        puts "Detailed route: $left violations left after $label reroute $round"
+    }
     return $left
+}
+
+# Signal nets named at the markers of a report
+proc violation_nets {file} {
+    set block [ord::get_db_block]
+    set nets {}
+    set channel [open $file]
+    while {[gets $channel line] >= 0} {
+        if {![string match "*srcs:*" $line]} { continue }
+        foreach {- name} [regexp -all -inline {net:(\S+)} $line] {
+            set net [$block findNet $name]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} { continue }
+            if {[$net getWire] eq "NULL" || $net in $nets} { continue }
+            lappend nets $net
+        }
+    }
+    close $channel
+    return $nets
 }
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
