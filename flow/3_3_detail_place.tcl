@@ -16,7 +16,26 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # Put a buffer at every port that switches, so that no port meets logic directly
 # (the first whole sign-off run found 50 ports without one)
 buffer_ports -inputs -outputs
-puts "Detailed placement: port buffers inserted"
+# The port buffering leaves out ports that a mode holds constant, which the scan
+# outputs are in functional mode; they switch in shift, so each output whose
+# driver is not yet a buffer gets one here.
+set port_buffer BUFx4_ASAP7_75t_L
+set added 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT"} { continue }
+    set net [$bterm getNet]
+    if {$net eq "NULL"} { error "output port [$bterm getName] has no net" }
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { set driver [[$iterm getInst] getMaster] }
+    }
+    if {$driver eq ""} { error "output port [$bterm getName] has no driver" }
+    if {[string match BUF* [$driver getName]]} { continue }
+    insert_buffer -net [get_nets -of_objects [get_ports [$bterm getName]]] -buffer_cell $port_buffer \
+        -buffer_name port_out_buf -net_name port_out_net
+    incr added
+}
+puts "Detailed placement: port buffers inserted, $added of them on outputs held constant in a mode"
 
 # Repair slew, load and fanout, then the setup paths
 # Placement alone left weak gates on wide enables (a NOR5 driving 256 bank bits, 313 ps).
