@@ -709,8 +709,10 @@ records.
 Power
 =====
 
-The grid uses M1 and M2 rails, M5 and M6 straps, short M7 straps, and M8 and
-M9 straps. The block's supply pins are on M9. Each macro gets M5 straps over
+The grid uses M1 and M2 rails, M5 and M6 straps at a 5.4 um pitch, and M7,
+M8 and M9 straps at a 10.8 um pitch, so that each 10 um pin channel between
+register files lies within about 5 um of an M7 strap. The block's supply pins
+are the M9 straps. Each macro gets M5 straps over
 its M4 supply pins, at least three a net across the macro's rails.
 
 The static drop is at most 3% per rail at the typical corner, which is 21 mV
