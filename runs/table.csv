@@ -10,3 +10,5 @@ route-02,2026-12-22,bd7ea47 with a scratch floorplan change,GDS,0.016,0.000,-0.0
 route-02 hold,2026-12-22,bd7ea47 with a scratch floorplan change,detailed route with hold repair,0.016,0.000,0.008,0,0,
 route-03 old floorplan,2026-12-22,723add8,GDS,0.018,0.000,0.004,0,603,
 route-03,2026-12-22,ed947c4,GDS,0.015,0.000,0.006,0,0,17042
+signoff-01 run 1,2026-12-22,6705981,whole sign-off,0.015,0.000,0.006,0,46,17042
+signoff-01 run 2,2026-12-22,28e1c5e,whole sign-off,0.015,0.000,0.006,0,46,17052

@@ -18,24 +18,33 @@ finding are in `doc/design_review.rst`.
 
 ## Status
 
-The block is placed and its constraints pass the early sign-off check. It has
-no clock tree, routing or GDS yet, so it is **not signed off**. Open items are
-listed in `signoff/pending`.
+The block is routed to GDS, and the whole sign-off has run on it twice
+(`runs/signoff-01.rst`). It is **not signed off**: the last whole run ended
+in SIGNOFF FAIL on three items, listed in `signoff/pending`. The RTL is
+frozen at ce10e80 (`runs/freeze.rst`).
 
 | target | limit | measured | run |
 |---|---|---|---|
-| clock | 909 ps | placed WNS +41 ps, ideal clocks, slow corner | place-04 (49b6f5f) |
-| scan shift mode | 10 ns | placed setup met | place-04 |
-| tile interval | 16 cycles | 16.00 | bench `+test=workload` (1a359d2) |
-| latency, first beat to last line beat | 136 cycles | 133 | bench `+test=workload` |
-| cells | about 50,000 planned, 100,000 ceiling | 115,198 (synthesis) | `runs/lanes.rst` |
-| outline | 1.5:1 | 234.8 x 157.1 um, 1.494 | place-04 |
-| utilization at the start of placement | 54% | 54.14% | place-04 |
-| SLVT share | at most 32% | 25.5% of standard cells | place-04 |
-| clock insertion, skew | 350 ps, 80 ps | not built yet | |
-| setup and hold, SS and FF, extracted | 0 ps | not routed yet | |
-| static IR drop | 3% | not run yet | |
-| DRC, LVS | clean | no GDS yet | |
+| clock, functional, extracted | 909 ps | setup WNS +14.5 ps (SS), hold WNS +5.8 ps (FF) | sign-off, signoff-01 run 2 (28e1c5e) |
+| scan shift mode | 10 ns | setup WNS +348.9 ps (SS) | signoff-01 run 2 |
+| tile interval | 16 cycles | 16.00 | bench `+test=workload`, signoff-01 run 2 |
+| latency, first beat to last line beat | 136 cycles | 133 | bench `+test=workload`, signoff-01 run 2 |
+| cells | about 50,000 planned, 100,000 ceiling | 114,890 (synthesis), 126,047 routed | `runs/lanes.rst`, signoff-01 run 2 |
+| outline | 1.5:1 | 234.5 x 156.6 um, 1.497 | `runs/freeze.rst` |
+| utilization at the start of placement | 54% | 54.15% | signoff-01 run 2 |
+| clock insertion, skew | 350 ps, 80 ps | 248.3 ps, 30.9 ps (SS) | `make clock-report`, signoff-01 run 2 |
+| static IR drop | 3% | 1.50% | sign-off, signoff-01 run 2 |
+| power | none set | 132.9 mW | sign-off, signoff-01 run 2 |
+| router violations | 0 | 0 | sign-off, signoff-01 run 2 |
+| DRC | clean | 46 M4.S.2 markers, all inside the register file abstract (listed as a tool item) | sign-off, signoff-01 run 2 |
+| LVS (traced to pins; no deck for devices) | clean | passed | sign-off, signoff-01 run 2 |
+| port buffers | every switching port | 9 scan outputs without one; the flow now adds them, not yet judged | signoff-01 run 2 |
+
+The DRC item is open as a fault of the sign-off command's scope, not of the
+layout: every marker lies between two pins of the kit's own register file
+abstract, 24 nm apart in its LEF. The router's own check in the flow and the
+sign-off routing check, both clean, stand in for spacing to the register
+file pins. The details are in `runs/signoff-01.rst`.
 
 The cell count is 2.3 times the plan's estimate of 50,000. `LANES` = 3 is the
 value nearest 50,000 of the three counted (`runs/lanes.rst`), and each lane
@@ -60,6 +69,10 @@ checkout.
 | `make equiv-place` | the placed, stitched netlist against the RTL |
 | `make early` | `signoff run --early` on the placed DEF |
 | `make picture` | the layout picture |
+| `make gds` | clock tree, repair, routing, final views and the GDS |
+| `make clock-report` | insertion and skew at every clock pin, at both corners |
+| `make signoff` | the GDS, then the whole sign-off and the project's own checks |
+| `make views check-views` | hand-off views (abstract, timing models, netlist, parasitics, constraints) and their pin check; written, not yet run |
 
 The reference model writes the test cases:
 `python3 model/nautical_cc_model.py cases tests/cases/lanes3 --lanes 3`.
