@@ -198,3 +198,64 @@ own-checks: $(FLOW)/6_final.gds
 	done; \
 	echo "own checks: $$failed failed"; \
 	test $$failed -eq 0
+
+# Hand-off views: layout, abstract, a timing model a corner, netlist, parasitics and
+# each mode's constraints, all named after the block
+VIEWS := $(BUILD)/views
+VIEW_FILES := $(addprefix $(VIEWS)/nautical_cc,.gds .lef _ss.lib _ff.lib .v .spef .func.sdc .shift.sdc)
+VIEW_SESSION = VIEWS_OUT=$(abspath $(VIEWS)) MODEL_SDC=$(abspath $(FLOW))/7_model.sdc $(MODES)
+
+.PHONY: views check-views
+# Each session reads the whole routed design, so they run one at a time.
+.NOTPARALLEL: views check-views
+
+views: $(VIEW_FILES)
+	@for file in $(VIEW_FILES); do echo "views: $$file, $$(stat -c %s $$file) bytes"; done
+
+# Run one session of the view script, with its own log
+define run_views
+	$(call run_stage,7_views,VIEW=$(1) $(VIEW_SESSION))
+	@grep -h '^Views' $(FLOW_LOGS)/7_views.log || true
+	@mv $(FLOW_LOGS)/7_views.log $(FLOW_LOGS)/7_views_$(1).log
+endef
+
+# Copy the layout, netlist and parasitics
+$(VIEWS)/nautical_cc.gds: $(FLOW)/6_final.gds
+	@mkdir -p $(@D)
+	@echo "views: copy $< to $@"
+	@cp $< $@
+$(VIEWS)/nautical_cc.v: $(FLOW)/6_final.v
+	@mkdir -p $(@D)
+	@echo "views: copy $< to $@"
+	@cp $< $@
+$(VIEWS)/nautical_cc.spef: $(FLOW)/6_final.spef
+	@mkdir -p $(@D)
+	@echo "views: copy $< to $@"
+	@cp $< $@
+
+# Derive the timing model's constraints: the functional mode without port drivers
+# The model would count the clock port's driving cell into every arc.
+$(FLOW)/7_model.sdc: $(SDC_FUNC)
+	@mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
+	@if grep -q 'set_driving_cell' $@; then echo "views: set_driving_cell is still in $@"; rm -f $@; exit 1; fi
+
+# Timing models, one session a corner
+$(FLOW)/7_views_slow.sums $(FLOW)/7_views_fast.sums: flow/7_views.tcl $(SETTINGS) $(FLOW)/7_model.sdc $(FLOW)/6_final.odb $(FLOW)/6_final.spef FORCE
+	$(checksums)
+$(VIEWS)/nautical_cc_ss.lib: $(FLOW)/7_views_slow.sums
+	$(call run_views,slow)
+$(VIEWS)/nautical_cc_ff.lib: $(FLOW)/7_views_fast.sums
+	$(call run_views,fast)
+
+# Abstract and each mode's constraints, timed at both corners
+$(FLOW)/7_views_abstract.sums: flow/7_views.tcl flow/timing_setup.tcl $(SETTINGS) $(SDC_FUNC) $(SDC_SHIFT) $(FLOW)/6_final.odb $(FLOW)/6_final.spef FORCE
+	$(checksums)
+$(VIEWS)/nautical_cc.lef: $(FLOW)/7_views_abstract.sums
+	$(call run_views,abstract)
+$(VIEWS)/nautical_cc.func.sdc $(VIEWS)/nautical_cc.shift.sdc: $(VIEWS)/nautical_cc.lef
+
+# Pins and directions of the abstract, both timing models and the netlist
+check-views: views
+	python3 flow/check_views.py --top nautical_cc --lef $(VIEWS)/nautical_cc.lef --netlist $(VIEWS)/nautical_cc.v \
+	  --slow $(VIEWS)/nautical_cc_ss.lib --fast $(VIEWS)/nautical_cc_ff.lib
