@@ -376,7 +376,12 @@ def check_chains(design, directions, settings):
                 break
             flops.append(sinks[0])
             net = pins_of[sinks[0]].get("QN")
+        # Look back from the port through its port buffer, which keeps the polarity
         gate = driver(pins_of["PIN"].get(f"scan_out[{chain}]"))
+        for _ in range(16):
+            if gate is None or gate[0] == "PIN" or not re.match(r"^(BUF|HB)", components[gate[0]]["master"]):
+                break
+            gate = driver(pins_of[gate[0]].get("A"))
         if gate is not None and gate[0] != "PIN" and not components[gate[0]]["master"].startswith("AND2"):
             gate = None
         gated = False
