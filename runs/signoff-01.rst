@@ -85,5 +85,18 @@ as a tool item; the router's own check in the flow (0 markers) and the
 sign-off routing check, which passed, stand in for spacing to the register
 file pins.
 
-Not run: a third whole run on the layout with the scan output buffers, and
-the hand-off views.
+Run 3, at 667b7ba with --record (cut short)
+--------------------------------------------
+
+The layout was rebuilt with the scan output buffers (route took 3 router
+markers to 0 in its second pass; final func setup WNS +17.7 ps slow, hold
++6.0 ps fast, 125,616 cells). The run was stopped at the end of the working
+session after these checks had finished: lock, size, design, structure,
+placement, crossings, equiv, bench, coverage, grid, lvs, macros,
+parasitics, slack, corners, rtl and power passed, and electrical passed all
+14 of its items, failing only on the pending row for the port buffers,
+which has since been dropped. ir, clocks, routing, gatesim, drc and mutants
+had not finished, so ``runs/signoff.csv`` is not recorded.
+
+Not run: a whole run to its end on this layout, its record, and the
+hand-off views.

@@ -19,8 +19,9 @@ finding are in `doc/design_review.rst`.
 ## Status
 
 The block is routed to GDS, and the whole sign-off has run on it twice
-(`runs/signoff-01.rst`). It is **not signed off**: the last whole run ended
-in SIGNOFF FAIL on three items, listed in `signoff/pending`. The RTL is
+(`runs/signoff-01.rst`), and a third run was cut short. It is **not signed
+off**: the DRC item and the record of a whole run stay open, listed in
+`signoff/pending`. The RTL is
 frozen at ce10e80 (`runs/freeze.rst`).
 
 | target | limit | measured | run |
@@ -38,7 +39,7 @@ frozen at ce10e80 (`runs/freeze.rst`).
 | router violations | 0 | 0 | sign-off, signoff-01 run 2 |
 | DRC | clean | 46 M4.S.2 markers, all inside the register file abstract (listed as a tool item) | sign-off, signoff-01 run 2 |
 | LVS (traced to pins; no deck for devices) | clean | passed | sign-off, signoff-01 run 2 |
-| port buffers | every switching port | 9 scan outputs without one; the flow now adds them, not yet judged | signoff-01 run 2 |
+| port buffers | every switching port | passed (electrical, with the scan outputs buffered) | signoff-01 run 3, partial |
 
 The DRC item is open as a fault of the sign-off command's scope, not of the
 layout: every marker lies between two pins of the kit's own register file
