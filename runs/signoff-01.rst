@@ -93,10 +93,11 @@ markers to 0 in its second pass; final func setup WNS +17.7 ps slow, hold
 +6.0 ps fast, 125,616 cells). The run was stopped at the end of the working
 session after these checks had finished: lock, size, design, structure,
 placement, crossings, equiv, bench, coverage, grid, lvs, macros,
-parasitics, slack, corners, rtl and power passed, and electrical passed all
-14 of its items, failing only on the pending row for the port buffers,
-which has since been dropped. ir, clocks, routing, gatesim, drc and mutants
-had not finished, so ``runs/signoff.csv`` is not recorded.
+parasitics, slack, corners, rtl, power, exceptions, constrained, clocks,
+sdc, routing, ir and gatesim passed, and electrical passed all 14 of its
+items, failing only on the pending row for the port buffers, which has
+since been dropped. drc and mutants had not finished, so
+``runs/signoff.csv`` is not recorded.
 
 Not run: a whole run to its end on this layout, its record, and the
 hand-off views.
