@@ -85,19 +85,16 @@ as a tool item; the router's own check in the flow (0 markers) and the
 sign-off routing check, which passed, stand in for spacing to the register
 file pins.
 
-Run 3, at 667b7ba with --record (cut short)
---------------------------------------------
+Run 3, at 667b7ba with --record
+-------------------------------
 
 The layout was rebuilt with the scan output buffers (route took 3 router
 markers to 0 in its second pass; final func setup WNS +17.7 ps slow, hold
-+6.0 ps fast, 125,616 cells). The run was stopped at the end of the working
-session after these checks had finished: lock, size, design, structure,
-placement, crossings, equiv, bench, coverage, grid, lvs, macros,
-parasitics, slack, corners, rtl, power, exceptions, constrained, clocks,
-sdc, routing, ir and gatesim passed, and electrical passed all 14 of its
-items, failing only on the pending row for the port buffers, which has
-since been dropped. drc and mutants had not finished, so
-``runs/signoff.csv`` is not recorded.
++6.0 ps fast, 125,616 cells). Verdict SIGNOFF FAIL: 26 checks passed;
+electrical and record failed only on their stale pending rows (both rows
+since dropped), and drc stayed open on the 46 M4.S.2 markers of the register
+file abstract. Sign-off figures: setup slack +26.6 ps, hold slack +6.2 ps,
+power 132.9 mW, wire length 693,650 um. ``runs/signoff.csv`` holds its 18
+figures.
 
-Not run: a whole run to its end on this layout, its record, and the
-hand-off views.
+Not run: the hand-off views.

@@ -12,4 +12,4 @@ route-03 old floorplan,2026-12-22,723add8,GDS,0.018,0.000,0.004,0,603,
 route-03,2026-12-22,ed947c4,GDS,0.015,0.000,0.006,0,0,17042
 signoff-01 run 1,2026-12-22,6705981,whole sign-off,0.015,0.000,0.006,0,46,17042
 signoff-01 run 2,2026-12-22,28e1c5e,whole sign-off,0.015,0.000,0.006,0,46,17052
-signoff-01 run 3,2026-12-22,667b7ba,whole sign-off cut short after power,0.018,0.000,0.006,0,,
+signoff-01 run 3,2026-12-22,667b7ba,whole sign-off,0.018,0.000,0.006,0,,

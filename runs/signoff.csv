@@ -1,0 +1,19 @@
+name,figure,value
+nautical_cc,bench_cycles,5354
+nautical_cc,bench_latency_cycles,133
+nautical_cc,bench_quadrant_latency_cycles,133
+nautical_cc,bench_quadrant_tile_interval_cycles,16
+nautical_cc,bench_tile_interval_cycles,16
+nautical_cc,cell_area_um2,17051.6
+nautical_cc,core_area_um2,36717.7
+nautical_cc,die_area_um2,38298
+nautical_cc,excepted_endpoints,408
+nautical_cc,exceptions,17
+nautical_cc,hold_slack_ns,0.006159
+nautical_cc,max_delays_ns,0.9
+nautical_cc,period_ns,0.909
+nautical_cc,power_mw,132.908
+nautical_cc,setup_slack_ns,0.026579
+nautical_cc,synth_cells,114875
+nautical_cc,timed_endpoints,84222
+nautical_cc,wire_length_um,693649

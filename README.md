@@ -19,8 +19,8 @@ finding are in `doc/design_review.rst`.
 ## Status
 
 The block is routed to GDS, and the whole sign-off has run on it twice
-(`runs/signoff-01.rst`), and a third run was cut short. It is **not signed
-off**: the DRC item and the record of a whole run stay open, listed in
+(`runs/signoff-01.rst`), and a third, recorded in `runs/signoff.csv`. It is **not signed
+off**: the DRC item stays open, listed in
 `signoff/pending`. The RTL is
 frozen at ce10e80 (`runs/freeze.rst`).
 
@@ -39,7 +39,7 @@ frozen at ce10e80 (`runs/freeze.rst`).
 | router violations | 0 | 0 | sign-off, signoff-01 run 2 |
 | DRC | clean | 46 M4.S.2 markers, all inside the register file abstract (listed as a tool item) | sign-off, signoff-01 run 2 |
 | LVS (traced to pins; no deck for devices) | clean | passed | sign-off, signoff-01 run 2 |
-| port buffers | every switching port | passed (electrical, with the scan outputs buffered) | signoff-01 run 3, partial |
+| port buffers | every switching port | passed (electrical, with the scan outputs buffered) | signoff-01 run 3 |
 
 The DRC item is open as a fault of the sign-off command's scope, not of the
 layout: every marker lies between two pins of the kit's own register file
