@@ -27,9 +27,10 @@ You build the views of the frozen database into ``build/views`` with
        black boxes in it, because the platform has no layout for them.
    * - ``nautical_cc.lef``
      - The abstract, written by the router's ``write_abstract_lef
-       -bloat_occupied_layers``. Signal pins are on M4 (west and east edges)
-       and M5 (south edge), and ``VDD`` and ``VSS`` on M9. M1 to M9 are
-       obstructed over the whole die, so the chip does not route over the block.
+       -bloat_occupied_layers`` and placed on the die (see Origin below).
+       Signal pins are on M4 (west and east edges) and M5 (south edge), and
+       ``VDD`` and ``VSS`` on M9. M1 to M9 are obstructed over the whole die,
+       so the chip does not route over the block.
    * - ``nautical_cc.v``
      - The routed netlist with the scan chains stitched, copied from
        ``6_final.v``. Taps and fill are left out.
@@ -58,6 +59,41 @@ files (``6_final.odb``, ``.def``, ``.v``, ``.spef`` and ``.gds``) and stop if
 one is missing. ``make views-eco`` and ``make check-views-eco`` run the same
 rules on ``build/eco/flow`` and write into ``build/views-eco``, so you build
 the ECO database first.
+
+Origin
+------
+
+The die runs from (0.052, 0.160) to (238.520, 160.760) um in the DEF, because
+the core was snapped to the site and row grid before the 2 um margin was
+added. The DEF, the GDS and the LEF's shapes all use this one coordinate
+system, with the DEF's origin at the layout's (0, 0). The abstract marks the
+die's corner with two statements:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - statement
+     - effect
+   * - ``SIZE 238.468 BY 160.600``
+     - The outline is the die, 238.468 x 160.600 um.
+   * - ``ORIGIN -0.052 -0.160``
+     - A placed instance has the die's corner on its placement point, so
+       the block abuts by its outline and every signal pin lies on an edge
+       of it.
+   * - ``FOREIGN nautical_cc 0.052 0.160``
+     - The GDS cell's origin is placed 0.052 and 0.160 um below and left of
+       the die's corner, where the shapes have it.
+
+This was chosen over a translated abstract and layout because the DEF and the
+GDS stay exactly the files that sign-off read, and the hand-off needs no
+second copy of the layout. It was tried on a two-instance DEF, one unflipped
+and one mirrored: the router's reader put every pin of the abstract on the
+instance's outline, and KLayout's LEF/DEF reader placed the GDS cell so that
+its die fell on the same outline. A tool that ignores ``ORIGIN`` or the
+``FOREIGN`` point would place the block 52 and 160 nm off. Any later
+outline puts the die's corner at (0, 0), and the two statements then read
+0 0.
 
 The models' corners are those of the cell libraries.
 
@@ -99,8 +135,10 @@ missing or that it cannot read, and on any of the differences below.
 
 * Every DEF port is a pin of the LEF abstract with the same direction and use,
   and with the same shapes, each on its layer and at its place in the DEF's
-  coordinates. The LEF has no pin that the DEF lacks, and its outline holds
-  the die.
+  coordinates. The LEF has no pin that the DEF lacks.
+* The LEF's outline, from ``ORIGIN`` and ``SIZE``, is the DEF's ``DIEAREA``,
+  its ``FOREIGN`` point is the negated ``ORIGIN``, and every signal pin has a
+  shape on an edge of the outline.
 * Every DEF signal port is a port of the netlist's top module with the same
   direction, and each bus has the same width and bits.
 * Every DEF signal port is a pin of each Liberty model with the same
@@ -478,11 +516,6 @@ orientation.
 Open points
 ===========
 
-* The abstract's outline runs from the DEF origin to the die's upper right
-  corner (238.520 x 160.760 um), while the die starts at (0.052, 0.160). The
-  abstract is therefore 52 nm wider and 160 nm taller than the die, and the
-  south and west pins lie that far inside its edge. The GDS uses the same
-  coordinates, so the two line up when placed at the same point.
 * The router warns that ``write_timing_model`` leaves out path exceptions
   with ``-to`` or ``-through``, so the models may be too tight. In the
   functional constraints those are the exceptions between ``clk`` and

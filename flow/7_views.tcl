@@ -31,8 +31,45 @@ if {$view eq "abstract"} {
     # Write the abstract
     # Every layer that the block uses is blocked over the whole outline, so the
     # chip routes over the block on free layers only and reaches the pins at the edge.
-    write_abstract_lef -bloat_occupied_layers $views/nautical_cc.lef
-    puts "Views: wrote $views/nautical_cc.lef"
+    set lef $views/nautical_cc.lef
+    write_abstract_lef -bloat_occupied_layers $lef
+
+    # Put the abstract's outline on the die
+    # The die's corner is not at the DEF origin, and the writer sizes the macro
+    # from (0, 0). The shapes keep the DEF's coordinates, so LEF, DEF and GDS
+    # share one origin. ORIGIN moves the placement point to the die's corner,
+    # and FOREIGN places the layout's own origin the same distance away.
+    set die [[ord::get_db_block] getDieArea]
+    set units [[ord::get_db_block] getDefUnits]
+    set die_x [expr {[$die xMin] / double($units)}]
+    set die_y [expr {[$die yMin] / double($units)}]
+    set die_width [expr {[$die dx] / double($units)}]
+    set die_height [expr {[$die dy] / double($units)}]
+    set handle [open $lef]
+    set lines [split [read -nonewline $handle] "\n"]
+    close $handle
+    set edited 0
+    set handle [open $lef w]
+    puts $handle "# Nautical-CC abstract, written by flow/7_views.tcl from the routed database"
+    foreach line $lines {
+        if {[string match "# generated-by:*" $line]} {
+            continue
+        }
+        if {[regexp {^(\s*)FOREIGN nautical_cc 0 0 ;$} $line -> indent]} {
+            set line [format "%sFOREIGN nautical_cc %.3f %.3f ;" $indent $die_x $die_y]
+            incr edited
+        } elseif {[regexp {^(\s*)SIZE \S+ BY \S+ ;$} $line -> indent]} {
+            puts $handle [format "%sORIGIN %.3f %.3f ;" $indent [expr {-$die_x}] [expr {-$die_y}]]
+            set line [format "%sSIZE %.3f BY %.3f ;" $indent $die_width $die_height]
+            incr edited
+        }
+        puts $handle $line
+    }
+    close $handle
+    if {$edited != 2} {
+        error "the abstract has no single FOREIGN and SIZE statement to place on the die"
+    }
+    puts [format "Views: wrote %s, outline %.3f x %.3f um from (%.3f, %.3f)" $lef $die_width $die_height $die_x $die_y]
 
     # Time both modes at both corners on the hand-off parasitics
     set timing_modes [list func $::env(SDC_FUNC) shift $::env(SDC_SHIFT)]

@@ -163,6 +163,9 @@ def read_lef(path, top, units):
         raise Unreadable(f"{path}: MACRO {top} has no SIZE")
     origin = re.search(r"^\s*ORIGIN\s+([-\d.]+)\s+([-\d.]+)\s*;", body.group(1), re.M)
     origin_x, origin_y = (float(origin.group(1)), float(origin.group(2))) if origin else (0.0, 0.0)
+    foreign = re.search(rf"^\s*FOREIGN\s+{re.escape(top)}\s+([-\d.]+)\s+([-\d.]+)\s*;", body.group(1), re.M)
+    if not foreign:
+        raise Unreadable(f"{path}: MACRO {top} has no FOREIGN {top} with a point")
 
     def to_units(value):
         return round(value * units)
@@ -200,7 +203,8 @@ def read_lef(path, top, units):
         pins[name] = (direction.group(1).lower(), use.group(1).lower() if use else "signal", sorted(shapes))
     if not pins:
         raise Unreadable(f"{path}: MACRO {top} has no pins")
-    return pins, outline
+    foreign_point = (round(float(foreign.group(1)) * units), round(float(foreign.group(2)) * units))
+    return pins, outline, (to_units(origin_x), to_units(origin_y)), foreign_point
 
 
 # Liberty
@@ -475,7 +479,7 @@ def main():
         print(f"views: reading {args.def_file}")
         ports, die, units = read_def(args.def_file)
         print(f"views: reading {args.lef}")
-        lef, outline = read_lef(args.lef, args.top, units)
+        lef, outline, origin, foreign = read_lef(args.lef, args.top, units)
         print(f"views: reading {args.netlist}")
         netlist = read_netlist(args.netlist, args.top)
         libraries = {}
@@ -502,8 +506,30 @@ def main():
     # Hold the abstract to the DEF: direction, use, and every shape on its layer and place
     print(f"views: LEF outline ({', '.join(f'{value / units:.3f}' for value in outline)}), "
           f"DEF die ({', '.join(f'{value / units:.3f}' for value in die)}) um")
-    if not (outline[0] <= die[0] and outline[1] <= die[1] and outline[2] >= die[2] and outline[3] >= die[3]):
-        misses.append("LEF: the outline does not hold the die")
+    if outline != die:
+        misses.append("LEF: the outline is not the die")
+
+    # Check that the layout's origin lands where the abstract's shapes have it
+    # A placed instance puts the die's corner on its placement point, and the
+    # layout's own origin at FOREIGN from there, which must be the DEF origin.
+    if foreign != (-origin[0], -origin[1]):
+        misses.append(f"LEF: FOREIGN at ({foreign[0] / units:.3f}, {foreign[1] / units:.3f}) um, "
+                      f"but ORIGIN puts the DEF origin at ({-origin[0] / units:.3f}, {-origin[1] / units:.3f})")
+    print(f"views: LEF ORIGIN ({origin[0] / units:.3f}, {origin[1] / units:.3f}), "
+          f"FOREIGN ({foreign[0] / units:.3f}, {foreign[1] / units:.3f}) um")
+
+    # Check that every signal pin reaches the outline
+    inside = []
+    for name in sorted(lef):
+        if name in supplies:
+            continue
+        shapes = lef[name][2]
+        if not any(x1 == outline[0] or y1 == outline[1] or x2 == outline[2] or y2 == outline[3]
+                   for layer, x1, y1, x2, y2 in shapes):
+            inside.append(name)
+            misses.append(f"LEF: {name} does not reach the outline ({describe(shapes, units)})")
+    print(f"views: LEF edge pins: {sum(1 for name in lef if name not in supplies)} signal pins, "
+          f"{len(inside)} inside the outline: {'ok' if not inside else 'MISS'}")
     compare("LEF directions", {name: ports[name][0] for name in ports},
             {name: lef[name][0] for name in lef}, misses)
     compare("LEF uses", {name: ports[name][1] for name in ports},
