@@ -188,9 +188,11 @@ clean-flow:
 
 # Whole sign-off: the layout to GDS, the sign-off command, then the project's
 # own checks of what the command does not measure. Every check runs, and the
-# target fails if any of them failed.
+# target fails if any of them failed. The hand-off views are written first, so
+# that sign-off can compare them with the committed ones.
 .PHONY: signoff own-checks
 signoff: $(FLOW)/6_final.gds
+	@$(MAKE) --no-print-directory views
 	@status=0; \
 	signoff run signoff/nautical_cc.toml -j 4 $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \

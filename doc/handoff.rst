@@ -60,6 +60,13 @@ one is missing. ``make views-eco`` and ``make check-views-eco`` run the same
 rules on ``build/eco/flow`` and write into ``build/views-eco``, so you build
 the ECO database first.
 
+The abstract and the three timing models of each database are also kept in
+the repository, in ``views/frozen`` and ``views/eco``. Sign-off compares them
+with the ones that ``make views`` and ``make views-eco`` have just written
+(its ``rebuilt`` check), so a committed view never differs from its database.
+After a change that moves them, ``make update-views`` and ``make
+update-views-eco`` copy the new files there to be committed.
+
 Origin
 ------
 

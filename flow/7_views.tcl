@@ -134,6 +134,7 @@ if {$view eq "abstract"} {
     puts $handle "   without driving cells. The register files (fakeregfile_128x64, fakeregfile_64x64)"
     puts $handle "   have a typical view only, which serves every corner, so arcs and checks through"
     puts $handle "   them are estimates. */"
+    regsub -line {^/\* generated-by:.*\*/\n} $text {} text
     puts -nonewline $handle $text
     close $handle
     puts "Views: wrote $model"

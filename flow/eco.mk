@@ -56,6 +56,7 @@ eco-clock-report: $(ECO_FLOW)/6_final.odb
 # Whole sign-off of the ECO database, then the project's own checks on it
 .PHONY: signoff-eco own-checks-eco
 signoff-eco: $(ECO_FLOW)/6_final.gds $(ECO_RTL_DONE) $(ECO_SYNTH_NETLIST)
+	@$(MAKE) --no-print-directory views-eco
 	@status=0; \
 	signoff run signoff/nautical_cc_eco.toml -j 4 $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks-eco || status=1; \

@@ -15,13 +15,29 @@ VIEW_SESSION = VIEWS_FLOW=$(abspath $(VIEWS_FLOW)) VIEWS_OUT=$(abspath $(VIEWS))
 
 .PHONY: views check-views views-eco check-views-eco
 # Each session reads the whole routed design, so they run one at a time.
-.NOTPARALLEL: views check-views views-eco check-views-eco
+.NOTPARALLEL: views check-views views-eco check-views-eco update-views update-views-eco
 
 views: $(VIEW_FILES)
 	@for file in $(VIEW_FILES); do echo "views: $$file, $$(stat -c %s $$file) bytes"; done
 
 views-eco:
 	@$(MAKE) --no-print-directory views VIEWS_FLOW=$(BUILD)/eco/flow VIEWS=$(BUILD)/views-eco
+
+# Copy the abstract and the timing models to views/, where sign-off compares
+# them with the ones built from each database
+COMMITTED_VIEWS ?= views/frozen
+COMMITTED_VIEW_FILES = $(VIEWS)/nautical_cc.lef $(VIEW_LIBS)
+
+.PHONY: update-views update-views-eco
+update-views: $(COMMITTED_VIEW_FILES)
+	@mkdir -p $(COMMITTED_VIEWS)
+	@for file in $(COMMITTED_VIEW_FILES); do \
+	  cmp -s $$file $(COMMITTED_VIEWS)/$$(basename $$file) && continue; \
+	  cp $$file $(COMMITTED_VIEWS)/ && echo "views: updated $(COMMITTED_VIEWS)/$$(basename $$file)"; \
+	done
+
+update-views-eco:
+	@$(MAKE) --no-print-directory update-views VIEWS_FLOW=$(BUILD)/eco/flow VIEWS=$(BUILD)/views-eco COMMITTED_VIEWS=views/eco
 
 check-views-eco:
 	@$(MAKE) --no-print-directory check-views VIEWS_FLOW=$(BUILD)/eco/flow VIEWS=$(BUILD)/views-eco

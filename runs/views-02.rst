@@ -1,5 +1,5 @@
-views-02: the abstract's outline on the die
-===========================================
+views-02: the abstract's outline on the die, and committed views
+=================================================================
 
 The abstract of release 1.0 was sized from the DEF origin. The die runs from
 (0.052, 0.160) to (238.520, 160.760) um, so the LEF said ``SIZE 238.52 BY
@@ -72,6 +72,18 @@ check-views-eco`` passed::
 
 Neither database was rebuilt. The timing models came out as before but for
 their header comment.
+
+Committed views
+---------------
+
+The abstract and the three timing models of both databases are committed in
+``views/frozen`` and ``views/eco``, copied by ``make update-views`` and
+``make update-views-eco``. Each file's first comment names
+``flow/7_views.tcl`` as its writer. Both sign-off configurations have two
+``[[rebuilt]]`` entries, for the LEF and for the Liberty files, and ``make
+signoff`` and ``make signoff-eco`` now write the views before the sign-off
+command runs. A run of the ``rebuilt`` check alone on each configuration
+passed (4 of 4 items each).
 
 Not checked: the translated alternative was not built, and no tool other than
 the router's reader and KLayout was tried with the abstract.

@@ -74,3 +74,13 @@ reason = "request fields held stable while the synchronized request is high; the
 scheme = "qualified"
 from = ["u_regs.rdata_hold"]
 reason = "read data held while the acknowledge is high; cfg_rdata loads it when the synchronized acknowledge rises"
+
+# Hand-off views: the committed abstract and timing models against the ones
+# that make views writes from this database
+[[rebuilt]]
+committed = "views/frozen/nautical_cc.lef"
+built = "build/views/nautical_cc.lef"
+
+[[rebuilt]]
+committed = "views/frozen/nautical_cc_*.lib"
+built = "build/views/nautical_cc_*.lib"
