@@ -142,8 +142,12 @@ for reserved and unmapped addresses.
        after release uses the ``WEIGHTS`` value at its own combine.
    * - ``cfg_rst_n`` asserted during a write to ``WEIGHTS``
      - The request is dropped. ``WEIGHTS`` holds either the old or the
-       written value, depending on whether the request had crossed. The
-       master repeats the write after release.
+       written value, depending on whether the request had crossed. It has
+       crossed once the request level has risen, at the second ``cfg_clk``
+       edge after ``cfg_req`` rises. The write is therefore dropped if
+       ``cfg_rst_n`` is sampled low at the last ``cfg_clk`` edge before
+       ``cfg_req`` rises, and it lands if ``cfg_rst_n`` falls after that
+       edge. The master repeats the write after release.
 
 
 Implementation
@@ -238,9 +242,13 @@ a setting, and from the case files in ``tests/cases/weights/``.
    * - weights reset
      - ``rst_n`` alone during a write to ``WEIGHTS`` and while tiles are in
        the combine. ``cfg_rst_n`` alone during a write to ``WEIGHTS``, placed
-       at several points of the request's crossing, after which ``WEIGHTS``
-       reads back as the old or the written value. After each release, an
-       access and a tile in the first cycle.
+       at six points of the request's crossing, after which ``WEIGHTS``
+       reads back as the old or the written value. Two more ``cfg_rst_n``
+       pulses are placed around the last ``cfg_clk`` edge before
+       ``cfg_req`` rises. The one that starts 5 ns before that edge must
+       leave the old value, and the one that starts 5 ns after it the
+       written value, each checked exactly. After each release, an access
+       and a tile in the first cycle.
    * - weighted workload
      - The sustained workload with weights ``mixed``: interval 16.0 and
        latency at most 136.

@@ -1,3 +1,4 @@
+diff -ru a/nautical_cc_tb.sv b/nautical_cc_tb.sv
 --- a/nautical_cc_tb.sv
 +++ b/nautical_cc_tb.sv
 @@ -6,12 +6,17 @@
@@ -541,7 +542,7 @@
        default: return 32'd0;
      endcase
    endfunction
-@@ -1533,10 +1820,433 @@
+@@ -1533,10 +1820,494 @@
      check_status("drained");
    endtask
  
@@ -821,9 +822,14 @@
 +    bit done;
 +    logic [15:0] old_weights;
 +    logic [15:0] new_weights;
++    logic [15:0] expected_weights;
 +    real access_ns;
 +    real latest_ns;
 +    real delay_ns;
++    real cut_ns;
++    bit dropped;
++    string side;
++    string outcome;
 +    int mixed;
 +    int alpha;
 +
@@ -881,6 +887,62 @@
 +          weight_done = weight_started;
 +        end
 +      end
++    end
++
++    // cfg_rst_n 5 ns before and 5 ns after the last cfg_clk edge ahead of cfg_req. The port
++    // registers cfg_req at the next edge and raises the request level at the one after, and
++    // a level that is high for a cfg_clk cycle always reaches the clk side. A pin sampled low
++    // at the edge ahead of cfg_req resets the port at the edge that would raise the level, so
++    // the write is dropped. A pin that falls after that edge resets the port one edge later,
++    // once the level has risen, so the write lands.
++    for (int k = 0; k < 2; k++) begin
++      dropped = (k == 0);
++      old_weights = current_weights();
++      new_weights = (old_weights == config_weights[alpha]) ? config_weights[mixed] : config_weights[alpha];
++      expected_weights = dropped ? old_weights : new_weights;
++      cut_ns = dropped ? 5.0 : 15.0;
++      side = "after";
++      outcome = "landed";
++      if (dropped) begin
++        side = "before";
++        outcome = "dropped";
++      end
++      queue_busy(8);
++      wait_source_tiles(source_tiles_sent + 2, 3000);
++      note($sformatf("cfg_rst_n low 5.0 ns %s the cfg_clk edge ahead of a write of WEIGHTS %04h over %04h",
++                     side, new_weights, old_weights));
++      @(posedge cfg_clk);
++      fork
++        begin
++          @(posedge cfg_clk);
++          #1;
++          cfg_access(1, ADDR_WEIGHTS, {16'(rand32()), new_weights}, data, done);
++        end
++        begin
++          #(cut_ns);
++          pulse_cfg_rst(42.0);
++        end
++      join
++      if (done)
++        fail("WEIGHTS write completed across cfg_rst_n");
++
++      // Hold the tiles framed from here on to the old value
++      if (dropped) begin
++        weight_epochs.push_back(old_weights);
++        weight_started = weight_epochs.size() - 1;
++        weight_done = weight_started;
++      end
++
++      // Read back the one value this cut allows
++      wait (cfg_rst_n === 1'b1);
++      @(posedge cfg_clk);
++      #1;
++      cfg_read(ADDR_WEIGHTS, data, 0);
++      if (data !== {16'd0, expected_weights})
++        fail($sformatf("WEIGHTS %08h after cfg_rst_n %s the edge ahead of the write, expected %04h (write %s)",
++                       data, side, expected_weights, outcome));
++      else
++        note({"the cut write ", outcome});
 +    end
 +    wait_drained(20000);
 +    set_weighted(weight_config("reset"));
@@ -975,7 +1037,7 @@
  
      errors = 0;
      error_prints = 0;
-@@ -1625,6 +2335,17 @@
+@@ -1625,6 +2396,17 @@
      epoch_started = 0;
      epoch_done = 0;
      last_epoch = 0;
@@ -993,7 +1055,7 @@
  
      // Inputs idle, both resets low from the start
      rst_n = 1'b0;
-@@ -1679,6 +2400,28 @@
+@@ -1679,6 +2461,28 @@
          default: fail({"unknown test ", test_name});
        endcase
      end
@@ -1022,7 +1084,7 @@
  
      if (source_queue.size() != 0 || expect_queue.size() != 0)
        fail($sformatf("ended with %0d tiles unsent and %0d lines outstanding", source_queue.size(),
-@@ -1690,7 +2433,7 @@
+@@ -1690,7 +2494,7 @@
        note($sformatf("data outputs unknown on %0d edges, last at cycle %0d", unknown_data_edges,
                       unknown_data_last));
      note($sformatf("%0d lines checked", lines_checked));
