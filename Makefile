@@ -214,3 +214,4 @@ own-checks: $(FLOW)/6_final.gds
 
 include flow/views.mk
 include flow/eco.mk
+include flow/models.mk

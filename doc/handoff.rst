@@ -520,12 +520,142 @@ of the 114,875 synthesized cells of the frozen record), or 3.4%. The
 ``flow/check_macros.py`` found every register file at its frozen place and
 orientation.
 
+Timing models against the block
+===============================
+
+``write_timing_model`` leaves out path exceptions with ``-to`` or
+``-through``, which in the functional constraints are those between ``clk``
+and ``cfg_clk``. ``make compare-models`` and ``make compare-models-eco`` time
+each model at SS and FF against its routed block, port by port, under the
+committed functional constraints, and fail on a difference beyond 1 ps that
+is not listed in ``flow/models.mk``. Each figure counts from the clock port's
+edge, without port delay or uncertainty. Setup is the data delay plus the
+library setup less the capture clock latency, hold the reverse, and
+clock-to-output the arrival at the port. The table gives the worst figure
+over each group's ports, with driving cells as committed, the block's first
+and then the model's. The figures come from the run record *models-01:
+timing models against the routed block*.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - figure
+     - frozen SS (ps)
+     - frozen FF (ps)
+     - ECO SS (ps)
+     - ECO FF (ps)
+   * - tile inputs
+     - setup
+     - 128.7 / 127.5
+     - 44.7 / 43.3
+     - 127.5 / 126.3
+     - 44.1 / 42.6
+   * - tile inputs
+     - hold
+     - 184.3 / 185.9
+     - 116.7 / 118.6
+     - 186.4 / 188.2
+     - 117.8 / 119.8
+   * - ``tile_ready``
+     - clock to output, max
+     - 550.3 / 552.4
+     - 335.1 / 337.1
+     - 556.0 / 558.1
+     - 338.0 / 340.1
+   * - ``tile_ready``
+     - clock to output, min
+     - 372.1 / 373.0
+     - 223.9 / 225.3
+     - 373.1 / 374.2
+     - 224.4 / 225.9
+   * - line outputs
+     - clock to output, max
+     - 474.7 / 476.6
+     - 291.9 / 293.9
+     - 480.4 / 482.5
+     - 294.9 / 297.0
+   * - line outputs
+     - clock to output, min
+     - 313.2 / 314.3
+     - 190.0 / 191.4
+     - 314.7 / 315.9
+     - 191.2 / 192.7
+   * - ``line_ready``
+     - setup
+     - 86.8 / 85.6
+     - 31.1 / 29.6
+     - 85.5 / 84.2
+     - 30.4 / 28.9
+   * - ``line_ready``
+     - hold
+     - 128.3 / 129.9
+     - 97.9 / 99.7
+     - 129.8 / 131.5
+     - 98.6 / 100.5
+   * - register inputs
+     - setup
+     - 67.3 / 67.1
+     - 27.5 / 27.3
+     - 108.6 / 108.6
+     - 42.0 / 41.9
+   * - register inputs
+     - hold
+     - 1.4 / 1.7
+     - 10.6 / 10.9
+     - 1.3 / 1.6
+     - 10.8 / 11.1
+   * - register outputs
+     - clock to output, max
+     - 387.8 / 388.2
+     - 206.7 / 207.1
+     - 405.0 / 405.4
+     - 214.8 / 215.1
+   * - register outputs
+     - clock to output, min
+     - 162.0 / 162.3
+     - 91.0 / 91.0
+     - 161.8 / 162.0
+     - 90.8 / 90.9
+   * - resets
+     - setup, ``cfg_clk`` flops
+     - 34.7 / -6.4
+     - 17.0 / -10.5
+     - 34.7 / -6.5
+     - 17.0 / -10.6
+   * - resets
+     - setup, ``clk`` flops
+     - 33.3 / -151.7
+     - 16.4 / -110.2
+     - 33.2 / -152.7
+     - 16.4 / -110.8
+
+No port path crosses between ``clk`` and ``cfg_clk``, so the exceptions
+that the models leave out touch no port arc. Three differences beyond 1 ps
+remain, each traced to its cause and listed:
+
+* The reset inputs' setup reads 124 to 186 ps lower in the models (26 to
+  46 ps on ``cfg_clk``). The block bounds these wires with ``set_max_delay
+  900 -ignore_clock_latency``, while the model's check has the capture
+  latency taken off. Do not apply the block's reset bound to the models. The
+  block's own slack on these wires is 864 ps at SS.
+* With the driving cell on ``clk``, every ``clk`` figure moves by up to
+  2.5 ps, because the driver sees the model's pin as a lumped load. From the
+  pin on, the model is within 0.2 ps of the block.
+* At a 40 ps transition on every input, setup at the ``tile_addr`` pins with
+  long wires reads 1.1 to 2.4 ps low in the models.
+
+The models' checks hold the block's 5% derate, while their delay arcs take
+the derate of the session that reads them, so apply the chip's on-chip
+derate to them as to any cell.
+
+
 Open points
 ===========
 
-* The router warns that ``write_timing_model`` leaves out path exceptions
-  with ``-to`` or ``-through``, so the models may be too tight. In the
-  functional constraints those are the exceptions between ``clk`` and
-  ``cfg_clk``. Their effect on the port arcs has not been checked.
+* The timing models differ from the block beyond 1 ps in three places,
+  listed under Timing models against the block: the reset inputs' checks,
+  the ``clk`` port's driving cell, and the input slew tables of the long
+  ``tile_addr`` wires.
 * The three SPEF files are identical but for their comment, because the
   platform has one set of extraction rules.

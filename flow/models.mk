@@ -1,0 +1,86 @@
+# Timing models against the routed block
+
+# Databases and their views
+COMPARE_FLOW ?= $(FLOW)
+COMPARE_VIEWS ?= $(BUILD)/views
+COMPARE_OUT ?= $(BUILD)/models-compare/frozen
+COMPARE_ECO_FLOW ?= $(BUILD)/eco/flow
+COMPARE_ECO_VIEWS ?= $(BUILD)/views-eco
+COMPARE_ECO_OUT ?= $(BUILD)/models-compare/eco
+COMPARE_CORNERS := ss ff
+COMPARE_SLEW := 40
+
+# Differences beyond 1 ps that the models keep, as GROUP:FIGURE:REFERENCE:BOUND_PS
+# for each constraint set, where a port pattern can stand for the group. A reset
+# input's check in a model has the capture latency inside, which the block's
+# set_max_delay -ignore_clock_latency leaves out. The driving cell of clk sees the
+# model's pin as a lumped load and is about 2 ps slower than on the routed net.
+# The models' input slew tables miss up to 2.4 ps at the tile_addr pins with long
+# wires. The figures are in the run record *models-01: timing models against the
+# routed block*.
+MODEL_RESETS := reset_inputs:setup:max_delay/clk:190 reset_inputs:setup:max_delay/cfg_clk:50
+MODEL_CLOCK_DRIVER := $(foreach item,tile_inputs:setup tile_inputs:hold tile_ready:co_max tile_ready:co_min \
+  line_outputs:co_max line_outputs:co_min line_ready:setup line_ready:hold,$(item):clk:3)
+MODEL_LISTED_full = $(MODEL_RESETS) $(MODEL_CLOCK_DRIVER)
+MODEL_LISTED_bare = $(MODEL_RESETS)
+MODEL_LISTED_slew = $(MODEL_RESETS) tile_addr[*]:setup:clk:3
+
+.PHONY: compare-models compare-models-eco
+# Each block session reads the whole routed design, so they run one at a time.
+.NOTPARALLEL: compare-models compare-models-eco
+
+# Run one session of the comparison script, with its own log
+# $(1) side, $(2) corner, $(3) constraint set, $(4) database, $(5) views, $(6) work folder
+define compare_session
+	start=$$(date +%s); \
+	COMPARE_SIDE=$(1) COMPARE_CORNER=$(2) COMPARE_FLOW=$(abspath $(4)) COMPARE_VIEWS=$(abspath $(5)) \
+	  COMPARE_SDC=$$sdc COMPARE_TOP=$(abspath $(6))/top.v COMPARE_FIGURES=$(abspath $(6))/$(1)_$(3)_$(2).txt \
+	  $(PNR_RUN) flow/compare_models.tcl > $(6)/logs/$(1)_$(3)_$(2).log 2>&1 \
+	  || { tail -n 20 $(6)/logs/$(1)_$(3)_$(2).log; echo "compare-models: $(1) $(3) $(2) failed"; exit 1; }; \
+	grep -h '^Models' $(6)/logs/$(1)_$(3)_$(2).log; \
+	echo "compare-models: $(1) $(3) $(2) took $$(( $$(date +%s) - start )) s"
+endef
+
+# Compare the models of one database at every corner
+# The full set is the committed functional SDC, driving cells included. The bare
+# set leaves out set_driving_cell, as the session that writes the models does, and
+# the slew set gives every input of the bare set one transition, so that both
+# sessions read the model's tables away from their first point.
+# $(1) name, $(2) database, $(3) views, $(4) work folder
+define compare_models
+	@for file in $(addprefix $(2)/6_final,.odb) $(addprefix $(3)/nautical_cc,.v .lef) \
+	    $(foreach corner,$(COMPARE_CORNERS),$(3)/nautical_cc_$(corner).lib $(3)/nautical_cc_$(corner).spef) $(SDC_FUNC); do \
+	  test -s $$file || { echo "compare-models: $$file is missing"; exit 1; }; \
+	done
+	@mkdir -p $(4)/logs && rm -f $(4)/*.txt $(4)/*.sdc $(4)/top.v $(4)/logs/*.log
+	@echo "compare-models: $(1) database $(2), views $(3), work in $(4)"
+	@python3 flow/compare_models.py top --netlist $(3)/nautical_cc.v --out $(4)/top.v
+	@grep -v '^set_driving_cell' $(SDC_FUNC) > $(4)/bare.sdc
+	@if cmp -s $(SDC_FUNC) $(4)/bare.sdc; then echo "compare-models: $(SDC_FUNC) has no set_driving_cell to leave out"; exit 1; fi
+	@{ cat $(4)/bare.sdc; echo "set_input_transition $(COMPARE_SLEW) [all_inputs]"; } > $(4)/slew.sdc
+	@set -f; status=0; \
+	for corner in $(COMPARE_CORNERS); do \
+	  for set in full bare slew; do \
+	    case $$set in \
+	      full) sdc=$(abspath $(SDC_FUNC)); listed="$(MODEL_LISTED_full)";; \
+	      bare) sdc=$(abspath $(4))/bare.sdc; listed="$(MODEL_LISTED_bare)";; \
+	      slew) sdc=$(abspath $(4))/slew.sdc; listed="$(MODEL_LISTED_slew)";; \
+	    esac; \
+	    $(call compare_session,block,$${corner},$${set},$(2),$(3),$(4)); \
+	    $(call compare_session,model,$${corner},$${set},$(2),$(3),$(4)); \
+	    python3 flow/compare_models.py compare --sdc $(SDC_FUNC) --database $(1) --corner $$corner --set $$set \
+	      --block $(4)/block_$${set}_$$corner.txt --model $(4)/model_$${set}_$$corner.txt \
+	      --table $(4)/table_$${set}_$$corner.txt --listed $$listed || status=1; \
+	  done; \
+	done; \
+	set +f; cat $(4)/table_*.txt | grep -v '^#' | sort > $(4)/table.txt; \
+	echo "compare-models: $(1) table in $(4)/table.txt"; \
+	if [ $$status -ne 0 ]; then echo "compare-models: $(1) FAILED"; else echo "compare-models: $(1) passed"; fi; \
+	exit $$status
+endef
+
+compare-models:
+	$(call compare_models,frozen,$(COMPARE_FLOW),$(COMPARE_VIEWS),$(COMPARE_OUT))
+
+compare-models-eco:
+	$(call compare_models,eco,$(COMPARE_ECO_FLOW),$(COMPARE_ECO_VIEWS),$(COMPARE_ECO_OUT))
