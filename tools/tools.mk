@@ -56,14 +56,17 @@ EQUIV_RTL_FILES ?= $(RTL_FILES)
 EQUIV_STAGES ?= $(SYNTH_DIR)/stages
 EQUIV_DIR ?= $(BUILD)/equiv
 EQUIV_BUDGET_S ?= 3600
+# The reference is the RTL at the chosen lane count, or a netlist given in
+# EQUIV_RTL_FILES with EQUIV_REF_PARAMETERS empty, which has no parameters to set.
+EQUIV_REF_PARAMETERS ?= -G LANES=$(LANES)
 STRIP_SCAN_OUT = perl -0777 -pe 's{^(module\s+nautical_cc\s*\()(.*?)\);}{my ($$head, $$list) = ($$1, $$2); $$list =~ s/\s*,\s*scan_out\b|\bscan_out\s*,\s*//; "$$head$$list);"}ems; s{^(\s*)output(\s+\[\d+:\d+\])?\s+scan_out;}{$$1wire$$2 scan_out;}m'
 
 equiv: $(EQUIV_NETLIST) $(SYNTH_NETLIST)
 	@rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
-	@echo "equiv: $(EQUIV_NETLIST) against the RTL at LANES=$(LANES)"
+	@echo "equiv: $(EQUIV_NETLIST) against $(if $(EQUIV_REF_PARAMETERS),the RTL ($(EQUIV_REF_PARAMETERS)),$(EQUIV_RTL_FILES))"
 	@set -e; dir=$$(cd $(EQUIV_DIR) && pwd -P); \
 	libraries=$$(cat $(SYNTH_DIR)/libraries.txt); \
-	$(SYNTH) ref --top nautical_cc $$(printf -- '--lib %s ' $$libraries) -G LANES=$(LANES) --remove-port scan_out \
+	$(SYNTH) ref --top nautical_cc $$(printf -- '--lib %s ' $$libraries) $(EQUIV_REF_PARAMETERS) --remove-port scan_out \
 	  --findings $$dir/in/ref.findings -o $$dir/in/ref.v $(EQUIV_RTL_FILES) > $$dir/ref.log 2>&1 \
 	  || { tail -n 20 $$dir/ref.log; echo "equiv: no reference"; exit 5; }; \
 	$(STRIP_SCAN_OUT) $(EQUIV_NETLIST) > $$dir/in/net.v; \
