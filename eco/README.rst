@@ -176,6 +176,16 @@ the QN nets of ``final_sum[0]`` and ``final_sum[1]`` of lane 2 swapped. The
 checker found no proof and exited with 2, which fails the rule. It reported no
 counterexample either.
 
+The routed ECO netlist, ``build/eco/flow/6_final.v``, is proved equal to the
+joined netlist with ``make equiv-eco-final``, under the same conditions with
+the scan outputs taken off both sides. The two proofs together take the
+routed netlist to the patched RTL, and ``make own-checks-eco`` runs both.
+Against the patched RTL directly, the checker found no partner for 639 of
+the routed netlist's registers and ended undecided. The routed proof took
+about 90 s with 4 threads. On the joined netlist with the two swapped bits
+above as reference it ended without a proof (exit 2), naming
+``g_lane[2].u_lane.total[0]``.
+
 The testbench with its error weights parts was run on the patched RTL in the
 simulator that sign-off uses for it, with the 12 runs of the change's sign-off
 configuration, and all 12 passed. The weighted workload kept latency 133

@@ -53,6 +53,15 @@ $(ECO_FLOW)/6_final.gds: $(ECO_FLOW)/6_final_gds.sums
 eco-clock-report: $(ECO_FLOW)/6_final.odb
 	$(call run_eco_stage,report_clock,CLOCK_STAGE=6_final CLOCK_PARASITICS=$(abspath $(ECO_FLOW))/6_final.spef)
 
+# Equivalence of the routed ECO netlist with the joined netlist, which
+# equiv-eco-logic proves equal to the patched RTL. The two proofs together
+# take the routed netlist to the RTL. Against the RTL directly the registers
+# of the routed netlist found no partners, and the proof stayed undecided.
+.PHONY: equiv-eco-final
+equiv-eco-final: $(ECO_FLOW)/6_final.v $(ECO_JOINED) $(ECO_SYNTH_NETLIST)
+	@$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(ECO_FLOW)/6_final.v EQUIV_RTL_FILES=$(ECO_JOINED) \
+	  EQUIV_REF_PARAMETERS= EQUIV_STAGES=$(ECO_BUILD)/synth/stages EQUIV_DIR=$(ECO_BUILD)/equiv-final
+
 # Whole sign-off of the ECO database, then the project's own checks on it
 .PHONY: signoff-eco own-checks-eco
 signoff-eco: $(ECO_FLOW)/6_final.gds $(ECO_RTL_DONE) $(ECO_SYNTH_NETLIST)
@@ -69,7 +78,8 @@ own-checks-eco: $(ECO_FLOW)/6_final.gds $(ECO_RTL_DONE) $(ECO_SYNTH_NETLIST)
 	    "$(MAKE) --no-print-directory eco-clock-report" \
 	    "python3 flow/check_macros.py --start $(FLOW)/6_final.def --final $(ECO_FLOW)/6_final.def" \
 	    "python3 flow/check_slvt.py $(ECO_FLOW)/6_final.def" \
-	    "$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(ECO_FLOW)/6_final.v EQUIV_RTL_FILES=\"$(ECO_RTL_FILES)\" EQUIV_STAGES=$(ECO_BUILD)/synth/stages EQUIV_DIR=$(ECO_BUILD)/equiv-final"; do \
+	    "$(MAKE) --no-print-directory equiv-eco-logic" \
+	    "$(MAKE) --no-print-directory equiv-eco-final"; do \
 	  echo "own check: $$check"; \
 	  if eval $$check; then echo "own check passed: $$check"; else echo "own check FAILED: $$check"; failed=$$((failed + 1)); fi; \
 	done; \
