@@ -155,9 +155,9 @@ $(PICTURE): flow/picture.tcl $(FLOW)/3_place.def
 # Picture of the routed, filled layout from its GDS, with the register files named
 $(PICTURE_ROUTED): flow/picture_routed.py $(FLOW)/6_final.gds $(FLOW)/6_final.def
 	@echo "flow: picture of $(FLOW)/6_final.gds"
-	@$(PYTHON_EXE) flow/picture_routed.py $(FLOW)/6_final.gds $(FLOW)/6_final.def $(abspath $(FLOW))/layout_routed_full.png 1200 \
+	@$(PYTHON_EXE) flow/picture_routed.py $(FLOW)/6_final.gds $(FLOW)/6_final.def $(abspath $(FLOW))/layout_routed_full.png 900 \
 	  > $(FLOW_LOGS)/picture_routed.log 2>&1 || { tail -n 20 $(FLOW_LOGS)/picture_routed.log; exit 1; }
-	@convert $(FLOW)/layout_routed_full.png -resize 900x -colors 32 $@
+	@convert $(FLOW)/layout_routed_full.png -colors 32 $@
 	@size=$$(stat -c %s $@); echo "flow: $@ is $$size bytes"; \
 	  if [ $$size -ge 300000 ]; then echo "flow: the picture is over 300 KB"; exit 1; fi
 

@@ -23,9 +23,9 @@ view = lay.LayoutView()
 view.set_config("background-color", "#000000")
 view.set_config("grid-visible", "false")
 view.set_config("text-visible", "true")
-view.set_config("default-text-size", "3.5")
-view.set_config("text-font", "1")
-view.set_config("apply-text-trans", "true")
+# Name the register files in the screen font, which is drawn upright at a
+# fixed size whatever the text's transformation
+view.set_config("text-font", "0")
 view.set_config("text-color", "#ffffff")
 view.load_layout(gds_path, True)
 view.max_hier()
@@ -45,7 +45,10 @@ for name, master, x, y, orient in macros:
     top.shapes(outline).insert(db.DPolygon(box))
     label = re.sub(r"^(g_)?(\w+?)(\[(\d+)\])?\..*$", lambda m: m.group(2).replace("u_", "") + (m.group(4) or ""),
                    name.replace("\\", ""))
-    top.shapes(outline).insert(db.DText(label, db.DTrans(db.DTrans.R270, box.center())))
+    caption = db.DText(label, db.DTrans(box.center().x, box.center().y))
+    caption.halign = db.HAlign.HAlignCenter
+    caption.valign = db.VAlign.VAlignCenter
+    top.shapes(outline).insert(caption)
 
 # Show M2 to M7 and the register files
 colors = {20: 0x3060ff, 30: 0x20c020, 40: 0xff4040, 50: 0xe0c000, 60: 0xc040ff, 70: 0x008080, 1000: 0x404040}
