@@ -87,8 +87,8 @@ if {$view eq "abstract"} {
 
     # Write each mode's constraints with the reference registers resolved
     # The port budgets name the register nearest the mean clock arrival, which the
-    # committed SDC finds with the sign-off helper. The written file names that
-    # register, so it reads in any timer without the helper.
+    # committed SDC finds with a procedure of the sign-off command. The written file names that
+    # register, so it reads in any timer without that procedure.
     foreach mode {func shift} {
         set sdc $views/nautical_cc.$mode.sdc
         write_sdc -mode $mode -digits 4 $sdc

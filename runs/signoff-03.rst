@@ -3,9 +3,10 @@ signoff-03: both databases from clean clones, recorded, and the release runs
 
 Each database was rebuilt from a clean clone of the repository with an empty
 build folder (a new link to an empty folder under ``/var/cache``) and signed
-off with its make target and ``SIGNOFF_ARGS=--record``, at six threads. The
-clones hold no ``../shared``, so the lock check had nothing to compare there;
-the release runs below were made in the working checkout, where it passed.
+off with its make target and ``SIGNOFF_ARGS=--record``, at six threads. The sign-off
+command's lock check found no locked limits to compare with from the clones,
+so it had nothing to judge there. The release runs below were made in the
+working checkout, where it passed.
 
 Frozen database, ``make signoff`` at be5a0d0
 --------------------------------------------
