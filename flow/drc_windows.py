@@ -26,10 +26,14 @@ for folder in sys.argv[1:]:
             boxes[(info.layer, info.datatype)] = top.dbbox_per_layer(index)
         # Read the window from the vertical M3 and horizontal M4 wires, which
         # it cuts across its width and height
-        if (30, 0) not in boxes or (40, 0) not in boxes or boxes[(30, 0)].empty() or boxes[(40, 0)].empty():
-            sys.exit(f"drc_windows: no M3 or M4 in {path}")
-        x = boxes[(30, 0)].center().x
-        y = boxes[(40, 0)].center().y
+        # A window over a register file can hold no M3, so M5 and then M4
+        # stand in for it, and M2 and then M6 for a missing M4.
+        across = [layer for layer in ((30, 0), (50, 0), (40, 0)) if layer in boxes and not boxes[layer].empty()]
+        down = [layer for layer in ((40, 0), (20, 0), (60, 0)) if layer in boxes and not boxes[layer].empty()]
+        if not across or not down:
+            sys.exit(f"drc_windows: no M2 to M6 wires to place {path}")
+        x = boxes[across[0]].center().x
+        y = boxes[down[0]].center().y
         windows.add((min(columns - 1, int(x / (die_width / columns))), min(rows - 1, int(y / (die_height / rows)))))
     if len(windows) != len(paths):
         sys.exit(f"drc_windows: {len(paths)} windows in {folder} fall on {len(windows)} places")
