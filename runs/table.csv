@@ -19,3 +19,5 @@ eco-01 trial 2,2026-12-22,1aecfb8,ECO detailed route,0.015,0.000,0.003,,0,
 eco-01 trial 3,2026-12-22,51fccfb,ECO detailed route,0.018,0.000,0.006,,0,
 signoff-03 frozen,2026-12-22,be5a0d0,whole sign-off (clean clone),0.027,0.000,0.006,0,0,17052
 signoff-03 ECO,2026-12-22,039d2f2,whole sign-off (clean clone),0.027,0.000,0.006,0,0,17284
+signoff-04 frozen,2026-12-23,ad083ad,whole sign-off with release bars (clean clone),0.027,0.000,0.006,0,0,17052
+signoff-04 ECO,2026-12-23,ad083ad,whole sign-off with release bars (clean clone),0.027,0.000,0.006,0,0,17284

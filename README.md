@@ -9,7 +9,7 @@ least-squares passes fit the endpoints, and three error lanes try three bit
 splits of the line and the best one is sent. It is one flat ASAP7 block with
 15 register-file macros at `LANES` = 3.
 
-![Routed and filled layout, frozen database (make picture at 53edd03)](doc/layout_routed.png)
+![Routed and filled layout, frozen database, register files named (make picture at 0eb76d2)](doc/layout_routed.png)
 
 The specification is `doc/plan.rst`, the ports and registers are in
 `doc/interface.rst`, and what chip integration needs is in
@@ -20,24 +20,29 @@ release notes are in `doc/release.rst`.
 
 ## Status
 
-Release 1.0 is commit d6b292b. It holds two databases of the block,
-both **signed off**: the frozen design (RTL frozen at ce10e80) and the error
-weights ECO, made as a scripted stage on the frozen routed database.
+Release 1.0.1 is commit ad083ad. It holds two databases of the block, both
+**signed off**: the frozen design (RTL frozen at ce10e80) and the error
+weights ECO, made as a scripted stage on the frozen routed database. Neither
+layout changed from release 1.0; the hand-off views, the own checks and the
+records did (`doc/release.rst`).
 
-Both databases pass the whole sign-off from a clean clone: `make signoff`
-gave SIGNOFF PASS for the frozen database at be5a0d0 (`runs/signoff-03.rst`),
-and `make signoff-eco` gave SIGNOFF PASS for the ECO database at 039d2f2.
-`make signoff-eco` still exits 2, because one extra own check of the ECO, the
-project's own equivalence proof of its routed netlist, is undecided; it is
-listed in `signoff/pending` (see What is open).
-Their figures are recorded in `runs/signoff.csv`, and both configurations
-pass with `--release` (`runs/signoff-03.rst`). Tools and versions are in
-`tools/README.rst`. The own checks (scan shift through every
-chain, four-state reset check, clock report, floorplan and SLVT checks,
-equivalence of the routed netlist, and for the ECO the macro places) passed
-with each run. The register files are the kit's black boxes with a typical
+From clean clones of ad083ad with empty build folders, `make signoff
+SIGNOFF_ARGS=--release` gave SIGNOFF PASS for the frozen database (30
+checks) and `make signoff-eco SIGNOFF_ARGS=--release` gave SIGNOFF PASS for
+the ECO database (31 checks), and both exited 0 with every own check passed
+(`runs/signoff-04.rst`). Their figures are recorded in `runs/signoff.csv`.
+Tools and versions are in `tools/README.rst`. The own checks are the scan
+shift through every chain, the four-state reset check, the clock report, the
+floorplan and SLVT checks, the equivalence of the routed netlist, and for the
+ECO the macro places and the two proofs that take the routed netlist to the
+patched RTL. The register files are the kit's black boxes with a typical
 view only, so figures that rest on them (their paths, power and IR drop) are
 estimates.
+
+The LEF abstract and the timing models of both databases are committed in
+`views/`, and sign-off holds them to each database. The abstract's outline
+is the die, and the models were compared with the routed block port by port
+(`doc/handoff.rst`).
 
 The ECO adds 2,049 synthesized cells (94 flops) by connection edits, removes
 the 1,019 frozen cells that nothing read any more, and repairs its own logic.
@@ -50,45 +55,47 @@ insertion at every register file of both databases are in `doc/handoff.rst`.
 
 | target | limit | frozen | ECO | run |
 |---|---|---|---|---|
-| clock `clk`, functional, extracted | 909 ps | setup +26.6 ps (SS), hold +6.2 ps (FF) | setup +26.6 ps (SS), hold +6.2 ps (FF) | sign-off, signoff-03 |
-| scan shift mode | 10 ns | setup +349.7 ps (SS) | setup +319.9 ps (SS) | sign-off, signoff-03 |
-| tile interval | 16 cycles | 16.00 | 16.00 (weighted) | bench `+test=workload`, signoff-03 |
-| latency, first beat to last line beat | 136 cycles | 133 | 133 (weighted) | bench `+test=workload`, signoff-03 |
-| cells | about 50,000 planned; sign-off accepts synthesized cells up to 1.5 times the `cells` setting of 100,000 | 114,875 synthesized, 125,616 placed | 117,423 synthesized, 127,513 placed | sign-off size and placement checks, signoff-03 |
-| ECO cells added, removed or moved | under 5% of 114,875 (5,743) | | 3,935 (2,916 added, 1,019 removed, 0 moved) | sign-off frozen check and goal, signoff-03 |
-| outline | 1.5:1, die at most 38,300 um2 | 238.468 x 160.600 um, 38,298 um2 | unchanged | sign-off goals, signoff-03 |
-| utilization at the start of placement | 54% | 54.15% | unchanged | `make check-floorplan`, signoff-03 |
+| clock `clk`, functional, extracted | 909 ps | setup +26.6 ps (SS), hold +6.2 ps (FF) | setup +26.6 ps (SS), hold +6.2 ps (FF) | sign-off, signoff-04 |
+| scan shift mode | 10 ns | setup +349.7 ps (SS) | setup +319.9 ps (SS) | sign-off, signoff-04 |
+| tile interval | 16 cycles | 16.00 | 16.00 (weighted) | bench `+test=workload`, signoff-04 |
+| latency, first beat to last line beat | 136 cycles | 133 | 133 (weighted) | bench `+test=workload`, signoff-04 |
+| cells | about 50,000 planned; sign-off accepts synthesized cells up to 1.5 times the `cells` setting of 100,000 | 114,875 synthesized, 125,616 placed | 117,423 synthesized, 127,513 placed | sign-off size and placement checks, signoff-04 |
+| ECO cells added, removed or moved | under 5% of 114,875 (5,743) | | 3,935 (2,916 added, 1,019 removed, 0 moved) | sign-off frozen check and goal, signoff-04 |
+| outline | 1.5:1, die at most 38,300 um2 | 238.468 x 160.600 um, 38,298 um2 | unchanged | sign-off goals, signoff-04 |
+| utilization at the start of placement | 54% | 54.15% | unchanged | `make check-floorplan`, signoff-04 |
 | clock insertion, skew (flops and register files) | 350 ps, 80 ps | 246.9 ps, 19.1 ps (SS) | 248.4 ps, 19.2 ps (SS) | `make clock-report` and `make eco-clock-report`, `doc/handoff.rst` |
-| SLVT share | 32% | 24.4% | 25.5% | `flow/check_slvt.py`, signoff-03 |
-| static IR drop | 3% | 1.50% (10.5 mV) | 1.46% (10.2 mV) | sign-off, signoff-03 (estimate: register file power from the specification) |
-| power | none set | 132.9 mW | 129.8 mW | sign-off, signoff-03 (estimate) |
-| router violations, DRC, LVS | 0, clean, clean | 0, clean (256 of 408 windows over five draws), clean | 0, clean (82 windows), clean | sign-off, `runs/signoff-02.rst` |
-| mutants caught, all and control logic | 26 of 30, 14 of 20 | 27 of 30, 17 of 20 | 27 of 30, 17 of 20 | sign-off, signoff-03; survivors in `runs/mutants-02.rst` |
-| coverage, lines and branches | 90%, 90% | 100%, 99.7% | 100%, 99.7% | sign-off, signoff-03 |
+| SLVT share | 32% | 24.4% | 25.5% | `flow/check_slvt.py`, signoff-04 |
+| static IR drop | 3% | 1.50% (10.5 mV) | 1.46% (10.2 mV) | sign-off, signoff-04 (estimate: register file power from the specification) |
+| power | none set | 132.9 mW | 129.8 mW | sign-off, signoff-04 (estimate) |
+| router violations, DRC, LVS | 0, clean, clean | 0, clean (362 of 408 windows over 24 draws), clean | 0, clean (347 of 408 windows over 18 draws), clean | sign-off, `runs/signoff-04.rst`, `runs/drc-01.rst` |
+| mutants caught, all and control logic | 26 of 30, 14 of 20 | 27 of 30, 17 of 20 | 27 of 30, 17 of 20 | sign-off, signoff-04; survivors in `runs/mutants-02.rst` |
+| coverage, lines and branches | 90%, 90% | 100%, 99.7% | 100%, 99.7% | sign-off, signoff-04 |
 
 ## What is open
 
-- The project's own equivalence check of the routed ECO netlist with the
-  patched RTL ends undecided (639 registers without a partner) with either
-  synthesis as hints. The sign-off command's `equiv` and `rtl` checks pass on
-  that netlist, and the joined netlist before layout is proved equal
-  (`make equiv-eco-logic`). Listed in `signoff/pending` as `eco-equivalence`.
+- DRC: the deck checks 82 of the die's 408 windows a run, drawn by seed.
+  Twenty-four clean draws on the frozen GDS have checked 362 windows and
+  eighteen on the ECO's 347 (`runs/drc-01.rst`). The other 46 and 61 windows
+  are unchecked.
+- The timing models differ from the routed block by more than 1 ps in three
+  places, each traced and listed in `doc/handoff.rst` (section Timing models
+  against the block): the reset inputs' checks (the block's
+  `-ignore_clock_latency` bound), the `clk` driving cell on a lumped pin
+  (up to 2.5 ps), and the long `tile_addr` wires at a 40 ps input transition
+  (up to 2.4 ps). The TT models and the shift mode were not compared.
 - Mutants: 27 of 30 and 17 of 20 are caught in both designs (bars 26 and
   14). Six survivors of the frozen draw stay with written reasons in
   `runs/mutants-02.rst`, among them mutant 12 (a lane's clock gate always
   open), which no port shows: the bench may not look inside the design, so
   no simulation checks that a gated clock stops.
-- DRC: the deck checks 82 of the die's 408 windows a run. Five draws on the
-  frozen GDS covered 256 windows, and the ECO's GDS was checked on one draw.
-  The other windows are unchecked.
 - The register files have a typical view only, and their inside is a black
   box: paths through them, power and IR drop are estimates.
-- The timing models leave out path exceptions with `-to` or `-through`, and
-  the abstract's outline starts at the DEF origin, 52 nm and 160 nm outside
-  the die corner (`doc/handoff.rst`, Open points).
 - The ECO testbench draws random weights only as case configurations scaled
-  by a common factor, or with one lane enabled, and never saw a `cfg_rst_n`
-  cut drop a `WEIGHTS` write; no case tells a 27-bit total from a 28-bit one.
+  by a common factor, or with one lane enabled, and no case tells a 27-bit
+  total from a 28-bit one.
+- The abstract's `ORIGIN` and `FOREIGN` statements place the die's corner,
+  which lies at (0.052, 0.160) in the DEF; a reader that ignores them would
+  place the block 52 and 160 nm off (`doc/handoff.rst`, section Origin).
 - The cell count is 2.3 times the plan's estimate of 50,000 (`LANES` = 3 is
   the value nearest it, `runs/lanes.rst`); the sign-off size check accepts it.
 
@@ -114,11 +121,14 @@ checkout.
 | `make picture` | the placed and the routed layout pictures |
 | `make clock-report` | insertion and skew at every clock pin, at both corners |
 | `make signoff` | the frozen GDS, then its whole sign-off and the project's own checks |
-| `make views check-views` | hand-off views of the frozen database and their pin check |
+| `make views check-views` | hand-off views of the frozen database and their check (pins, outline, origin) |
+| `make update-views` | the abstract and timing models copied into `views/frozen`, which sign-off holds to the database |
+| `make compare-models` | the timing models against the routed block, port by port at SS and FF |
 | `make eco-rtl` | the ECO's RTL and testbench, patched from `eco/` into `build/eco` |
 | `make eco-gds` | the ECO stages on the frozen routed database, and their GDS |
 | `make signoff-eco` | the ECO GDS, then its whole sign-off and its own checks |
-| `make views-eco check-views-eco` | hand-off views of the ECO database and their pin check |
+| `make views-eco check-views-eco` | hand-off views of the ECO database and their check |
+| `make equiv-eco-logic equiv-eco-final` | the joined netlist against the patched RTL, and the routed ECO netlist against the joined netlist |
 
 `SIGNOFF_ARGS=--record` or `SIGNOFF_ARGS=--release` passes that option to the
 sign-off command. The reference model writes the test cases:
