@@ -103,8 +103,16 @@ max = 16.0
 figure = "bench_latency_cycles"
 max = 136
 
-# Outline fixed at RTL freeze: frozen cell, tap and macro area at 54%
-# utilization, 1.5:1, with the core margin (die 238.47 x 160.60 um)
+# Outline: cell, tap and macro area at 54% utilization at the start of
+# placement, 1.5:1, with the core margin. The ceiling is the die of release
+# 1.0 (238.47 x 160.60 um).
 [[goal]]
 figure = "die_area_um2"
 max = 38300
+
+# Standard-cell power on the workload: flops, clock tree and logic, without
+# the register files. Release 1.0 drew 58.1 mW (30.1, 12.1 and 15.9 mW).
+[[goal]]
+figure = "cell_power_mw"
+value = "sequential_power_mw + clock_power_mw + combinational_power_mw"
+max = 48.0
