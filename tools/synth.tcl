@@ -1,6 +1,6 @@
 # Nautical-CC synthesis
 
-# Words: OUT_DIR TOP THREADS TIMING [NAME=VALUE ..]. TIMING is the SDC file, or a
+# Words: OUT_DIR TOP THREADS TIMING [NAME=VALUE ..]. TIMING lists the SDC files, or a
 # period in ps for a unit built alone, whose ports no SDC of the project describes.
 lassign $argv out_dir top threads timing
 set parameters [lrange $argv 4 end]
@@ -37,8 +37,10 @@ flow_source $platform/setRC.tcl
 
 # Bar every flop without a scan twin (a Q output, a falling edge with Q, an
 # asynchronous set or reset) and the latches, so that the flow can swap each flop
-# for an SDFH cell. Scan flops and clock gates are placed by hand or by the flow.
-set_dont_use {DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* DHLx* DLLx* SDF* ICG*}
+# for an SDFH cell. Scan flops are placed by the flow. Of the clock gates only
+# the one that the RTL wrapper instantiates stays free, for inferred gates.
+set clock_gate_cell ICGx1_ASAP7_75t_L
+set_dont_use {DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* DHLx* DLLx* SDF* ICG*_SL ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*}
 
 # Read the sources, package first
 set sources [lsort [glob rtl/*.sv]]
@@ -60,14 +62,24 @@ set synthesize_options {}
 if {[string is integer -strict $timing]} {
   lappend synthesize_options -period $timing
 } else {
-  read_sdc -read_dir /opt/signoff $timing
+  foreach sdc $timing {
+    read_sdc -read_dir /opt/signoff $sdc
+  }
 
   # Count port budgets from the registers' clock edge, as sign-off does from the
   # mean clock arrival. Without a latency at the clock pins, synthesis would move
-  # every port budget by its own estimate of the tree (about 180 ps here).
+  # every port budget by its own estimate of the tree (about 180 ps here). The
+  # latency is 1 fs, not 0, because synthesis counts the tree behind clock gates
+  # only where a given latency is above 0.
   foreach clock [all_clocks] {
-    set_clock_latency 0 [get_property $clock sources]
+    set_clock_latency 0.001 [get_property $clock sources]
   }
+
+  # Time each clock gate's enable against the tree behind the gate, which
+  # reaches the gate's registers later than the gate itself. The figures fit the
+  # release 1.0 tree: 55 ps behind a gate of 10 flops, 89 ps at 284 and 144 ps at
+  # 3,000. A set_clock_gating_check margin changes nothing in this synthesis.
+  set_layout_estimate -figures {latency 55 latency_growth 0.25}
 }
 
 # Keep the instantiated clock gates, also one whose enable turns out constant
@@ -77,11 +89,21 @@ if {[llength $clock_gates]} {
 }
 puts "synth: $top, [llength $clock_gates] clock gates kept"
 
+# Gate the clock of every set of at least 8 registers that share a load enable,
+# at most 32 behind one gate, in place of their feedback muxes. The flow ties
+# each gate's test pin to the scan enable. The ECO's added logic is built
+# without inferred gates (SYNTH_CLOCK_GATING=0), so that it joins the frozen
+# netlist as plain registers.
+if {![info exists ::env(SYNTH_CLOCK_GATING)] || $::env(SYNTH_CLOCK_GATING)} {
+  set_clock_gating -cells $clock_gate_cell -min_bits 8 -max_bits 32
+}
+
 synthesize -stages $out_dir/stages {*}$synthesize_options
 
 # Write the netlist and reports
 write_netlist $out_dir/$top.v
 write_register_record $out_dir/registers.tsv
+write_hints $out_dir/hints
 report_results > $out_dir/results.rpt
 report_cell_usage -flat > $out_dir/cells.rpt
 report_design_area > $out_dir/area.rpt

@@ -53,7 +53,7 @@ synth-unit:
 # the scan controls are held at their functional values.
 EQUIV_NETLIST ?= $(SYNTH_NETLIST)
 EQUIV_RTL_FILES ?= $(RTL_FILES)
-EQUIV_STAGES ?= $(SYNTH_DIR)/stages
+EQUIV_STAGES ?= $(SYNTH_DIR)/hints
 EQUIV_DIR ?= $(BUILD)/equiv
 EQUIV_BUDGET_S ?= 3600
 # The reference is the RTL at the chosen lane count, or a netlist given in
@@ -87,6 +87,7 @@ equiv: $(EQUIV_NETLIST) $(SYNTH_NETLIST)
 	  echo "control_rule: off"; \
 	  echo "constants: {scan_en: 0, scan_mode: 0}"; \
 	  echo "hints: ['in/stages']"; \
+	  if [ -f $$dir/in/stages/hints.lec ]; then sed -n 's/^# the job needs //p' $$dir/in/stages/hints.lec; fi; \
 	  echo "budget_wall_s: $(EQUIV_BUDGET_S)"; \
 	  echo "threads: $(THREADS)"; \
 	  echo "report_json: equiv.json"; } > $$dir/job.yaml; \
@@ -124,7 +125,7 @@ $(ECO_LOGIC_NETLIST): tools/synth.tcl $(ECO_LOGIC_SDC) eco/$(ECO_LOGIC).sv rtl/c
 	@rm -rf $(ECO_LOGIC_DIR) && mkdir -p $(ECO_LOGIC_DIR)/src/rtl
 	@cp rtl/cc_pkg.sv eco/$(ECO_LOGIC).sv $(ECO_LOGIC_DIR)/src/rtl/
 	@echo "synth: $(ECO_LOGIC) at LANES=$(LANES), log in $(ECO_LOGIC_DIR)/synth.log"
-	@cd $(ECO_LOGIC_DIR)/src && $(SYNTH) $(abspath tools/synth.tcl) .. $(ECO_LOGIC) $(THREADS) $(abspath $(ECO_LOGIC_SDC)) \
+	@cd $(ECO_LOGIC_DIR)/src && SYNTH_CLOCK_GATING=0 $(SYNTH) $(abspath tools/synth.tcl) .. $(ECO_LOGIC) $(THREADS) $(abspath $(ECO_LOGIC_SDC)) \
 	  LANES=$(LANES) > ../synth.log 2>&1 \
 	  || { tail -n 30 ../synth.log; echo "synth: failed"; exit 1; }
 	@grep -h -e 'ERROR' -e 'FLOW-04[0-2]' $(ECO_LOGIC_DIR)/synth.log || true
