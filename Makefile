@@ -44,7 +44,7 @@ define run_stage
 	@start=$$(date +%s); \
 	$(2) $(PNR_RUN) flow/$(1).tcl > $(FLOW_LOGS)/$(1).log 2>&1 \
 	  || { tail -n 30 $(FLOW_LOGS)/$(1).log; echo "flow: $(1) failed"; exit 1; }; \
-	grep -h -E '^(Floorplan|Scan|Power grid|Global placement|Detailed placement|Timing|Checks|Clock tree|Repair|Global route|Detailed route|Final|Clock report)' $(FLOW_LOGS)/$(1).log || true; \
+	grep -h -E '^(Floorplan|Scan|Power grid|Global placement|Detailed placement|Timing|Checks|Clock tree|Repair|Global route|Detailed route|Final|Clock report|Enables|Subtree)' $(FLOW_LOGS)/$(1).log || true; \
 	echo "flow: $(1) took $$(( $$(date +%s) - start )) s"
 endef
 
@@ -140,6 +140,17 @@ CLOCK_STAGE ?= 6_final
 CLOCK_PARASITICS ?= $(abspath $(FLOW))/6_final.spef
 clock-report: $(FLOW)/$(CLOCK_STAGE).odb
 	$(call run_stage,report_clock,SDC_FUNC=$(abspath $(SDC_FUNC)) CLOCK_STAGE=$(CLOCK_STAGE) CLOCK_PARASITICS=$(CLOCK_PARASITICS))
+
+# Setup slack of the clock gates' enables among all endpoints at one stage
+# (3_place with ideal clocks, 4_cts or 5_1_grt on the built tree)
+ENABLE_STAGE ?= 4_cts
+.PHONY: enable-report gate-subtree
+enable-report: $(FLOW)/$(ENABLE_STAGE).odb
+	$(call run_stage,report_enable_paths,SDC_FUNC=$(abspath $(SDC_FUNC)) ENABLE_STAGE=$(ENABLE_STAGE))
+
+# Delay from each clock gate's clock pin to its registers on the routed tree
+gate-subtree: $(FLOW)/6_final.odb
+	$(call run_stage,report_gate_subtree,SDC_FUNC=$(abspath $(SDC_FUNC)) SUBTREE_STAGE=6_final SUBTREE_REPORT=$(abspath $(FLOW))/reports/gate_subtree.rpt)
 
 # Picture of the placed layout
 # The viewer leaves out cells smaller than a pixel, so the picture is drawn large and then reduced.

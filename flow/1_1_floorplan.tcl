@@ -41,16 +41,48 @@ foreach inst [$block getInsts] {
 }
 puts [format "Floorplan: %d scan flops, %d synchronizer flops left plain" $flops $sync_flops]
 
-# Size the core from the outline fixed at RTL freeze
-set rows [expr {int(round($core_height / $row_height))}]
-set sites [expr {int(round($core_width / $site_width))}]
-if {abs($rows * $row_height - $core_height) > 1e-6 || abs($sites * $site_width - $core_width) > 1e-6} {
-    error "core $core_width x $core_height um is not a whole number of rows and sites"
+# Sum the area that placement starts from: every cell with each flop at its
+# scan twin's size, the macros and the AND gates that end the chains
+proc master_area {master} {
+    global dbu
+    return [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
 }
+set start_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set twin [scan_twin [$master getName]]
+    if {$twin ne "" && ![regexp $scan_sync_pattern [clean_name $inst]]} {
+        set master [$db findMaster $twin]
+    }
+    set start_area [expr {$start_area + [master_area $master]}]
+}
+set start_area [expr {$start_area + $scan_chains * [master_area [$db findMaster AND2x2_ASAP7_75t_L]]}]
+
+# Size the core at the starting utilization and aspect, taps included
+# A row holds a tap about every tap_distance and one at each end.
+set tap_area [master_area [$db findMaster $tap_master]]
+set core_area [expr {$start_area / $utilization}]
+for {set round 0} {$round < 3} {incr round} {
+    set width [expr {sqrt($aspect * $core_area)}]
+    set rows [expr {int(round($width / $aspect / $row_height))}]
+    set sites [expr {int(round($width / $site_width))}]
+    set taps [expr {$rows * (int($width / $tap_distance) + 3)}]
+    set core_area [expr {($start_area + $taps * $tap_area) / $utilization}]
+}
+set core_width [expr {$sites * $site_width}]
+set core_height [expr {$rows * $row_height}]
+puts [format "Floorplan: %.1f um2 of cells, scan flops and macros, about %d taps" $start_area $taps]
 puts [format "Floorplan: core %.3f x %.3f um (%d rows of %d sites), aspect %.3f, area %.1f um2" \
     $core_width $core_height $rows $sites [expr {$core_width / $core_height}] [expr {$core_width * $core_height}]]
 
-initialize_floorplan -rows $rows -sites $sites -core_space $core_margin -site $site
+# Put the die's lower left corner at the origin, with the core on the site and row grid
+set core_lx [expr {ceil($core_margin / $site_width) * $site_width}]
+set core_ly [expr {ceil($core_margin / $row_height) * $row_height}]
+set die_width [expr {$core_width + 2 * $core_lx}]
+set die_height [expr {$core_height + 2 * $core_ly}]
+initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $core_lx $core_ly [expr {$core_lx + $core_width}] [expr {$core_ly + $core_height}]] -site $site
+puts [format "Floorplan: die %.3f x %.3f um from the origin" $die_width $die_height]
 source $track_script
 align_tracks
 

@@ -61,6 +61,45 @@ foreach swap $swaps {
 }
 
 puts "Scan swap: [llength $swaps] flops swapped, [llength $kept] synchronizer flops left off the chains"
+
+# Tie every clock gate's test pin to the scan enable
+# Synthesis ties the test pins of the gates that it infers low, and a held
+# reset opens many of those gates whatever the pin does, so a shift with the
+# resets released would stop behind them. A tie cell left without loads goes.
+set moved 0
+set gates 0
+set tie_nets {}
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} { continue }
+    incr gates
+    set test_pin [$inst findITerm SE]
+    set net [$test_pin getNet]
+    if {$net eq $enable_net} { continue }
+    if {$net ne "NULL"} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![string match TIELO* [[[$driver getInst] getMaster] getName]]} {
+            error "test pin of [$inst getName] is on [$net getName], neither $scan_enable nor a low tie"
+        }
+        $test_pin disconnect
+        lappend tie_nets $net
+    }
+    $test_pin connect $enable_net
+    incr moved
+}
+set removed 0
+foreach net [lsort -unique $tie_nets] {
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { incr loads }
+    }
+    if {$loads == 0 && [llength [$net getBTerms]] == 0} {
+        set driver [$net getFirstOutput]
+        odb::dbInst_destroy [$driver getInst]
+        odb::dbNet_destroy $net
+        incr removed
+    }
+}
+puts "Scan swap: $moved of $gates clock gate test pins moved to $scan_enable, $removed tie cells removed"
 foreach name [lsort $kept] {
     puts "Scan swap:   kept $name"
 }

@@ -37,6 +37,36 @@ foreach bterm [[ord::get_db_block] getBTerms] {
 }
 puts "Detailed placement: port buffers inserted, $added of them on outputs held constant in a mode"
 
+# Place each inferred clock gate at the centroid of its registers
+# Synthesis puts at most 32 registers behind an inferred gate, so a gate placed
+# there drives its registers over a few microns. The RTL gates (u_cell of the
+# wrapper) stay where placement put them.
+set gate_fanout_limit 32
+set moved 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]] || [string match *u_cell [$inst getName]]} { continue }
+    set gated [$inst findITerm GCLK]
+    set x 0
+    set y 0
+    set count 0
+    foreach iterm [[$gated getNet] getITerms] {
+        if {$iterm eq $gated} { continue }
+        set load [$iterm getInst]
+        if {[[$load getMaster] isBlock]} { error "inferred gate [$inst getName] drives a register file" }
+        set box [$load getBBox]
+        set x [expr {$x + ([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {$y + ([$box yMin] + [$box yMax]) / 2}]
+        incr count
+    }
+    if {$count == 0 || $count > $gate_fanout_limit} {
+        error "inferred gate [$inst getName] drives $count registers, outside 1 to $gate_fanout_limit"
+    }
+    set master [$inst getMaster]
+    $inst setLocation [expr {$x / $count - [$master getWidth] / 2}] [expr {$y / $count - [$master getHeight] / 2}]
+    incr moved
+}
+puts "Detailed placement: $moved inferred clock gates placed at the centroid of their registers"
+
 # Repair slew, load and fanout, then the setup paths
 # Placement alone left weak gates on wide enables (a NOR5 driving 256 bank bits, 313 ps).
 estimate_parasitics -placement

@@ -35,10 +35,9 @@ if {$view eq "abstract"} {
     write_abstract_lef -bloat_occupied_layers $lef
 
     # Put the abstract's outline on the die
-    # The die's corner is not at the DEF origin, and the writer sizes the macro
-    # from (0, 0). The shapes keep the DEF's coordinates, so LEF, DEF and GDS
-    # share one origin. ORIGIN moves the placement point to the die's corner,
-    # and FOREIGN places the layout's own origin the same distance away.
+    # The writer sizes the macro from (0, 0) and keeps the DEF's coordinates in
+    # the shapes, so LEF, DEF and GDS share one origin. The die's corner is at
+    # that origin, and ORIGIN and FOREIGN give its offset, which is then 0.
     set die [[ord::get_db_block] getDieArea]
     set units [[ord::get_db_block] getDefUnits]
     set die_x [expr {[$die xMin] / double($units)}]

@@ -194,6 +194,8 @@ def check_outline(design, sizes, settings):
     aspect = (core[2] - core[0]) / (core[3] - core[1])
     target = float(settings["aspect"])
     check(abs(aspect / target - 1) <= 0.02, f"core aspect {aspect:.3f} within 2% of {target}")
+    die = design["die"]
+    check(die[:2] == (0, 0), f"die's lower left corner at the origin ({die[0] / design['dbu']:.3f}, {die[1] / design['dbu']:.3f})")
     return core
 
 
@@ -404,6 +406,13 @@ def check_chains(design, directions, settings):
     check(scan_flops == seen, f"every scan flop is on exactly one chain ({len(scan_flops)} scan flops, {len(seen)} chained)")
     synchronizers = [name for name in seen if sync.search(name)]
     check(not synchronizers, f"no synchronizer flop on a chain {synchronizers[:3]}")
+
+    # Every clock gate's test pin on the scan enable, through repair buffers
+    gates = sorted(name for name, comp in components.items() if comp["master"].startswith("ICG"))
+    loose = [name for name in gates
+             if enable_net is None or enable_net not in upstream_nets(pins_of[name].get("SE"))]
+    check(bool(gates) and not loose,
+          f"every clock gate's test pin on {settings['scan_enable']} ({len(gates)} gates, {len(loose)} off it {loose[:3]})")
 
 
 def check_layers(design, settings):

@@ -508,6 +508,8 @@ def main():
           f"DEF die ({', '.join(f'{value / units:.3f}' for value in die)}) um")
     if outline != die:
         misses.append("LEF: the outline is not the die")
+    if die[:2] != (0, 0):
+        misses.append(f"DEF: the die's lower left corner is at ({die[0] / units:.3f}, {die[1] / units:.3f}) um, not at the origin")
 
     # Check that the layout's origin lands where the abstract's shapes have it
     # A placed instance puts the die's corner on its placement point, and the

@@ -44,11 +44,8 @@ foreach lib [lrange $slow_libs 0 end-[llength $macro_libs]] {
 lappend fast_libs {*}$macro_libs
 
 # Outline
-# The outline is fixed at RTL freeze: a 238.468 x 160.600 um die, sized then for
-# 54% starting utilization at 1.5:1. The floorplan check holds a later netlist
-# to within one point of that utilization.
-set core_width 234.468
-set core_height 156.600
+# The floorplan sizes the core for the starting utilization at this aspect, from
+# the synthesized cells with scan flops, the taps and the macros.
 set core_margin 2.0
 set utilization 0.54
 set aspect 1.5
