@@ -212,6 +212,7 @@ signoff: $(FLOW)/6_final.gds
 own-checks: $(FLOW)/6_final.gds
 	@failed=0; \
 	for check in "bash tests/run_xcheck.sh" \
+	    "bash tests/run_xcheck.sh $(SYNTH_NETLIST)" \
 	    "bash tests/run_scan_shift.sh $(FLOW)/6_final.v" \
 	    "$(MAKE) --no-print-directory clock-report" \
 	    "$(MAKE) --no-print-directory check-floorplan" \

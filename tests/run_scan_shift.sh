@@ -2,6 +2,8 @@
 # Scan shift simulation of a stitched netlist
 #
 # Usage: tests/run_scan_shift.sh [NETLIST [+PLUSARG ..]]
+# Every chain is shifted twice, first with both resets held, then with both
+# released, and a chain passes only if it passes in both.
 # NETLIST defaults to build/flow/3_place.v. Plusargs go to the testbench ahead
 # of the lengths, so +length0=N or +invert0=1 overrides what the stitch log says.
 
@@ -78,12 +80,19 @@ start=$(date +%s)
 timeout 1800 $SIM -f "$files" --top scan_shift_tb --timescale 1ns/1ps -nospecify "$@" "${lengths[@]}" > "$log" 2>&1
 status=$?
 echo "scan_shift: simulation took $(( $(date +%s) - start )) s, exit status $status"
-grep -e '^scan_shift: [0-9]* of' -e '^ERROR' "$log" | head -n 30
+grep -e '^scan_shift: [0-9]* of' -e '^scan_shift: resets' -e '^ERROR' "$log" | head -n 40
 
-# Count the chains
-passed=$(grep -c '^chain [0-9]*: .* PASS$' "$log")
+# Count the chains that pass with the resets held and with them released
+chain_failed=()
+for resets in held released; do
+  for chain in $(seq 0 $(( CHAINS - 1 ))); do
+    line=$(grep -m 1 "^chain $chain, resets $resets:" "$log")
+    echo "${line:-chain $chain, resets $resets: no result, FAIL}"
+    [[ "$line" == *" PASS" ]] || chain_failed[chain]=1
+  done
+done
+passed=$(( CHAINS - ${#chain_failed[@]} ))
 failed=$(( CHAINS - passed ))
-grep '^chain [0-9]*:' "$log"
 if [ $status -ne 0 ] || ! grep -q '^BENCH PASS' "$log"; then
   [ $failed -eq 0 ] && failed=1
 fi
