@@ -58,7 +58,7 @@ if {$view eq "abstract"} {
             set line [format "%sFOREIGN nautical_cc %.3f %.3f ;" $indent $die_x $die_y]
             incr edited
         } elseif {[regexp {^(\s*)SIZE \S+ BY \S+ ;$} $line -> indent]} {
-            puts $handle [format "%sORIGIN %.3f %.3f ;" $indent [expr {-$die_x}] [expr {-$die_y}]]
+            puts $handle [format "%sORIGIN %.3f %.3f ;" $indent [expr {0.0 - $die_x}] [expr {0.0 - $die_y}]]
             set line [format "%sSIZE %.3f BY %.3f ;" $indent $die_width $die_height]
             incr edited
         }
