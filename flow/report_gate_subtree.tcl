@@ -22,11 +22,11 @@ foreach corner {slow fast} {
     read_spef -corner func_$corner $out/$stage.spef
 }
 
-# Read the late arrival of the rising clk edge at one pin
+# Read the late arrival of the rising clock edge at one pin
 proc late_arrival {pin} {
     with_output_to_variable text [list report_arrival -scene func_slow -digits 3 $pin]
-    if {![regexp {\(clk \^\) r [-0-9.]+:([-0-9.]+)} $text -> late]} {
-        error "no arrival of clk at [get_full_name $pin]: $text"
+    if {![regexp {\((clk|cfg_clk) \^\) r [-0-9.]+:([-0-9.]+)} $text -> clock late]} {
+        error "no arrival of a rising clock edge at [get_full_name $pin]: $text"
     }
     return $late
 }
@@ -77,7 +77,7 @@ if {![llength $rows]} {
 
 # Write one line a gate, then the spread over the gates
 set report [open $report_file w]
-puts $report "Clock gate subtree delay, $stage at SS: late clk arrival at the registers less that at the gate's clock pin (ps)"
+puts $report "Clock gate subtree delay, $stage at SS: late clock arrival at the registers less that at the gate's clock pin (ps)"
 puts $report [format "%-60s %6s %7s %7s %7s" gate flops min mean max]
 set means {}
 foreach row [lsort -real -index 3 $rows] {
