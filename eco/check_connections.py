@@ -5,7 +5,7 @@ import argparse
 import re
 import sys
 
-from netlist import nets_of, read_netlist, read_pin_directions
+from netlist import clock_fault, clocked_units, drivers_of, nets_of, read_netlist, read_pin_directions
 
 LIBRARIES = "build/synth/libraries.txt"
 
@@ -17,7 +17,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("connections")
     parser.add_argument("logic", help="synthesized netlist of the added logic")
-    parser.add_argument("frozen", help="routed frozen netlist")
+    parser.add_argument("frozen", help="routed or placed frozen netlist")
     parser.add_argument("--libraries", default=LIBRARIES, help="file with one Liberty path a line")
     arguments = parser.parse_args()
 
@@ -36,19 +36,19 @@ def main():
           f"{len(frozen.cells)} instances in {frozen.name}")
 
     # Clock ports are the ports of the logic that reach a flop clock pin
-    clock_ports = set()
-    for cell, pins in logic.cells.values():
-        if "CLK" in pins and pins["CLK"] in logic.ports:
-            clock_ports.add(pins["CLK"])
+    units = clocked_units(logic)
+    clock_ports = set(units)
 
     with open(arguments.libraries) as handle:
         libraries = [line.strip() for line in handle if line.strip()]
     cell_types = {cell for cell, _ in frozen.cells.values()}
     directions = read_pin_directions(libraries, cell_types)
+    drivers = drivers_of(frozen, directions)
 
     # Check each line
     seen_bits = {}
     driven_pins = {}
+    clock_lines = 0
     with open(arguments.connections) as handle:
         for line_number, line in enumerate(handle, 1):
             text = line.split("#", 1)[0].strip()
@@ -78,8 +78,14 @@ def main():
                     fail(line_number, f"{port_bit} clocks no flop of {logic.name}")
                 elif instance not in frozen.cells:
                     fail(line_number, f"no instance {instance}")
-                elif not frozen.cells[instance][1].get("CLK"):
-                    fail(line_number, f"{instance} has no connected CLK pin")
+                elif len(units[port_bit]) != 1:
+                    fail(line_number, f"{port_bit} clocks flops of {len(units[port_bit])} units, not one")
+                else:
+                    fault = clock_fault(frozen, drivers, instance, port_bit, min(units[port_bit]))
+                    if fault:
+                        fail(line_number, f"{port_bit}: {fault}")
+                    else:
+                        clock_lines += 1
                 continue
 
             if len(fields) != 2 or "/" not in fields[1]:
@@ -147,7 +153,8 @@ def main():
     if errors:
         print(f"check: FAILED with {len(errors)} errors")
         return 1
-    print(f"check: passed, {len(seen_bits)} port bits, {len(driven_pins)} frozen input pins taken over")
+    print(f"check: passed, {len(seen_bits)} port bits, {len(driven_pins)} frozen input pins taken over, "
+          f"{clock_lines} clocks free of inferred gates")
     return 0
 
 

@@ -1,11 +1,12 @@
 # Connections of the error weights logic to the frozen netlist
 # Written by eco/connections.py from the ports of cc_eco_weights and the
 # register record of the frozen synthesis. Inputs named *_n join a QN net.
-clk                    clock u_regs.rdata_hold[0]$_DFFE_PP_
-cfg_clk                clock u_cfg_port.req_wdata[0]$_DFFE_PP_
-lane_clk[0]            clock g_lane[0].u_lane.total[0]$_DFFE_PP_
-lane_clk[1]            clock g_lane[1].u_lane.total[0]$_DFFE_PP_
-lane_clk[2]            clock g_lane[2].u_lane.total[0]$_DFFE_PP_
+# Every clock is traced in the frozen netlist and lies behind no inferred gate.
+clk                    clock u_regs.accepted_count[0]$_DFF_P_
+cfg_clk                clock u_cfg_port.cfg_ack$_DFF_P_
+lane_clk[0]            clock g_lane[0].u_lane.count[0]$_DFF_P_
+lane_clk[1]            clock g_lane[1].u_lane.count[0]$_DFF_P_
+lane_clk[2]            clock g_lane[2].u_lane.count[0]$_DFF_P_
 rst                    u_rst_sync.stage2$_DFF_P_/QN
 cfg_rst                u_cfg_rst_sync.stage2$_DFF_P_/QN
 req_level_n            u_cfg_port.req_level$_DFF_P_/QN

@@ -40,14 +40,22 @@ check-eco-connections: $(ECO_LOGIC_NETLIST)
 	python3 eco/check_connections.py $(ECO_CONNECTIONS) $(ECO_LOGIC_NETLIST) $(FLOW)/6_final.v
 
 # Join the added logic to the frozen synthesized netlist and prove the result
-# equal to the patched RTL
+# equal to the patched RTL. The joined netlist comes from no single synthesis,
+# so its inferred clock gates match no hints. The proof therefore goes through
+# a copy with every inferred gate turned back into hold muxes: the patched RTL
+# against that copy with the patched synthesis's hints, then the copy against
+# the joined netlist with the frozen synthesis's hints.
 ECO_JOINED := $(ECO_BUILD)/join/nautical_cc.v
+ECO_UNGATED := $(ECO_BUILD)/join/nautical_cc_ungated.v
 ECO_RTL_FILES := $(patsubst rtl/%,$(ECO_BUILD)/rtl/%,$(RTL_FILES))
 
-$(ECO_JOINED): eco/join_netlist.py eco/netlist.py $(ECO_CONNECTIONS) $(ECO_LOGIC_NETLIST) $(SYNTH_NETLIST)
+$(ECO_JOINED) $(ECO_UNGATED) &: eco/join_netlist.py eco/netlist.py $(ECO_CONNECTIONS) $(ECO_LOGIC_NETLIST) $(SYNTH_NETLIST)
 	@mkdir -p $(@D)
-	python3 eco/join_netlist.py $(ECO_CONNECTIONS) $(ECO_LOGIC_NETLIST) $(SYNTH_NETLIST) $@
+	python3 eco/join_netlist.py $(ECO_CONNECTIONS) $(ECO_LOGIC_NETLIST) $(SYNTH_NETLIST) $(ECO_JOINED) \
+	  --ungated $(ECO_UNGATED)
 
-equiv-eco-logic: $(ECO_JOINED) $(ECO_SYNTH_NETLIST)
-	@$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(ECO_JOINED) EQUIV_RTL_FILES="$(ECO_RTL_FILES)" \
-	  EQUIV_STAGES=$(ECO_BUILD)/synth/stages EQUIV_DIR=$(ECO_BUILD)/equiv
+equiv-eco-logic: $(ECO_JOINED) $(ECO_UNGATED) $(ECO_SYNTH_NETLIST)
+	@$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(ECO_UNGATED) EQUIV_RTL_FILES="$(ECO_RTL_FILES)" \
+	  EQUIV_STAGES=$(ECO_BUILD)/synth/hints EQUIV_DIR=$(ECO_BUILD)/equiv
+	@$(MAKE) --no-print-directory equiv EQUIV_NETLIST=$(ECO_JOINED) EQUIV_RTL_FILES=$(ECO_UNGATED) \
+	  EQUIV_REF_PARAMETERS= EQUIV_DIR=$(ECO_BUILD)/equiv-gates

@@ -106,3 +106,91 @@ def read_pin_directions(liberty_paths, cell_types):
                 pins[pin.group(1)] = pin.group(3)
             directions[cell] = pins
     return directions
+
+
+# Clock tracing
+
+CLOCK_BUFFER = re.compile(r"^(BUF|CKBUF|INV|CKINV)")
+
+
+class ClockError(Exception):
+    pass
+
+
+def is_inferred_gate(instance):
+    """True for a clock gate that synthesis inferred, not one of the RTL"""
+    return not instance.endswith("u_cell")
+
+
+def drivers_of(module, directions):
+    """Driving instance and pin of every net that a cell output drives"""
+    drivers = {}
+    for instance, (cell, pins) in module.cells.items():
+        for pin, expression in pins.items():
+            if directions.get(cell, {}).get(pin) == "output":
+                for net in nets_of(expression):
+                    drivers[net] = (instance, pin)
+    return drivers
+
+
+def clock_path(module, drivers, instance):
+    """Top-level clock port of a flop and the clock gates ahead of it, nearest first"""
+    net = module.cells[instance][1].get("CLK")
+    if not net:
+        raise ClockError(f"{instance} has no connected CLK pin")
+    gates = []
+    seen = set()
+    while net not in seen:
+        seen.add(net)
+        if net not in drivers:
+            if module.ports.get(plain(net)) == "input":
+                return plain(net), gates
+            raise ClockError(f"clock net {net} of {instance} has no driver")
+        driver, pin = drivers[net]
+        cell, pins = module.cells[driver]
+        if cell.startswith("ICG") and pin == "GCLK":
+            gates.append(driver)
+            net = pins.get("CLK")
+        elif CLOCK_BUFFER.match(cell):
+            net = pins.get("A")
+        else:
+            raise ClockError(f"clock net {net} of {instance} is driven by {driver} ({cell}), "
+                             f"which is neither a buffer nor a clock gate")
+    raise ClockError(f"clock net {net} of {instance} is in a loop")
+
+
+def clock_fault(module, drivers, instance, port_bit, unit):
+    """Why the clock of a flop cannot serve a clock port of the added logic, or None"""
+    # A clock behind an inferred gate runs only while that gate's enable is high.
+    # A port named after a top-level clock needs a flop behind no gate at all,
+    # and any other clock port a flop directly behind an RTL gate of its unit.
+    try:
+        root, gates = clock_path(module, drivers, instance)
+    except ClockError as error:
+        return str(error)
+    inferred = [gate for gate in gates if is_inferred_gate(gate)]
+    if inferred:
+        return f"{instance} is clocked behind the inferred clock gate {inferred[0]}"
+    name = port_bit.split("[")[0]
+    if module.ports.get(name) == "input":
+        if root != name:
+            return f"{instance} is clocked from {root}, not {name}"
+        if gates:
+            return f"{instance} is clocked behind the clock gate {gates[0]}, not free-running"
+        return None
+    if not gates:
+        return f"{instance} is clocked straight from {root}, not behind a clock gate of {unit}"
+    if not gates[0].startswith(unit + "."):
+        return f"{instance} is clocked behind the clock gate {gates[0]}, which is not in {unit}"
+    return None
+
+
+def clocked_units(logic):
+    """Hierarchy of the flops that each clock port of the added logic drives"""
+    units = {}
+    for instance, (cell, pins) in logic.cells.items():
+        net = pins.get("CLK")
+        if net in logic.ports:
+            register = instance.split("$", 1)[0]
+            units.setdefault(net, set()).add(register.rsplit(".", 1)[0])
+    return units
