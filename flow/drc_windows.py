@@ -1,17 +1,31 @@
 # DRC windows drawn by sign-off runs
 
 import glob
+import math
 import os
+import re
 import sys
 
 import klayout.db as db
 
-# The die is checked in windows of about 10 um: 24 columns and 17 rows
-die_width, die_height = 238.468, 160.600
-columns, rows = 24, 17
+# Read the die from the DEF that the draws checked
+if len(sys.argv) < 3:
+    sys.exit("usage: drc_windows.py DEF FOLDER..")
+with open(sys.argv[1]) as handle:
+    text = handle.read()
+units = re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M)
+die = re.search(r"^DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \) ;", text, re.M)
+if not units or not die:
+    sys.exit(f"drc_windows: no UNITS or DIEAREA in {sys.argv[1]}")
+die_x, die_y, die_ux, die_uy = (int(value) / int(units.group(1)) for value in die.groups())
+die_width, die_height = die_ux - die_x, die_uy - die_y
+
+# Split the die into windows of about 10 um, as the deck does
+columns, rows = math.ceil(die_width / 10), math.ceil(die_height / 10)
+print(f"drc_windows: die {die_width:.3f} x {die_height:.3f} um, {columns} x {rows} windows")
 
 seen = {}
-for folder in sys.argv[1:]:
+for folder in sys.argv[2:]:
     paths = sorted(glob.glob(os.path.join(folder, "drc", "window*.gds")))
     if not paths:
         sys.exit(f"drc_windows: no window in {folder}")
@@ -34,7 +48,8 @@ for folder in sys.argv[1:]:
             sys.exit(f"drc_windows: no M2 to M6 wires to place {path}")
         x = boxes[across[0]].center().x
         y = boxes[down[0]].center().y
-        windows.add((min(columns - 1, int(x / (die_width / columns))), min(rows - 1, int(y / (die_height / rows)))))
+        windows.add((min(columns - 1, int((x - die_x) / (die_width / columns))),
+                     min(rows - 1, int((y - die_y) / (die_height / rows)))))
     if len(windows) != len(paths):
         sys.exit(f"drc_windows: {len(paths)} windows in {folder} fall on {len(windows)} places")
     for window in windows:
