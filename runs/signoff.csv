@@ -4,19 +4,20 @@ nautical_cc,bench_latency_cycles,133
 nautical_cc,bench_quadrant_latency_cycles,133
 nautical_cc,bench_quadrant_tile_interval_cycles,16
 nautical_cc,bench_tile_interval_cycles,16
-nautical_cc,cell_area_um2,17051.6
-nautical_cc,core_area_um2,36717.7
-nautical_cc,die_area_um2,38298
+nautical_cc,cell_area_um2,16493.1
+nautical_cc,cell_power_mw,43.9862
+nautical_cc,core_area_um2,35022.7
+nautical_cc,die_area_um2,36657.6
 nautical_cc,excepted_endpoints,408
 nautical_cc,exceptions,17
-nautical_cc,hold_slack_ns,0.006159
+nautical_cc,hold_slack_ns,0.004949
 nautical_cc,max_delays_ns,0.9
 nautical_cc,period_ns,0.909
-nautical_cc,power_mw,132.908
-nautical_cc,setup_slack_ns,0.026579
-nautical_cc,synth_cells,114875
-nautical_cc,timed_endpoints,84222
-nautical_cc,wire_length_um,693649
+nautical_cc,power_mw,118.674
+nautical_cc,setup_slack_ns,0.032802
+nautical_cc,synth_cells,102500
+nautical_cc,timed_endpoints,85124
+nautical_cc,wire_length_um,642563
 nautical_cc_eco,bench_cycles,5354
 nautical_cc_eco,bench_latency_cycles,133
 nautical_cc_eco,bench_quadrant_latency_cycles,133

@@ -14,12 +14,12 @@ reason = "the error weights change is an ECO on the routed frozen database: outl
 
 # ECO size
 # Fewer than 5% of the frozen standard cells may be added, removed or moved. The
-# frozen record (runs/signoff.csv, synth_cells, written by the whole run of
-# signoff-01 run 3 and again by signoff-03) counts 114,875, so the bound is 5,743.
+# release 2.0 frozen record (runs/signoff.csv, synth_cells, written by the whole
+# run of signoff-05) counts 102,500, and 5% of that is 5,125, so at most 5,124.
 [[goal]]
 figure = "eco_cells_changed"
 value = "cells_added + cells_removed + cells_moved"
-max = 5743
+max = 5124
 
 # Modes
 [[mode]]
