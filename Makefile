@@ -224,6 +224,21 @@ own-checks: $(FLOW)/6_final.gds
 	echo "own checks: $$failed failed"; \
 	test $$failed -eq 0
 
+# One further draw of the DRC deck on a GDS (DRC_CONFIG nautical_cc or
+# nautical_cc_eco), in a folder of its own. The windows of every draw so far are
+# counted, and the new draw's window files (about 700 MB) are then deleted,
+# since the counter keeps their places in drc/windows.txt.
+DRC_SEED ?= 2
+DRC_CONFIG ?= nautical_cc
+DRC_DEF = $(if $(filter nautical_cc_eco,$(DRC_CONFIG)),$(BUILD)/eco/flow/6_final.def,$(FLOW)/6_final.def)
+DRC_DRAWS = $(BUILD)/signoff/drc-$(DRC_CONFIG)
+.PHONY: drc-draw
+drc-draw:
+	signoff run signoff/$(DRC_CONFIG).toml --only drc --seed $(DRC_SEED) -j 3 --out $(DRC_DRAWS)-seed$(DRC_SEED)
+	@python3 flow/drc_windows.py $(DRC_DEF) $(DRC_DRAWS)-* > $(BUILD)/signoff/coverage-$(DRC_CONFIG)-last.txt || { cat $(BUILD)/signoff/coverage-$(DRC_CONFIG)-last.txt; exit 1; }
+	@tee -a $(BUILD)/signoff/coverage-$(DRC_CONFIG).txt < $(BUILD)/signoff/coverage-$(DRC_CONFIG)-last.txt
+	rm -f $(DRC_DRAWS)-seed$(DRC_SEED)/drc/window*.gds
+
 include flow/views.mk
 include flow/eco.mk
 include flow/models.mk

@@ -71,9 +71,10 @@ signoff-eco: $(ECO_FLOW)/6_final.gds $(ECO_RTL_DONE) $(ECO_SYNTH_NETLIST)
 	$(MAKE) --no-print-directory own-checks-eco || status=1; \
 	exit $$status
 
-own-checks-eco: $(ECO_FLOW)/6_final.gds $(ECO_RTL_DONE) $(ECO_SYNTH_NETLIST)
+own-checks-eco: $(ECO_FLOW)/6_final.gds $(ECO_RTL_DONE) $(ECO_SYNTH_NETLIST) $(ECO_JOINED)
 	@failed=0; \
 	for check in "env RTL_DIR=$(ECO_BUILD)/rtl BUILD_DIR=$(ECO_BUILD)/xcheck bash tests/run_xcheck.sh" \
+	    "env BUILD_DIR=$(ECO_BUILD)/xcheck-netlist bash tests/run_xcheck.sh $(ECO_JOINED)" \
 	    "env STITCH_LOG=$(ECO_FLOW_LOGS)/8_1_eco_edit.log BUILD_DIR=$(ECO_BUILD)/scan_shift bash tests/run_scan_shift.sh $(ECO_FLOW)/6_final.v" \
 	    "$(MAKE) --no-print-directory eco-clock-report" \
 	    "python3 flow/check_macros.py --start $(FLOW)/6_final.def --final $(ECO_FLOW)/6_final.def" \

@@ -13,12 +13,14 @@ COMPARE_SLEW := 40
 # Differences beyond 1 ps that the models keep, as GROUP:FIGURE:REFERENCE:BOUND_PS
 # for each constraint set, where a port pattern can stand for the group. A reset
 # input's check in a model has the capture latency inside, which the block's
-# set_max_delay -ignore_clock_latency leaves out. The driving cell of clk sees the
+# set_max_delay -ignore_clock_latency leaves out, so the bound follows the tree:
+# up to 216 ps on clk and 80 ps on cfg_clk at release 2.0, where cfg_clk now
+# has gated registers too. The driving cell of clk sees the
 # model's pin as a lumped load and is about 2 ps slower than on the routed net.
 # The models' input slew tables miss up to 2.4 ps at the tile_addr pins with long
 # wires. The figures are in the run record *models-01: timing models against the
 # routed block*.
-MODEL_RESETS := reset_inputs:setup:max_delay/clk:190 reset_inputs:setup:max_delay/cfg_clk:50
+MODEL_RESETS := reset_inputs:setup:max_delay/clk:230 reset_inputs:setup:max_delay/cfg_clk:90
 MODEL_CLOCK_DRIVER := $(foreach item,tile_inputs:setup tile_inputs:hold tile_ready:co_max tile_ready:co_min \
   line_outputs:co_max line_outputs:co_min line_ready:setup line_ready:hold,$(item):clk:3)
 MODEL_LISTED_full = $(MODEL_RESETS) $(MODEL_CLOCK_DRIVER)
