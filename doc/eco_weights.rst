@@ -180,10 +180,10 @@ a 4-bit multiply folded into the 28-bit add of each combine cycle, about 430
 cells a lane.
 
 The cell budget is 5% of the frozen design's standard cells, taken from its
-synthesized count of 114,875. The routed frozen database holds more standard
-cells, so this bound holds whichever count is used. At most 5,743 cells may be
-added, removed or moved in all, and the ECO's sign-off configuration holds
-that goal. The new logic is estimated at about 1,900 cells: three lanes at
+synthesized count, which is 102,500 from release 2.0 (114,875 before). The
+routed frozen database holds more standard cells, so this bound holds
+whichever count is used. Fewer than 5,125 cells may be added, removed or
+moved in all, and the ECO's sign-off configuration holds that goal at 5,124. The new logic is estimated at about 1,900 cells: three lanes at
 about 430 with their 16-bit copies, the register with its read multiplexer,
 and the wider compare in mode select. The frozen logic that it replaces (the
 24-bit combine adders and totals, and the 24-bit compare) is removed and
@@ -197,8 +197,14 @@ the clock insertion bound of 350 ps included.
 so the ECO's sign-off configuration lists only ``cfg_wdata[31:26]`` as unread.
 Like every input, these six bits go straight into flops on the cfg_clk side
 of the register port, so the ECO adds six cfg_clk flops as well as its clk
-flops. Every new flop is a scan flop on a chain of its own clock. The clk
-flops go on chains 0 to 7, which stay balanced within one flop, and the six
+flops. The new flops take their clocks from nets that no inferred clock gate
+stops: ``clk`` and ``cfg_clk`` at flops behind no gate, and each lane's clock
+directly behind that lane's own RTL gate. A clock taken from a flop with a
+load enable would run only while that enable is high.
+
+Every new flop is a scan flop on a chain of its own clock, stitched in ahead
+of the nearest frozen scan flop. The clk flops go on chains 0 to 7, which are
+then no longer balanced (2,542 to 2,580 flops at release 2.0), and the six
 cfg_clk flops go on chain 8. The shift test runs with the new lengths of all
 nine chains.
 

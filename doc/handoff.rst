@@ -70,11 +70,11 @@ update-views-eco`` copy the new files there to be committed.
 Origin
 ------
 
-The die runs from (0.052, 0.160) to (238.520, 160.760) um in the DEF, because
-the core was snapped to the site and row grid before the 2 um margin was
-added. The DEF, the GDS and the LEF's shapes all use this one coordinate
-system, with the DEF's origin at the layout's (0, 0). The abstract marks the
-die's corner with two statements:
+From release 2.0 the die runs from (0, 0) to (233.280, 157.140) um in the DEF:
+the floorplan puts the die's corner at the origin and the core on the site and
+row grid 2.052 and 2.160 um inside it. The DEF, the GDS and the LEF's shapes
+use this one coordinate system. The abstract still writes both statements that
+mark the die's corner, and they now read 0:
 
 .. list-table::
    :header-rows: 1
@@ -82,25 +82,28 @@ die's corner with two statements:
 
    * - statement
      - effect
-   * - ``SIZE 238.468 BY 160.600``
-     - The outline is the die, 238.468 x 160.600 um.
-   * - ``ORIGIN -0.052 -0.160``
+   * - ``SIZE 233.280 BY 157.140``
+     - The outline is the die, 233.280 x 157.140 um.
+   * - ``ORIGIN 0.000 0.000``
      - A placed instance has the die's corner on its placement point, so
        the block abuts by its outline and every signal pin lies on an edge
        of it.
-   * - ``FOREIGN nautical_cc 0.052 0.160``
-     - The GDS cell's origin is placed 0.052 and 0.160 um below and left of
-       the die's corner, where the shapes have it.
+   * - ``FOREIGN nautical_cc 0.000 0.000``
+     - The GDS cell's origin is the die's corner.
 
-This was chosen over a translated abstract and layout because the DEF and the
-GDS stay exactly the files that sign-off read, and the hand-off needs no
-second copy of the layout. It was tried on a two-instance DEF, one unflipped
-and one mirrored: the router's reader put every pin of the abstract on the
-instance's outline, and KLayout's LEF/DEF reader placed the GDS cell so that
-its die fell on the same outline. A tool that ignores ``ORIGIN`` or the
-``FOREIGN`` point would place the block 52 and 160 nm off. Any later
-outline puts the die's corner at (0, 0), and the two statements then read
-0 0.
+Release 1.0.1's die ran from (0.052, 0.160) to (238.520, 160.760) um, because
+its core was snapped to the grid before the margin was added, and its abstract
+read ``ORIGIN -0.052 -0.160`` and ``FOREIGN nautical_cc 0.052 0.160``. A tool
+that ignored either statement placed that block 52 and 160 nm off. With the
+corner at the origin no tool can misplace it that way. The view check holds
+the outline to the DIEAREA, the FOREIGN point to the negated ORIGIN and the
+die's corner to the origin.
+
+The 2.0 abstract is not a drop-in replacement for the 1.0.1 abstract. The
+outline shrank from 238.468 x 160.600 um to 233.280 x 157.140 um, the east and
+north edges moved, and the pins on the west and east edges stand closer
+together, because they keep their edges and their order on shorter edges. A
+chip that placed release 1.0.1 must place and route to the block again.
 
 The models' corners are those of the cell libraries.
 
@@ -166,9 +169,10 @@ Clock insertion, frozen database
 Insertion is the latest late edge of the clock at a clock pin, with the on-chip
 derates, and skew is the spread of the mean of the early and late edges. The
 limits are 350 ps of insertion and 80 ps of skew at every flop and register
-file clock pin. All figures below come from ``make clock-report`` at commit
-61e3317, on the frozen routed database with its extracted parasitics
-(``report_clock.tcl`` as of commit 6d23a1d).
+file clock pin. All figures below come from ``make clock-report`` on the
+release 2.0 frozen routed database with its extracted parasitics (run record
+*signoff-05*). The tree has two gate levels: the 41 RTL clock gates, then the
+565 gates that synthesis inferred (*Nautical-CC plan*, section Clocking).
 
 .. list-table::
    :header-rows: 1
@@ -181,94 +185,94 @@ file clock pin. All figures below come from ``make clock-report`` at commit
      - ``wclk`` FF (ps)
    * - ``g_lmem[0].u_lmem.g_macro.u_macro``
      - 64x64
-     - 239.0
-     - 235.1
-     - 156.8
-     - 153.9
+     - 246.3
+     - 246.5
+     - 160.7
+     - 160.9
    * - ``g_lmem[1].u_lmem.g_macro.u_macro``
      - 64x64
-     - 219.5
-     - 219.6
-     - 145.7
-     - 145.9
+     - 242.5
+     - 243.8
+     - 160.0
+     - 161.2
    * - ``g_trial[0].u_trial.g_macro.u_macro``
      - 64x64
-     - 215.6
-     - 213.1
-     - 143.0
-     - 140.5
+     - 247.6
+     - 248.0
+     - 161.9
+     - 162.4
    * - ``g_trial[1].u_trial.g_macro.u_macro``
      - 64x64
-     - 213.1
-     - 213.6
-     - 140.7
-     - 141.2
+     - 246.9
+     - 243.9
+     - 161.4
+     - 160.1
    * - ``g_trial[2].u_trial.g_macro.u_macro``
      - 64x64
-     - 222.5
-     - 223.0
-     - 142.9
-     - 143.4
+     - 243.2
+     - 243.7
+     - 160.4
+     - 160.9
    * - ``u_queue0.g_macro.u_macro``
      - 64x64
-     - 214.0
-     - 213.7
-     - 142.1
-     - 141.8
+     - 243.1
+     - 242.6
+     - 159.3
+     - 158.8
    * - ``u_queue1.g_macro.u_macro``
      - 64x64
-     - 213.6
-     - 215.2
-     - 141.8
-     - 143.2
+     - 242.6
+     - 243.8
+     - 159.0
+     - 160.0
    * - ``u_queue2.g_macro.u_macro``
      - 64x64
-     - 236.5
-     - 236.0
-     - 152.0
-     - 151.6
+     - 244.8
+     - 244.5
+     - 157.0
+     - 156.8
    * - ``u_queue3.g_macro.u_macro``
      - 64x64
-     - 214.8
-     - 216.0
-     - 142.7
-     - 143.7
+     - 244.1
+     - 245.7
+     - 156.5
+     - 158.0
    * - ``u_r1.g_macro.u_macro``
      - 64x64
-     - 213.6
-     - 213.7
-     - 140.9
-     - 141.1
+     - 247.1
+     - 247.3
+     - 160.2
+     - 160.5
    * - ``u_r2.g_macro.u_macro``
      - 64x64
-     - 219.8
-     - 219.7
-     - 145.8
-     - 145.7
+     - 243.3
+     - 244.2
+     - 160.7
+     - 161.6
    * - ``u_raw0.g_macro.u_macro``
      - 128x64
-     - 217.3
-     - 217.7
-     - 145.0
-     - 145.4
+     - 248.5
+     - 248.2
+     - 162.8
+     - 162.5
    * - ``u_raw1.g_macro.u_macro``
      - 128x64
-     - 217.6
-     - 216.3
-     - 145.2
-     - 144.0
+     - 247.5
+     - 246.7
+     - 160.7
+     - 160.0
    * - ``u_raw2.g_macro.u_macro``
      - 128x64
-     - 222.5
-     - 222.7
-     - 150.4
-     - 150.6
+     - 252.6
+     - 253.4
+     - 161.0
+     - 161.8
    * - ``u_raw3.g_macro.u_macro``
      - 128x64
-     - 222.6
-     - 217.2
-     - 150.5
-     - 142.8
+     - 252.3
+     - 252.7
+     - 160.8
+     - 161.2
 
 The flops of each clock, from the same run:
 
@@ -284,31 +288,31 @@ The flops of each clock, from the same run:
    * - ``clk``
      - SS
      - 20,340
-     - 227.4
-     - 246.9
-     - 19.1
+     - 245.7
+     - 275.0
+     - 24.8
    * - ``clk``
      - FF
      - 20,340
-     - 146.0
-     - 162.3
-     - 14.5
+     - 152.7
+     - 177.0
+     - 23.0
    * - ``cfg_clk``
      - SS
      - 68
-     - 53.5
-     - 54.4
-     - 0.8
+     - 90.0
+     - 91.4
+     - 2.1
    * - ``cfg_clk``
      - FF
      - 68
-     - 34.4
-     - 35.4
-     - 0.9
+     - 54.6
+     - 58.3
+     - 4.1
 
 Every register file pin lies within the flops' insertion range or below its
-lower end, by at most 14.3 ps at SS and 5.5 ps at FF. Taken over every flop and
-register file pin of ``clk``, the skew is 32.1 ps at SS and 18.8 ps at FF,
+lower end, by at most 3.2 ps at SS, and within it at FF. Taken over every flop
+and register file pin of ``clk``, the skew is 28.5 ps at SS and 23.0 ps at FF,
 and the report passes both limits.
 
 To repeat the report without writing into the database's folder, point its
@@ -335,10 +339,10 @@ and hold WNS 1.3 ps, 1.3 ps and 1.8 ps without port drivers.
 Clock insertion, ECO database
 -----------------------------
 
-All figures below come from ``make eco-clock-report`` at commit 039d2f2, on
-the ECO database with its extracted parasitics. The 94 new flops hang on the
-leaves of the frozen clock tree nearest to them, so the tree itself is
-unchanged.
+All figures below come from ``make eco-clock-report`` on the release 2.0 ECO
+database with its extracted parasitics (run record *signoff-05*). The 94 new
+flops hang on the leaves of the frozen clock tree nearest to their clock
+ends, so the tree itself is unchanged.
 
 .. list-table::
    :header-rows: 1
@@ -351,96 +355,94 @@ unchanged.
      - ``wclk`` FF (ps)
    * - ``g_lmem[0].u_lmem.g_macro.u_macro``
      - 64x64
-     - 240.1
-     - 236.3
-     - 157.3
-     - 154.5
+     - 246.7
+     - 246.8
+     - 160.9
+     - 161.0
    * - ``g_lmem[1].u_lmem.g_macro.u_macro``
      - 64x64
-     - 220.6
-     - 220.8
-     - 146.3
-     - 146.5
+     - 242.9
+     - 244.2
+     - 160.2
+     - 161.4
    * - ``g_trial[0].u_trial.g_macro.u_macro``
      - 64x64
-     - 216.8
-     - 214.3
-     - 143.6
-     - 141.2
+     - 247.9
+     - 248.3
+     - 162.1
+     - 162.6
    * - ``g_trial[1].u_trial.g_macro.u_macro``
      - 64x64
-     - 214.3
-     - 214.9
-     - 141.3
-     - 141.8
+     - 247.2
+     - 244.7
+     - 161.6
+     - 160.6
    * - ``g_trial[2].u_trial.g_macro.u_macro``
      - 64x64
-     - 224.2
-     - 224.7
-     - 143.7
-     - 144.1
+     - 243.5
+     - 244.0
+     - 160.7
+     - 161.1
    * - ``u_queue0.g_macro.u_macro``
      - 64x64
-     - 215.4
-     - 215.1
-     - 142.8
-     - 142.5
+     - 243.9
+     - 243.4
+     - 159.8
+     - 159.4
    * - ``u_queue1.g_macro.u_macro``
      - 64x64
-     - 215.0
-     - 216.6
-     - 142.6
-     - 144.0
+     - 243.4
+     - 244.6
+     - 159.5
+     - 160.5
    * - ``u_queue2.g_macro.u_macro``
      - 64x64
-     - 238.1
-     - 237.6
-     - 152.8
-     - 152.4
+     - 245.6
+     - 245.4
+     - 157.5
+     - 157.3
    * - ``u_queue3.g_macro.u_macro``
      - 64x64
-     - 216.2
-     - 217.4
-     - 143.5
-     - 144.4
+     - 245.0
+     - 246.6
+     - 157.0
+     - 158.5
    * - ``u_r1.g_macro.u_macro``
      - 64x64
-     - 214.7
-     - 214.9
-     - 141.5
-     - 141.7
+     - 247.4
+     - 247.6
+     - 160.4
+     - 160.7
    * - ``u_r2.g_macro.u_macro``
      - 64x64
-     - 221.0
-     - 220.9
-     - 146.4
-     - 146.3
+     - 243.7
+     - 244.6
+     - 160.9
+     - 161.8
    * - ``u_raw0.g_macro.u_macro``
      - 128x64
-     - 218.4
-     - 218.8
-     - 145.5
-     - 145.9
+     - 248.8
+     - 248.5
+     - 163.0
+     - 162.7
    * - ``u_raw1.g_macro.u_macro``
      - 128x64
-     - 218.7
-     - 217.4
-     - 145.7
-     - 144.6
+     - 247.8
+     - 247.0
+     - 160.8
+     - 160.1
    * - ``u_raw2.g_macro.u_macro``
      - 128x64
-     - 223.6
-     - 223.8
-     - 150.9
-     - 151.2
+     - 252.9
+     - 253.7
+     - 161.2
+     - 161.9
    * - ``u_raw3.g_macro.u_macro``
      - 128x64
-     - 223.7
-     - 218.4
-     - 151.0
-     - 143.4
-
-The flops of each clock, from the same run:
+     - 252.6
+     - 253.0
+     - 161.0
+     - 161.3
 
 .. list-table::
    :header-rows: 1
@@ -448,37 +450,38 @@ The flops of each clock, from the same run:
    * - clock
      - corner
      - flops
-     - min (ps)
-     - max (ps)
+     - insertion min (ps)
+     - insertion max (ps)
      - skew (ps)
    * - ``clk``
      - SS
      - 20,428
-     - 228.5
-     - 248.4
-     - 19.2
+     - 246.0
+     - 280.2
+     - 29.2
    * - ``clk``
      - FF
      - 20,428
-     - 148.0
-     - 165.8
-     - 16.5
+     - 152.9
+     - 181.4
+     - 26.8
    * - ``cfg_clk``
      - SS
      - 74
-     - 53.6
-     - 60.2
-     - 6.0
+     - 90.0
+     - 96.2
+     - 7.2
    * - ``cfg_clk``
      - FF
      - 74
-     - 34.4
-     - 39.6
-     - 4.7
+     - 54.6
+     - 62.4
+     - 7.9
 
-The register file pins lie between 214.3 and 240.1 ps at SS and between 141.2
-and 157.3 ps at FF, within the 350 ps limit, and the report passes both
-limits.
+The register file pins lie between 242.9 and 253.7 ps at SS and between 157.0
+and 163.0 ps at FF, within the 350 ps limit. Taken over every flop and
+register file pin of ``clk``, the skew is 32.9 ps at SS and 26.8 ps at FF,
+and the report passes both limits.
 
 Cell changes of the ECO
 -----------------------
@@ -533,8 +536,9 @@ edge, without port delay or uncertainty. Setup is the data delay plus the
 library setup less the capture clock latency, hold the reverse, and
 clock-to-output the arrival at the port. The table gives the worst figure
 over each group's ports, with driving cells as committed, the block's first
-and then the model's. The figures come from the run record *models-01:
-timing models against the routed block*.
+and then the model's. The figures come from ``make compare-models`` and
+``make compare-models-eco`` on the release 2.0 views (run record
+*signoff-05*).
 
 .. list-table::
    :header-rows: 1
@@ -547,103 +551,107 @@ timing models against the routed block*.
      - ECO FF (ps)
    * - tile inputs
      - setup
-     - 128.7 / 127.5
-     - 44.7 / 43.3
-     - 127.5 / 126.3
-     - 44.1 / 42.6
+     - 172.6 / 171.2
+     - 66.2 / 64.6
+     - 172.2 / 170.9
+     - 66.0 / 64.4
    * - tile inputs
      - hold
-     - 184.3 / 185.9
-     - 116.7 / 118.6
-     - 186.4 / 188.2
-     - 117.8 / 119.8
+     - 158.7 / 160.5
+     - 113.0 / 115.2
+     - 159.0 / 160.9
+     - 113.2 / 115.4
    * - ``tile_ready``
      - clock to output, max
-     - 550.3 / 552.4
-     - 335.1 / 337.1
-     - 556.0 / 558.1
-     - 338.0 / 340.1
+     - 526.1 / 528.0
+     - 320.4 / 322.6
+     - 536.1 / 538.0
+     - 325.8 / 328.1
    * - ``tile_ready``
      - clock to output, min
-     - 372.1 / 373.0
-     - 223.9 / 225.3
-     - 373.1 / 374.2
-     - 224.4 / 225.9
+     - 384.0 / 385.1
+     - 230.7 / 232.2
+     - 384.3 / 385.4
+     - 230.9 / 232.4
    * - line outputs
      - clock to output, max
-     - 474.7 / 476.6
-     - 291.9 / 293.9
-     - 480.4 / 482.5
-     - 294.9 / 297.0
+     - 563.1 / 565.2
+     - 324.6 / 326.8
+     - 565.9 / 567.9
+     - 326.8 / 329.1
    * - line outputs
      - clock to output, min
-     - 313.2 / 314.3
-     - 190.0 / 191.4
-     - 314.7 / 315.9
-     - 191.2 / 192.7
+     - 323.8 / 325.0
+     - 197.9 / 199.5
+     - 325.4 / 326.6
+     - 198.7 / 200.3
    * - ``line_ready``
      - setup
-     - 86.8 / 85.6
-     - 31.1 / 29.6
-     - 85.5 / 84.2
-     - 30.4 / 28.9
+     - 70.5 / 69.1
+     - 14.6 / 13.0
+     - 77.5 / 76.1
+     - 17.9 / 16.3
    * - ``line_ready``
      - hold
-     - 128.3 / 129.9
-     - 97.9 / 99.7
-     - 129.8 / 131.5
-     - 98.6 / 100.5
+     - 137.5 / 139.3
+     - 100.8 / 102.8
+     - 135.9 / 137.7
+     - 99.9 / 102.0
    * - register inputs
      - setup
-     - 67.3 / 67.1
-     - 27.5 / 27.3
-     - 108.6 / 108.6
-     - 42.0 / 41.9
+     - 35.6 / 35.4
+     - 9.8 / 9.6
+     - 65.4 / 65.3
+     - 16.8 / 16.7
    * - register inputs
      - hold
-     - 1.4 / 1.7
-     - 10.6 / 10.9
-     - 1.3 / 1.6
-     - 10.8 / 11.1
+     - 25.4 / 25.8
+     - 24.7 / 25.0
+     - 24.7 / 25.1
+     - 24.3 / 24.6
    * - register outputs
      - clock to output, max
-     - 387.8 / 388.2
-     - 206.7 / 207.1
-     - 405.0 / 405.4
-     - 214.8 / 215.1
+     - 379.4 / 379.9
+     - 210.6 / 211.0
+     - 396.5 / 397.0
+     - 218.9 / 219.3
    * - register outputs
      - clock to output, min
-     - 162.0 / 162.3
-     - 91.0 / 91.0
-     - 161.8 / 162.0
-     - 90.8 / 90.9
+     - 191.4 / 191.7
+     - 108.2 / 108.3
+     - 191.4 / 191.7
+     - 107.9 / 108.0
    * - resets
      - setup, ``cfg_clk`` flops
-     - 34.7 / -6.4
-     - 17.0 / -10.5
-     - 34.7 / -6.5
-     - 17.0 / -10.6
+     - 35.5 / -37.5
+     - 18.2 / -29.8
+     - 34.1 / -41.6
+     - 16.8 / -32.6
    * - resets
      - setup, ``clk`` flops
-     - 33.3 / -151.7
-     - 16.4 / -110.2
-     - 33.2 / -152.7
-     - 16.4 / -110.8
+     - 33.3 / -182.5
+     - 16.4 / -128.1
+     - 33.3 / -182.8
+     - 16.4 / -128.3
 
 No port path crosses between ``clk`` and ``cfg_clk``, so the exceptions
-that the models leave out touch no port arc. Three differences beyond 1 ps
+that the models leave out touch no port arc. Two differences beyond 1 ps
 remain, each traced to its cause and listed:
 
-* The reset inputs' setup reads 124 to 186 ps lower in the models (26 to
-  46 ps on ``cfg_clk``). The block bounds these wires with ``set_max_delay
-  900 -ignore_clock_latency``, while the model's check has the capture
-  latency taken off. Do not apply the block's reset bound to the models. The
-  block's own slack on these wires is 864 ps at SS.
+* The reset inputs' setup reads 142 to 217 ps lower in the models on
+  ``clk`` (46 to 81 ps on ``cfg_clk``). The block bounds these wires with
+  ``set_max_delay 900 -ignore_clock_latency``, while the model's check has
+  the capture latency taken off, so the difference is the clock latency at
+  the reset synchronizers. It grew from release 1.0.1 (124 to 186 ps) with
+  the second gate level, and on ``cfg_clk``, whose registers are now gated
+  too. Do not apply the block's reset bound to the models.
 * With the driving cell on ``clk``, every ``clk`` figure moves by up to
-  2.5 ps, because the driver sees the model's pin as a lumped load. From the
-  pin on, the model is within 0.2 ps of the block.
-* At a 40 ps transition on every input, setup at the ``tile_addr`` pins with
-  long wires reads 1.1 to 2.4 ps low in the models.
+  2.6 ps, because the driver sees the model's pin as a lumped load. Without
+  drivers, every other group agrees within 0.9 ps.
+
+At a 40 ps transition on every input no other group differs by more than
+1.0 ps. Release 1.0.1 read up to 2.4 ps low there at the ``tile_addr`` pins
+with long wires, and that bound stays listed in ``flow/models.mk``.
 
 The models' checks hold the block's 5% derate, while their delay arcs take
 the derate of the session that reads them, so apply the chip's on-chip

@@ -26,17 +26,18 @@ nautical_cc_eco,bench_tile_interval_cycles,16
 nautical_cc_eco,bench_weighted_latency_cycles,133
 nautical_cc_eco,bench_weighted_tile_interval_cycles,16
 nautical_cc_eco,bench_weights_cycles,3124
-nautical_cc_eco,cell_area_um2,17283.6
-nautical_cc_eco,core_area_um2,36717.7
-nautical_cc_eco,die_area_um2,38298
-nautical_cc_eco,eco_cells_changed,3935
+nautical_cc_eco,cell_area_um2,16735.2
+nautical_cc_eco,cell_power_mw,42.955
+nautical_cc_eco,core_area_um2,35022.7
+nautical_cc_eco,die_area_um2,36657.6
+nautical_cc_eco,eco_cells_changed,3729
 nautical_cc_eco,excepted_endpoints,472
 nautical_cc_eco,exceptions,17
-nautical_cc_eco,hold_slack_ns,0.006159
+nautical_cc_eco,hold_slack_ns,0.004975
 nautical_cc_eco,max_delays_ns,0.9
 nautical_cc_eco,period_ns,0.909
-nautical_cc_eco,power_mw,129.818
-nautical_cc_eco,setup_slack_ns,0.026608
-nautical_cc_eco,synth_cells,117423
-nautical_cc_eco,timed_endpoints,84598
-nautical_cc_eco,wire_length_um,723849
+nautical_cc_eco,power_mw,116.172
+nautical_cc_eco,setup_slack_ns,0.020875
+nautical_cc_eco,synth_cells,103379
+nautical_cc_eco,timed_endpoints,85500
+nautical_cc_eco,wire_length_um,674154
