@@ -271,3 +271,87 @@ added here.
        design only after ``rst_n``. At other times a nonzero value is written
        to address 5 and read back, and the frozen design returns 0.
      - weights register
+
+
+Release 2.0
+===========
+
+The clock gating of release 2.0 was reviewed the same way, in one reading of
+the statement of work, the plan's section Clocking and the released design's
+files, hunting faults in operation, at resets and mode changes, and against
+the budgets. Rows R1 to R5 are its findings. The reading could not tell
+whether the register policy lets synthesis infer gates, whether 48.0 mW is
+reachable, or how insertion, skew, hold, drop and routing come out with two
+gate levels. The first synthesis and the first placement answered those (run
+records *gating-01* and *power-01*).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - R1
+     - The ECO's connection list took its clocks from enable flops
+       (``u_regs.rdata_hold[0]``, ``u_cfg_port.req_wdata[0]`` and each lane's
+       ``total[0]``). Once those flops are gated, the lane's weight copy runs
+       on a gate that opens only during the combine, never in the copy's
+       cycle, and ``WEIGHTS`` on a gate that a reset without a register
+       access never opens, so it never resets.
+     - serious
+     - The ECO's clocks come from ungated nets: ``clk`` and ``cfg_clk`` from
+       flops behind no gate, each lane clock from a flop directly behind the
+       lane's RTL gate. The connection generator and its check trace every
+       clock to its port and refuse one behind an inferred gate.
+     - Both exited 1 on the 1.0.1 choices, naming the gate of each of the
+       five clock ports (*Error weights ECO*, section Clocks). ECO bench and
+       the ECO equivalence proofs on the new frozen database (signoff-05).
+   * - R2
+     - The shift simulation held both resets low. Every gate whose enable
+       includes a reset is then open whatever its test pin does, so flops
+       behind gates whose test pin was left low still shift, and a tester
+       that shifts with the resets released sees them stuck.
+     - serious
+     - The flow ties every inferred gate's test pin to ``scan_en``. The shift
+       simulation runs through every chain with the resets held and again
+       with them released.
+     - The floorplan check holds every gate's test pin on ``scan_en`` in CI,
+       and failed on one gate moved to a low tie. The released shift failed
+       on chain 6 with one gate's test pin tied low and passed on the routed
+       netlists (*gating-01*, signoff-05).
+   * - R3
+     - Synthesis holds the clock at zero latency, so it times an inferred
+       gate's enable as if the gate's clock arrived with its flops'. The
+       delay of the tree behind the gate (30 to 60 ps at SS) shows only after
+       the tree is built, against a release 1.0 margin of +26.6 ps.
+     - serious
+     - Synthesis times every enable against its estimate of the tree behind
+       the gate, fitted to the release 1.0 tree (55 ps behind 10 flops). A
+       clock gating check margin in the synthesis constraints changed
+       nothing and was dropped. The sign-off SDC times the gates on the
+       propagated tree.
+     - Synthesis left no enable late. At the built tree the worst inferred
+       enable had +48.8 ps against +16.1 ps for the design, and none was
+       among the worst paths (*gating-01*). Setup at SS on the routed
+       database (signoff-05).
+   * - R4
+     - The four-state reset check ran on the RTL, which has no inferred
+       gates, so it could not show that every reset still sees a clock.
+     - minor
+     - The check also runs on the synthesized netlist with the kit's cell
+       models and the gate model.
+     - Four-state reset check on the netlist: no control output unknown
+       after reset. It failed on a copy with one reset synchronizer driven
+       unknown.
+   * - R5
+     - Removing about 750 um2 of cells leaves the 1.0 outline near 52%, so
+       the die shrinks, the east edge moves and the pin pitch falls. A chip
+       that integrated 1.0.1 cannot take the new block in place.
+     - minor
+     - The release is numbered 2.0, and the integration notes, the hand-off
+       guide and the release notes say that the abstract changed.
+     - Floorplan check of the outline and the view check of the abstract on
+       the new die (233.280 x 157.140 um from the origin).

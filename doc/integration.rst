@@ -10,6 +10,14 @@ interface*, and the block's own floorplan in *Nautical-CC plan*, section
 Floorplan. This document gives what the chip must provide and what it
 receives.
 
+Release 2.0 is not a drop-in replacement for release 1.0.1 in a chip layout.
+Its clock gates removed about a thousand square microns of cells, so the die
+shrank from 238.468 x 160.600 um to 233.280 x 157.140 um, with its corner now
+at the origin. The pins keep their edges and their order, but those on the
+west and east edges stand closer together. The ports, their timing and the
+function are unchanged. Place and route the chip to the 2.0 abstract again,
+as *Nautical-CC hand-off*, section Origin, describes.
+
 Every figure below is a target of the block or a budget derived from one.
 The results of each build are recorded in the run records, and timing and
 power that rest on the register-file macros' typical-only view are

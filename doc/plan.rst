@@ -625,9 +625,11 @@ Floorplan
 =========
 
 The outline is a rectangle, 1.5:1 and wider than tall, sized for 54%
-utilization of standard cells and macros at the start of placement. The
-current estimate gives a core of about 182 x 121 um (see `Sizes and
-margins`_). Data flows from west to east. The tile port is on the west edge,
+utilization of standard cells, taps and macros at the start of placement, with
+the die's lower left corner at the origin. The floorplan script derives it
+from the synthesized netlist, so a new netlist gives a new outline. At
+release 2.0 the core is 229.176 x 152.820 um and the die 233.280 x 157.140 um
+(see `Sizes and margins`_). Data flows from west to east. The tile port is on the west edge,
 the line port on the east edge, and the register port, the scan ports, the
 resets and both clocks on the south edge, with ``clk`` near the middle of
 that edge.
@@ -705,6 +707,37 @@ Clock buffers may use SLVT cells. ``cfg_clk`` has its own small tree beside
 the register port. Measured insertion and skew are recorded in the run
 records.
 
+Clock gating
+------------
+
+The RTL instantiates 41 clock gates through its wrapper, one for each unit and
+one for each macro clock pin. Synthesis adds a second level: every set of 8 to
+32 registers that share a load enable gets an integrated clock gate
+(``ICGx1_ASAP7_75t_L``) in place of its feedback muxes. At release 2.0 that
+is 565 gates in front of 12,744 of the 20,408 flops, and 222 enable bits in
+smaller sets keep their muxes. The RTL gates stay the first level of the tree
+and the inferred gates sit below them, each placed at the centroid of its
+registers.
+
+A gate's clock arrives ahead of its registers' clock by the delay of the tree
+behind it, so each enable loses that delay against the mux path that it
+replaces. Synthesis therefore times every enable against its own estimate of
+that tree, 55 ps for up to 35 registers, fitted to the release 1.0 tree. An
+enable that is late by that estimate keeps its mux. The sign-off constraints
+time the gates on the propagated tree like any other path. An enable that
+still misses after the tree is built is mended by splitting the gate, by
+duplicating its enable logic or by leaving the set on its mux, never by a
+timing exception.
+
+Every gate's test pin is on ``scan_en``: the RTL gates' by their wrapper and
+the inferred gates' by the flow's scan swap, since synthesis ties them low. In
+shift every flop is then clocked, whatever the enables and the resets do. A
+register with a synchronous reset is gated only by an enable that includes its
+reset condition, because synthesis derives the enable from the register's
+whole next-state function. Every reset therefore still sees a clock, and no
+control output is unknown after a reset without traffic, on the RTL and on the
+synthesized netlist alike.
+
 
 Power
 =====
@@ -722,6 +755,11 @@ power alone is 2.96 mW for each clock pin that toggles every cycle (1.345 pJ
 on each of two edges at 1.1 GHz). The estimate for the gated macros is in
 `Sizes and margins`_.
 
+The standard cells (flops, clock tree and logic, without the register files)
+may draw at most 48.0 mW on the workload run, in each database. Release 1.0
+drew 58.1 mW there (30.1 mW in flops, 12.1 mW in the clock tree and 15.9 mW in
+logic). The clock gates inferred at release 2.0 are the means to that goal.
+
 
 Test
 ====
@@ -732,7 +770,9 @@ and chain 8 is on cfg_clk. The ASAP7 scan flops have only a QN output, so
 every flop of a chain inverts, and the shift test expects that. The reset
 synchronizers are plain flops, but they stay off the chains, so a reset in
 test comes only from the reset pins. In the shift mode both clocks run at
-10 ns with ``scan_en`` and ``scan_mode`` high. The port budgets for scan are
+10 ns with ``scan_en`` and ``scan_mode`` high. Every clock gate's test pin is
+on ``scan_en`` (section Clocking), so the chains shift with the resets held or
+released, and the shift test runs both ways. The port budgets for scan are
 in *Nautical-CC integration notes*, section Scan.
 
 
@@ -841,6 +881,27 @@ memories 4, the trial memories 2.5 and the output queue 1. That is about
 46 mW of Liberty power. With the 34 mW added by sign-off, the macros draw
 about 80 to 85 mW in 18% of the core. This figure is an estimate, and the
 measured power and drop are recorded in the run records.
+
+
+Release 2.0 outline
+-------------------
+
+The clock gates of release 2.0 replace the feedback muxes, so the outline is
+derived again from the new netlist. The floorplan script sums every cell with
+each flop at its scan twin's size, the 15 macros and the 9 AND gates that end
+the chains, which gives 18,713.5 um2, and adds one tap every 25 um of each row
+and one at each end, about 6,792 taps. At 54%::
+
+   core area = (18,713.5 + 6,792 x 0.0146) / 0.54 = 34,838 um2
+   width     = sqrt(1.5 x 34,838)                 = 228.6 um
+
+Rounded to whole sites and rows, the core is 4,244 sites by 566 rows,
+229.176 x 152.820 um (aspect 1.500, 35,023 um2). The core sits on the site and
+row grid at 2.052 um and 2.160 um from the die's corner, so the die is
+233.280 x 157.140 um (36,657 um2), 4.3% less than release 1.0's
+238.468 x 160.600 um. The pins keep their edges and their order, so their
+pitch on the west and east edges shrinks with the height. Placement started at
+53.89%.
 
 
 Error weights ECO

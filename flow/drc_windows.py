@@ -27,6 +27,18 @@ print(f"drc_windows: die {die_width:.3f} x {die_height:.3f} um, {columns} x {row
 seen = {}
 for folder in sys.argv[2:]:
     paths = sorted(glob.glob(os.path.join(folder, "drc", "window*.gds")))
+    listed = os.path.join(folder, "drc", "windows.txt")
+
+    # Take a counted draw from its list once its window files are gone
+    if not paths and os.path.exists(listed):
+        with open(listed) as handle:
+            windows = {tuple(int(value) for value in line.split()) for line in handle if line.strip()}
+        if not windows:
+            sys.exit(f"drc_windows: {listed} lists no window")
+        for window in windows:
+            seen.setdefault(window, []).append(os.path.basename(folder.rstrip("/")))
+        print(f"drc_windows: {folder}: {len(windows)} windows, from its list")
+        continue
     if not paths:
         sys.exit(f"drc_windows: no window in {folder}")
     windows = set()
@@ -54,5 +66,7 @@ for folder in sys.argv[2:]:
         sys.exit(f"drc_windows: {len(paths)} windows in {folder} fall on {len(windows)} places")
     for window in windows:
         seen.setdefault(window, []).append(os.path.basename(folder.rstrip("/")))
-    print(f"drc_windows: {folder}: {len(paths)} windows")
+    with open(listed, "w") as handle:
+        handle.write("".join(f"{column} {row}\n" for column, row in sorted(windows)))
+    print(f"drc_windows: {folder}: {len(paths)} windows, listed in {listed}")
 print(f"drc_windows: {len(seen)} of {columns * rows} windows checked at least once")
