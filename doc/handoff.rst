@@ -488,7 +488,7 @@ Cell changes of the ECO
 
 The ECO's sign-off compares its routed database with the frozen one
 (``[frozen]`` in ``signoff/nautical_cc_eco.toml``). The figures come from the
-ECO's recorded run from a clean clone (signoff-03, ``make signoff-eco``).
+ECO's recorded run on the release 2.0 databases (run record *signoff-05*).
 
 .. list-table::
    :header-rows: 1
@@ -497,14 +497,14 @@ ECO's recorded run from a clean clone (signoff-03, ``make signoff-eco``).
      - count
      - what they are
    * - cells added
-     - 2,916
+     - 2,902
      - the 2,049 cells of the synthesized ECO logic (94 of them flops), 6
        buffers on the input ports that only the ECO reads
-       (``cfg_wdata[15:10]``), 826 buffers from the repair of slew, load and
-       setup on the ECO logic, and 35 delay cells for hold at edited
+       (``cfg_wdata[15:10]``), 814 cells from the repair of slew, load and
+       setup on the ECO logic, and 33 delay cells for hold at edited
        endpoints
    * - cells removed
-     - 1,019
+     - 827
      - frozen cells whose outputs nothing read once the ECO logic drove
        their loads
    * - cells moved
@@ -513,15 +513,18 @@ ECO's recorded run from a clean clone (signoff-03, ``make signoff-eco``).
    * - cells resized
      - 0
      - frozen cells were held as they were through the repair
-   * - nets rerouted
-     - 4,928
-     - the new nets and every frozen net whose pins changed
+   * - nets touched
+     - 3,866
+     - every net whose pins the edit changed, 3,641 of them new. The
+       router took up the wires of 4 frozen nets.
 
-Added, removed and moved cells come to 3,935, against the bound of 5,743 (5%
-of the 114,875 synthesized cells of the frozen record), or 3.4%. The
-``[frozen]`` check found no change of pins, pin order or outline, and
-``flow/check_macros.py`` found every register file at its frozen place and
-orientation.
+Added, removed and moved cells come to 3,729, against the bound of 5,124
+(under 5% of the 102,500 synthesized cells of the release 2.0 frozen
+record), or 3.6%. The ``[frozen]`` check found no change of pins, pin order
+or outline, and ``flow/check_macros.py`` found every register file at its
+frozen place and orientation. The new flops take their clocks from flops
+behind no gate (``clk``, ``cfg_clk``) and from flops directly behind each
+lane's RTL gate (*Error weights ECO*, section Clocks).
 
 Timing models against the block
 ===============================

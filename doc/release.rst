@@ -2,6 +2,107 @@
 Nautical-CC release notes
 ===========================
 
+Release 2.0
+===========
+
+Release 2.0 is commit 6f4992c. It holds the same two databases as release
+1.0.1, the frozen design and the error weights ECO, both rebuilt. The RTL
+stays as frozen at ce10e80, and the testbench, its cases and the ECO's
+testbench patch are unchanged. Synthesis now infers a clock gate for every
+set of 8 to 32 registers that share a load enable, in place of their feedback
+muxes, which takes the standard-cell power on the workload from 58.1 to
+44.0 mW and shrinks the die by 4.3%.
+
+The abstract changed, so release 2.0 is not a drop-in replacement for release
+1.0.1 in a chip layout. The die is 233.280 x 157.140 um with its corner at the
+origin, against 238.468 x 160.600 um, and the pins on the west and east edges
+stand closer together. The ports, their timing budgets and the function are
+unchanged (*Nautical-CC integration notes*).
+
+What changed
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - item
+     - change
+   * - clock gating
+     - 565 inferred ``ICGx1_ASAP7_75t_L`` gates below the 41 RTL gates,
+       12,744 of 20,408 flops behind them. Their enables are timed in
+       synthesis against the tree behind each gate, fitted to the release 1.0
+       tree (``runs/gating-01.rst``).
+   * - scan
+     - The scan swap ties every gate's test pin to ``scan_en``, and the
+       floorplan check holds it. The shift test runs every chain with the
+       resets held and released.
+   * - reset check
+     - The four-state reset check also runs on the synthesized netlist, and
+       for the ECO on the joined netlist.
+   * - floorplan
+     - The outline is derived from the synthesized netlist at 54% and 1.5:1,
+       with the die's corner at the origin.
+   * - ECO
+     - Rebuilt on the new frozen database. Its clocks come from ungated nets,
+       and the connection generator refuses a clock behind an inferred gate.
+       Its bound is 5,124 cells, under 5% of the new frozen count. The joined
+       netlist is proved through a copy with the gates turned back into
+       muxes.
+   * - power goal
+     - Standard-cell power at most 48.0 mW in each database: 44.0 mW frozen
+       and 43.0 mW ECO (``runs/power-01.rst``).
+   * - views
+     - The abstracts and models of both databases in ``views/`` are new, and
+       the model comparison was run again (*Nautical-CC hand-off*).
+
+What was run
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - frozen
+     - ECO
+   * - ``signoff run ... --record`` on the databases of 38d9144
+     - SIGNOFF PASS, 29 checks
+     - SIGNOFF PASS, 30 checks
+   * - ``make signoff`` and ``make signoff-eco`` with ``--release``, each
+       from a clean clone of 6f4992c with an empty build folder
+     - RELEASE_FROZEN
+     - RELEASE_ECO
+   * - ``.ci/run`` in a clean clone with an empty home folder
+     - CI_RESULT
+     -
+
+The runs are recorded in ``runs/signoff-05.rst``, the gating decisions in
+``runs/gating-01.rst``, the power comparison in ``runs/power-01.rst`` and
+the DRC draws in ``runs/drc-02.rst``.
+
+What stays open
+---------------
+
+* DRC_RELEASE_OPEN
+* The timing models' two listed differences, and the TT models and shift
+  mode, which were not compared.
+* The register files have a typical view only and no layout: paths through
+  them, power and IR drop are estimates.
+* Six mutants survive in each design with written reasons
+  (``runs/mutants-02.rst``).
+* The gates were not chosen from the workload's activity, and 222 enable bits
+  keep their muxes.
+
+Building release 1.0.1
+----------------------
+
+Release 1.0.1 stays buildable at its commit. Check out ad083ad in a clean
+clone with an empty build folder and run ``make signoff`` and ``make
+signoff-eco`` there, as ``runs/signoff-04.rst`` records. Its synthesis has no
+inferred gates, its floorplan uses the outline fixed at RTL freeze, and its
+views are those in ``views/`` at that commit.
+
+
 Release 1.0.1
 =============
 

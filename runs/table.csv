@@ -21,3 +21,8 @@ signoff-03 frozen,2026-12-22,be5a0d0,whole sign-off (clean clone),0.027,0.000,0.
 signoff-03 ECO,2026-12-22,039d2f2,whole sign-off (clean clone),0.027,0.000,0.006,0,0,17284
 signoff-04 frozen,2026-12-23,ad083ad,whole sign-off with release bars (clean clone),0.027,0.000,0.006,0,0,17052
 signoff-04 ECO,2026-12-23,ad083ad,whole sign-off with release bars (clean clone),0.027,0.000,0.006,0,0,17284
+gating-01 placed,2026-12-23,38d9144,placement with inferred clock gates (ideal clocks),0.034,0.000,0.000,,,15475
+gating-01 tree,2026-12-23,38d9144,clock tree and repair,0.016,0.000,0.005,,,
+gating-01 routed,2026-12-23,38d9144,global and detailed route and GDS (flow estimate),0.020,0.000,0.005,1,0,16493
+signoff-05 frozen,2026-12-23,38d9144,whole sign-off with --record,0.033,0.000,0.005,1,0,16493
+signoff-05 ECO,2026-12-23,38d9144,whole sign-off with --record,0.021,0.000,0.005,,0,16735

@@ -9,7 +9,7 @@ least-squares passes fit the endpoints, and three error lanes try three bit
 splits of the line and the best one is sent. It is one flat ASAP7 block with
 15 register-file macros at `LANES` = 3.
 
-![Routed and filled layout, frozen database, register files named (make picture at 0eb76d2)](doc/layout_routed.png)
+![Routed and filled layout, release 2.0 frozen database, register files named (make picture at 6f4992c)](doc/layout_routed.png)
 
 The specification is `doc/plan.rst`, the ports and registers are in
 `doc/interface.rst`, and what chip integration needs is in
@@ -20,84 +20,88 @@ release notes are in `doc/release.rst`.
 
 ## Status
 
-Release 1.0.1 is commit ad083ad. It holds two databases of the block, both
+Release 2.0 is commit 6f4992c. It holds two databases of the block, both
 **signed off**: the frozen design (RTL frozen at ce10e80) and the error
-weights ECO, made as a scripted stage on the frozen routed database. Neither
-layout changed from release 1.0; the hand-off views, the own checks and the
-records did (`doc/release.rst`).
+weights ECO, made as a scripted stage on the frozen routed database. Release
+2.0 infers clock gates in synthesis for the registers that release 1.0.1 held
+through feedback muxes, which takes the standard-cell power from 58.1 to
+44.0 mW and the die from 38,298 to 36,658 um2. The abstract changed, so the
+block is not a drop-in replacement for 1.0.1 in a chip layout
+(`doc/integration.rst`). Release 1.0.1 stays buildable at commit ad083ad
+(`doc/release.rst`).
 
-From clean clones of ad083ad with empty build folders, `make signoff
-SIGNOFF_ARGS=--release` gave SIGNOFF PASS for the frozen database (30
-checks) and `make signoff-eco SIGNOFF_ARGS=--release` gave SIGNOFF PASS for
-the ECO database (31 checks), and both exited 0 with every own check passed
-(`runs/signoff-04.rst`). Their figures are recorded in `runs/signoff.csv`.
-Tools and versions are in `tools/README.rst`. The own checks are the scan
-shift through every chain, the four-state reset check, the clock report, the
-floorplan and SLVT checks, the equivalence of the routed netlist, and for the
-ECO the macro places and the two proofs that take the routed netlist to the
-patched RTL. The register files are the kit's black boxes with a typical
-view only, so figures that rest on them (their paths, power and IR drop) are
-estimates.
+Both databases gave SIGNOFF PASS in whole sign-off runs with `--record`
+(frozen 29 checks, ECO 30; `runs/signoff-05.rst`), and their figures are in
+`runs/signoff.csv`. The release runs from clean clones are recorded in
+`runs/signoff-05.rst`. Tools and versions are in `tools/README.rst`. The own
+checks are the scan shift through every chain with the resets held and
+released, the four-state reset check on the RTL and on the synthesized
+netlist, the clock report, the floorplan and SLVT checks (every clock gate's
+test pin on `scan_en` among them), the equivalence of the routed netlist,
+and for the ECO the macro places and the proofs that take the routed netlist
+to the patched RTL. The register files are the kit's black boxes with a
+typical view only, so figures that rest on them (their paths, power and IR
+drop) are estimates.
 
 The LEF abstract and the timing models of both databases are committed in
 `views/`, and sign-off holds them to each database. The abstract's outline
-is the die, and the models were compared with the routed block port by port
-(`doc/handoff.rst`).
+is the die, with its corner at the origin, and the models were compared with
+the routed block port by port (`doc/handoff.rst`).
 
-The ECO adds 2,049 synthesized cells (94 flops) by connection edits, removes
-the 1,019 frozen cells that nothing read any more, and repairs its own logic.
-In all 2,916 cells were added, 1,019 removed and none moved or resized: 3,935
-against the bound of 5,743, which is 5% of the frozen record's 114,875
-synthesized cells. The outline, the pins and the register file places are
-unchanged (the `[frozen]` check and `flow/check_macros.py`), and every target
-of the frozen design still holds. The ECO's cell changes and the clock
+The ECO adds its 2,049 synthesized cells (94 flops) by connection edits,
+removes the 827 frozen cells that nothing read any more, and repairs its own
+logic. Its clocks come from nets that no inferred gate stops. In all 2,902
+cells were added, 827 removed and none moved or resized: 3,729 against the
+bound of 5,124, under 5% of the frozen record's 102,500 synthesized cells.
+The outline, the pins and the register file places are unchanged, and every
+target of the frozen design still holds. The ECO's cell changes and the clock
 insertion at every register file of both databases are in `doc/handoff.rst`.
 
 | target | limit | frozen | ECO | run |
 |---|---|---|---|---|
-| clock `clk`, functional, extracted | 909 ps | setup +26.6 ps (SS), hold +6.2 ps (FF) | setup +26.6 ps (SS), hold +6.2 ps (FF) | sign-off, signoff-04 |
-| scan shift mode | 10 ns | setup +349.7 ps (SS) | setup +319.9 ps (SS) | sign-off, signoff-04 |
-| tile interval | 16 cycles | 16.00 | 16.00 (weighted) | bench `+test=workload`, signoff-04 |
-| latency, first beat to last line beat | 136 cycles | 133 | 133 (weighted) | bench `+test=workload`, signoff-04 |
-| cells | about 50,000 planned; sign-off accepts synthesized cells up to 1.5 times the `cells` setting of 100,000 | 114,875 synthesized, 125,616 placed | 117,423 synthesized, 127,513 placed | sign-off size and placement checks, signoff-04 |
-| ECO cells added, removed or moved | under 5% of 114,875 (5,743) | | 3,935 (2,916 added, 1,019 removed, 0 moved) | sign-off frozen check and goal, signoff-04 |
-| outline | 1.5:1, die at most 38,300 um2 | 238.468 x 160.600 um, 38,298 um2 | unchanged | sign-off goals, signoff-04 |
-| utilization at the start of placement | 54% | 54.15% | unchanged | `make check-floorplan`, signoff-04 |
-| clock insertion, skew (flops and register files) | 350 ps, 80 ps | 246.9 ps, 19.1 ps (SS) | 248.4 ps, 19.2 ps (SS) | `make clock-report` and `make eco-clock-report`, `doc/handoff.rst` |
-| SLVT share | 32% | 24.4% | 25.5% | `flow/check_slvt.py`, signoff-04 |
-| static IR drop | 3% | 1.50% (10.5 mV) | 1.46% (10.2 mV) | sign-off, signoff-04 (estimate: register file power from the specification) |
-| power | none set | 132.9 mW | 129.8 mW | sign-off, signoff-04 (estimate) |
-| router violations, DRC, LVS | 0, clean, clean | 0, clean (362 of 408 windows over 24 draws), clean | 0, clean (347 of 408 windows over 18 draws), clean | sign-off, `runs/signoff-04.rst`, `runs/drc-01.rst` |
-| mutants caught, all and control logic | 26 of 30, 14 of 20 | 27 of 30, 17 of 20 | 27 of 30, 17 of 20 | sign-off, signoff-04; survivors in `runs/mutants-02.rst` |
-| coverage, lines and branches | 90%, 90% | 100%, 99.7% | 100%, 99.7% | sign-off, signoff-04 |
+| clock `clk`, functional, extracted | 909 ps | setup +32.8 ps (SS), hold +4.9 ps (FF) | setup +20.9 ps (SS), hold +5.0 ps (FF) | sign-off, signoff-05 |
+| scan shift mode | 10 ns | setup +494.1 ps (SS) | setup +274.9 ps (SS) | sign-off, signoff-05 |
+| tile interval | 16 cycles | 16.00 | 16.00 (weighted) | bench `+test=workload`, signoff-05 |
+| latency, first beat to last line beat | 136 cycles | 133 | 133 (weighted) | bench `+test=workload`, signoff-05 |
+| standard-cell power on the workload (flops, clock tree, logic) | 48.0 mW | 44.0 mW (18.6, 10.4, 15.0) | 43.0 mW (18.1, 10.1, 14.8) | sign-off goal, signoff-05, `runs/power-01.rst` |
+| cells | about 50,000 planned; sign-off accepts synthesized cells up to 1.5 times the `cells` setting of 100,000 | 102,500 synthesized, 119,202 placed | 103,379 synthesized, 121,277 placed | sign-off size and placement checks, signoff-05 |
+| clock gates | full clock gating | 41 in the RTL and 565 inferred, 12,744 of 20,408 flops behind an inferred gate | the same | synthesis, `runs/gating-01.rst` |
+| ECO cells added, removed or moved | under 5% of 102,500 (5,124) | | 3,729 (2,902 added, 827 removed, 0 moved) | sign-off frozen check and goal, signoff-05 |
+| outline | 1.5:1, 54% at the start of placement, die at most 38,300 um2 | 233.280 x 157.140 um from the origin, 36,658 um2, 53.89% | unchanged | sign-off goals, `make check-floorplan`, signoff-05 |
+| clock insertion, skew (flops and register files) | 350 ps, 80 ps | 275.0 ps, 28.5 ps (SS) | 280.2 ps, 32.9 ps (SS) | `make clock-report` and `make eco-clock-report`, `doc/handoff.rst` |
+| SLVT share | 32% | 22.9% | 24.0% | `flow/check_slvt.py`, signoff-05 |
+| static IR drop | 3% | 1.56% (10.9 mV) | 1.52% (10.7 mV) | sign-off, signoff-05 (estimate: register file power from the specification) |
+| power in all | none set | 118.7 mW | 116.2 mW | sign-off, signoff-05 (estimate) |
+| router violations, DRC, LVS | 0, clean, clean | 0, clean (DRC_FROZEN), clean | 0, clean (DRC_ECO), clean | sign-off, `runs/signoff-05.rst`, `runs/drc-02.rst` |
+| mutants caught, all and control logic | 26 of 30, 14 of 20 | 27 of 30, 17 of 20 | 27 of 30, 17 of 20 | sign-off, signoff-05; survivors in `runs/mutants-02.rst` |
+| coverage, lines and branches | 90%, 90% | 100%, 99.7% | 100%, 99.7% | sign-off, signoff-05 |
 
 ## What is open
 
-- DRC: the deck checks 82 of the die's 408 windows a run, drawn by seed.
-  Twenty-four clean draws on the frozen GDS have checked 362 windows and
-  eighteen on the ECO's 347 (`runs/drc-01.rst`). The other 46 and 61 windows
-  are unchecked.
-- The timing models differ from the routed block by more than 1 ps in three
+- DRC: the deck checks 77 of the 2.0 die's 384 windows a run, drawn by seed.
+  DRC_OPEN
+- The timing models differ from the routed block by more than 1 ps in two
   places, each traced and listed in `doc/handoff.rst` (section Timing models
   against the block): the reset inputs' checks (the block's
-  `-ignore_clock_latency` bound), the `clk` driving cell on a lumped pin
-  (up to 2.5 ps), and the long `tile_addr` wires at a 40 ps input transition
-  (up to 2.4 ps). The TT models and the shift mode were not compared.
+  `-ignore_clock_latency` bound, up to 217 ps) and the `clk` driving cell on
+  a lumped pin (up to 2.6 ps). The TT models and the shift mode were not
+  compared.
 - Mutants: 27 of 30 and 17 of 20 are caught in both designs (bars 26 and
   14). Six survivors of the frozen draw stay with written reasons in
   `runs/mutants-02.rst`, among them mutant 12 (a lane's clock gate always
   open), which no port shows: the bench may not look inside the design, so
-  no simulation checks that a gated clock stops.
+  no simulation checks that a gated clock stops. The inferred gates have no
+  mutants of their own, since mutants change the RTL.
+- The clock gates were chosen from the enable structure and timing, not from
+  the workload's activity, and 222 enable bits in sets under 8 bits keep
+  their muxes (`runs/gating-01.rst`).
 - The register files have a typical view only, and their inside is a black
   box: paths through them, power and IR drop are estimates.
 - The ECO testbench draws random weights only as case configurations scaled
   by a common factor, or with one lane enabled, and no case tells a 27-bit
   total from a 28-bit one.
-- The abstract's `ORIGIN` and `FOREIGN` statements place the die's corner,
-  which lies at (0.052, 0.160) in the DEF; a reader that ignores them would
-  place the block 52 and 160 nm off (`doc/handoff.rst`, section Origin).
-- The cell count is 2.3 times the plan's estimate of 50,000 (`LANES` = 3 is
-  the value nearest it, `runs/lanes.rst`); the sign-off size check accepts it.
+- The cell count is twice the plan's estimate of 50,000 (`LANES` = 3 is the
+  value nearest it, `runs/lanes.rst`); the sign-off size check accepts it.
 
 ## Building
 
@@ -111,7 +115,7 @@ checkout.
 |---|---|
 | `bash .ci/run` | the test command: the function sign-off checks of both designs, the flow through placement with its checks, equivalence of the placed netlist, and the early sign-off |
 | `bash tests/run_bench.sh` | the twelve testbench runs in Verilator and the workload in the four-state simulator |
-| `bash tests/run_xcheck.sh` | the four-state reset check |
+| `bash tests/run_xcheck.sh [NETLIST]` | the four-state reset check, on the RTL or on a netlist |
 | `make synth` | synthesis at `LANES` = 3 |
 | `make place` | floorplan, power grid, placement, scan stitching and placed timing in both modes |
 | `make ci-flow` | placement with the constraint, macro, supply, floorplan, scan and SLVT checks |
@@ -120,6 +124,9 @@ checkout.
 | `make gds` | clock tree, repair, routing, final views and the GDS |
 | `make picture` | the placed and the routed layout pictures |
 | `make clock-report` | insertion and skew at every clock pin, at both corners |
+| `make enable-report ENABLE_STAGE=4_cts` | setup slack of the clock gates' enables among all endpoints |
+| `make gate-subtree` | delay from each clock gate's clock pin to its registers on the routed tree |
+| `make drc-draw DRC_SEED=N` | one further draw of the DRC deck (`DRC_CONFIG=nautical_cc_eco` for the ECO), with the coverage of all draws |
 | `make signoff` | the frozen GDS, then its whole sign-off and the project's own checks |
 | `make views check-views` | hand-off views of the frozen database and their check (pins, outline, origin) |
 | `make update-views` | the abstract and timing models copied into `views/frozen`, which sign-off holds to the database |
