@@ -70,10 +70,10 @@ What was run
      - SIGNOFF PASS, 30 checks
    * - ``make signoff`` and ``make signoff-eco`` with ``--release``, each
        from a clean clone of 6f4992c with an empty build folder
-     - RELEASE_FROZEN
-     - RELEASE_ECO
+     - running
+     - running
    * - ``.ci/run`` in a clean clone with an empty home folder
-     - CI_RESULT
+     - running
      -
 
 The runs are recorded in ``runs/signoff-05.rst``, the gating decisions in
@@ -83,7 +83,7 @@ the DRC draws in ``runs/drc-02.rst``.
 What stays open
 ---------------
 
-* DRC_RELEASE_OPEN
+* Windows of both GDS that no DRC draw has checked yet (``runs/drc-02.rst``).
 * The timing models' two listed differences, and the TT models and shift
   mode, which were not compared.
 * The register files have a typical view only and no layout: paths through

@@ -71,4 +71,5 @@ The full before-and-after table is in run record *power-01*.
 Release runs
 ------------
 
-RELEASE_RUNS
+The release runs from clean clones of 6f4992c were running when this record
+was written.
