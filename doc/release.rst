@@ -72,8 +72,8 @@ What was run
        from a clean clone of 6f4992c with an empty build folder
      - running
      - running
-   * - ``.ci/run`` in a clean clone with an empty home folder
-     - running
+   * - ``.ci/run`` in a clean clone of 6f4992c with an empty home folder
+     - 6 passed, 0 failed, 445 s in its steps
      -
 
 The runs are recorded in ``runs/signoff-05.rst``, the gating decisions in
