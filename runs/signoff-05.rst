@@ -71,5 +71,25 @@ The full before-and-after table is in run record *power-01*.
 Release runs
 ------------
 
-The release runs from clean clones of 6f4992c were running when this record
-was written.
+Release 2.0 is commit 6f4992c. Each database was rebuilt from its own clean
+clone of that commit, with a new, empty build folder under ``/var/cache``,
+and signed off by its make target with the release bars
+(``SIGNOFF_ARGS=--release``, ``THREADS=6``). The clones stood where the
+sign-off command's lock check finds the locked limits, so it ran and passed.
+Two DRC draws ran beside them with three cores each.
+
+Frozen database, ``make signoff``: synthesis, the whole flow, the GDS merge,
+the views, the sign-off command and the seven own checks, exit 0 after
+2,812 s::
+
+  PASS  rebuilt      4 of 4 items passed, 1 s
+  PASS  lock         3 of 3 items passed, 1 s
+  PASS  goals        4 of 4 items passed, 0 s
+  PASS  record       21 of 21 items passed, 0 s
+  SIGNOFF PASS nautical_cc: 30 passed; not applicable: frozen, antenna, levels, faults
+  own checks: 0 failed
+
+The clone's synthesized netlist and routed DEF have the same SHA-256 as the
+working checkout's.
+
+ECO database, ``make signoff-eco``: running when this part was written.
