@@ -83,7 +83,8 @@ the DRC draws in ``runs/drc-02.rst``.
 What stays open
 ---------------
 
-* Windows of both GDS that no DRC draw has checked yet (``runs/drc-02.rst``).
+* 89 windows of the frozen GDS and 132 of the ECO's have not been checked by
+  the DRC deck (``runs/drc-02.rst``).
 * The timing models' two listed differences, and the TT models and shift
   mode, which were not compared.
 * The register files have a typical view only and no layout: paths through

@@ -26,19 +26,23 @@ judged). A draw took 14 to 16 minutes.
      - seeds
      - windows checked
    * - frozen
-     - 7
-     - default, 2 to 7
-     - 266 of 384
+     - 10
+     - default, 2 to 10
+     - 295 of 384
    * - ECO
-     - 1
-     - default
-     - 77 of 384
+     - 6
+     - default, 2 to 6
+     - 252 of 384
 
 Coverage after each frozen draw, in the order above: 77, 133, 181, 208, 235,
-253 and 266.
+253, 266, 278, 289 and 295. After each ECO draw: 77, 134, 179, 208, 235 and
+252. The frozen draws of seeds 2 to 7 ran before the release runs, and the
+others beside them.
 
 Each draw adds fewer new windows than the one before, because a draw is
 random and more of its windows have been checked already.
 
-Not checked: 118 windows of the frozen GDS and 307 of the ECO's, while the
-draws go on.
+Not checked: 89 windows of the frozen GDS and 132 of the ECO's. The last
+frozen draws added 12, 11 and 6 windows, so about 15 more draws each would be
+needed to reach every window, and the session ended before that. A draw still
+running when this record was written is not counted.

@@ -73,16 +73,16 @@ insertion at every register file of both databases are in `doc/handoff.rst`.
 | SLVT share | 32% | 22.9% | 24.0% | `flow/check_slvt.py`, signoff-05 |
 | static IR drop | 3% | 1.56% (10.9 mV) | 1.52% (10.7 mV) | sign-off, signoff-05 (estimate: register file power from the specification) |
 | power in all | none set | 118.7 mW | 116.2 mW | sign-off, signoff-05 (estimate) |
-| router violations, DRC, LVS | 0, clean, clean | 0, clean (266 of 384 windows over 7 draws), clean | 0, clean (77 of 384 windows, 1 draw so far), clean | sign-off, `runs/signoff-05.rst`, `runs/drc-02.rst` |
+| router violations, DRC, LVS | 0, clean, clean | 0, clean (295 of 384 windows over 10 draws), clean | 0, clean (252 of 384 windows over 6 draws), clean | sign-off, `runs/signoff-05.rst`, `runs/drc-02.rst` |
 | mutants caught, all and control logic | 26 of 30, 14 of 20 | 27 of 30, 17 of 20 | 27 of 30, 17 of 20 | sign-off, signoff-05; survivors in `runs/mutants-02.rst` |
 | coverage, lines and branches | 90%, 90% | 100%, 99.7% | 100%, 99.7% | sign-off, signoff-05 |
 
 ## What is open
 
 - DRC: the deck checks 77 of the 2.0 die's 384 windows a run, drawn by seed.
-  Seven clean draws on the frozen GDS have checked 266 windows and the
-  ECO's one draw 77 (`runs/drc-02.rst`). Further draws run in the
-  background; the windows not yet drawn are unchecked.
+  Ten clean draws on the frozen GDS have checked 295 windows and six on the
+  ECO's 252 (`runs/drc-02.rst`). The other 89 and 132 windows are
+  unchecked.
 - The timing models differ from the routed block by more than 1 ps in two
   places, each traced and listed in `doc/handoff.rst` (section Timing models
   against the block): the reset inputs' checks (the block's
