@@ -71,7 +71,7 @@ What was run
    * - ``make signoff`` and ``make signoff-eco`` with ``--release``, each
        from a clean clone of 6f4992c with an empty build folder
      - SIGNOFF PASS, 30 checks, own checks pass, exit 0, 47 minutes
-     - running
+     - SIGNOFF PASS, 31 checks, own checks pass, exit 0, 53 minutes
    * - ``.ci/run`` in a clean clone of 6f4992c with an empty home folder
      - 6 passed, 0 failed, 445 s in its steps
      -

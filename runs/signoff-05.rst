@@ -92,4 +92,19 @@ the views, the sign-off command and the seven own checks, exit 0 after
 The clone's synthesized netlist and routed DEF have the same SHA-256 as the
 working checkout's.
 
-ECO database, ``make signoff-eco``: running when this part was written.
+ECO database, ``make signoff-eco``, in its own clone with an empty build
+folder: synthesis and the frozen flow, the ECO RTL and testbench copies, the
+ECO logic, the two ECO stages, the GDS, the views, the sign-off command and
+the eight own checks, exit 0 after 3,191 s::
+
+  PASS  rebuilt      4 of 4 items passed, 1 s
+  PASS  lock         2 of 2 items passed, 1 s
+  PASS  frozen       3 of 3 items passed, 320 s
+  PASS  goals        5 of 5 items passed, 0 s
+  PASS  record       25 of 25 items passed, 0 s
+  SIGNOFF PASS nautical_cc_eco: 31 passed; not applicable: antenna, levels, faults
+  own checks: 0 failed
+
+``.ci/run`` passed in clean clones with an empty home folder at 6f4992c
+(6 passed, 0 failed, 445 s in its steps) and at 0c1eed9 (6 passed, 0 failed,
+425 s).

@@ -26,3 +26,5 @@ gating-01 tree,2026-12-23,38d9144,clock tree and repair,0.016,0.000,0.005,,,
 gating-01 routed,2026-12-23,38d9144,global and detailed route and GDS (flow estimate),0.020,0.000,0.005,1,0,16493
 signoff-05 frozen,2026-12-23,38d9144,whole sign-off with --record,0.033,0.000,0.005,1,0,16493
 signoff-05 ECO,2026-12-23,38d9144,whole sign-off with --record,0.021,0.000,0.005,,0,16735
+signoff-05 release frozen,2026-12-23,6f4992c,whole sign-off with release bars (clean clone),0.033,0.000,0.005,1,0,16493
+signoff-05 release ECO,2026-12-23,6f4992c,whole sign-off with release bars (clean clone),0.021,0.000,0.005,,0,16735

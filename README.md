@@ -32,9 +32,11 @@ block is not a drop-in replacement for 1.0.1 in a chip layout
 
 Both databases gave SIGNOFF PASS in whole sign-off runs with `--record`
 (frozen 29 checks, ECO 30; `runs/signoff-05.rst`), and their figures are in
-`runs/signoff.csv`. From a clean clone of 6f4992c with an empty build
-folder, `make signoff SIGNOFF_ARGS=--release` gave SIGNOFF PASS (30 checks)
-with every own check passed and exited 0 (`runs/signoff-05.rst`). Tools and versions are in `tools/README.rst`. The own
+`runs/signoff.csv`. From clean clones of 6f4992c with empty build folders,
+`make signoff SIGNOFF_ARGS=--release` gave SIGNOFF PASS for the frozen
+database (30 checks) and `make signoff-eco SIGNOFF_ARGS=--release` gave
+SIGNOFF PASS for the ECO database (31 checks), and both exited 0 with every
+own check passed (`runs/signoff-05.rst`). Tools and versions are in `tools/README.rst`. The own
 checks are the scan shift through every chain with the resets held and
 released, the four-state reset check on the RTL and on the synthesized
 netlist, the clock report, the floorplan and SLVT checks (every clock gate's
