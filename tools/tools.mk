@@ -29,11 +29,24 @@ $(SYNTH_DIR)/settings.txt: FORCE
 	@mkdir -p $(@D)
 	@echo "LANES=$(LANES)" | cmp -s - $@ || echo "LANES=$(LANES)" > $@
 
+ifeq ($(VARIANT),lanes4)
+# The four-lane derivative is synthesized from its patched copy, which
+# flow/lanes4.mk writes to rtl/ in its build folder, where the script reads it.
+RTL_FILES := $(patsubst rtl/%,$(BUILD)/rtl/%,$(RTL_FILES))
+
+$(SYNTH_NETLIST): tools/synth.tcl $(FUNC_SDC) $(RTL_FILES) $(SYNTH_DIR)/settings.txt
+	@echo "synth: four-lane derivative at LANES=$(LANES), log in $(SYNTH_LOG)"
+	@cd $(BUILD) && $(SYNTH) $(abspath tools/synth.tcl) synth nautical_cc $(THREADS) $(abspath $(FUNC_SDC)) \
+	  LANES=$(LANES) > synth/synth.log 2>&1 \
+	  || { tail -n 30 synth/synth.log; echo "synth: failed"; exit 1; }
+	@grep -h -e 'ERROR' -e 'FLOW-04[0-2]' -e 'PROOF-001' $(SYNTH_LOG) || true
+else
 $(SYNTH_NETLIST): tools/synth.tcl $(FUNC_SDC) $(RTL_FILES) $(SYNTH_DIR)/settings.txt
 	@echo "synth: nautical_cc at LANES=$(LANES), log in $(SYNTH_LOG)"
 	@$(SYNTH) tools/synth.tcl $(SYNTH_DIR) nautical_cc $(THREADS) $(FUNC_SDC) LANES=$(LANES) > $(SYNTH_LOG) 2>&1 \
 	  || { tail -n 30 $(SYNTH_LOG); echo "synth: failed"; exit 1; }
 	@grep -h -e 'ERROR' -e 'FLOW-04[0-2]' -e 'PROOF-001' $(SYNTH_LOG) || true
+endif
 
 # One unit alone at the clk period: make synth-unit UNIT=cc_lane UNIT_PARAMETERS="LANE=0"
 UNIT ?= cc_seed
