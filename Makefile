@@ -10,6 +10,9 @@ SDC_FUNC := constraints/nautical_cc.func.sdc
 SDC_SHIFT := constraints/nautical_cc.shift.sdc
 PICTURE := doc/layout_placed.png
 PICTURE_ROUTED := doc/layout_routed.png
+SIGNOFF_CONFIG ?= signoff/nautical_cc.toml
+RTL_DIR ?= rtl
+MACRO_COUNT = $(shell echo $$(( 10 + $(LANES) + ($(LANES) + 1) / 2 )))
 
 export FLOW_OUT = $(abspath $(FLOW))
 export NETLIST = $(abspath $(SYNTH_NETLIST))
@@ -44,7 +47,7 @@ define run_stage
 	@start=$$(date +%s); \
 	$(2) $(PNR_RUN) flow/$(1).tcl > $(FLOW_LOGS)/$(1).log 2>&1 \
 	  || { tail -n 30 $(FLOW_LOGS)/$(1).log; echo "flow: $(1) failed"; exit 1; }; \
-	grep -h -E '^(Floorplan|Scan|Power grid|Global placement|Detailed placement|Timing|Checks|Clock tree|Repair|Global route|Detailed route|Final|Clock report|Enables|Subtree)' $(FLOW_LOGS)/$(1).log || true; \
+	grep -h -E '^(Floorplan|Scan|Power grid|Global placement|Detailed placement|Timing|Checks|Clock tree|Repair|Global route|Detailed route|Final|Clock report|Enables|Subtree|Risks)' $(FLOW_LOGS)/$(1).log || true; \
 	echo "flow: $(1) took $$(( $$(date +%s) - start )) s"
 endef
 
@@ -148,6 +151,13 @@ ENABLE_STAGE ?= 4_cts
 enable-report: $(FLOW)/$(ENABLE_STAGE).odb
 	$(call run_stage,report_enable_paths,SDC_FUNC=$(abspath $(SDC_FUNC)) ENABLE_STAGE=$(ENABLE_STAGE))
 
+# Setup slack of the layout risks at one stage: trial reads to the packer, the
+# L1 read bus to lanes 2 and 3, and the lane totals into mode select
+RISK_STAGE ?= 3_place
+.PHONY: risk-report
+risk-report: $(FLOW)/$(RISK_STAGE).odb
+	$(call run_stage,report_risk_paths,SDC_FUNC=$(abspath $(SDC_FUNC)) RISK_STAGE=$(RISK_STAGE))
+
 # Delay from each clock gate's clock pin to its registers on the routed tree
 gate-subtree: $(FLOW)/6_final.odb
 	$(call run_stage,report_gate_subtree,SDC_FUNC=$(abspath $(SDC_FUNC)) SUBTREE_STAGE=6_final SUBTREE_REPORT=$(abspath $(FLOW))/reports/gate_subtree.rpt)
@@ -174,11 +184,12 @@ $(PICTURE_ROUTED): flow/picture_routed.py $(FLOW)/6_final.gds $(FLOW)/6_final.de
 
 # Floorplan and scan targets
 check-floorplan: $(FLOW)/3_place.def $(FLOW)/2_pdn.def
-	python3 flow/check_floorplan.py --settings $(SETTINGS) --start $(FLOW)/2_pdn.def --placed $(FLOW)/3_place.def
+	python3 flow/check_floorplan.py --settings $(SETTINGS) --start $(FLOW)/2_pdn.def --placed $(FLOW)/3_place.def \
+	  --macros $(MACRO_COUNT)
 
 # Constraints and taps before routing
 early: $(FLOW)/3_place.def
-	signoff run signoff/nautical_cc.toml --early $(FLOW)/3_place.def
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW)/3_place.def
 
 # Equivalence of the placed, stitched netlist with the RTL
 equiv-place: $(FLOW)/3_place.v
@@ -205,15 +216,15 @@ clean-flow:
 signoff: $(FLOW)/6_final.gds
 	@$(MAKE) --no-print-directory views
 	@status=0; \
-	signoff run signoff/nautical_cc.toml -j 4 $(SIGNOFF_ARGS) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j 4 $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 
 own-checks: $(FLOW)/6_final.gds
 	@failed=0; \
-	for check in "bash tests/run_xcheck.sh" \
-	    "bash tests/run_xcheck.sh $(SYNTH_NETLIST)" \
-	    "bash tests/run_scan_shift.sh $(FLOW)/6_final.v" \
+	for check in "env RTL_DIR=$(RTL_DIR) BUILD_DIR=$(BUILD)/xcheck bash tests/run_xcheck.sh" \
+	    "env LIBRARIES=$(SYNTH_DIR)/libraries.txt BUILD_DIR=$(BUILD)/xcheck bash tests/run_xcheck.sh $(SYNTH_NETLIST)" \
+	    "env LIBRARIES=$(SYNTH_DIR)/libraries.txt BUILD_DIR=$(BUILD)/scan_shift bash tests/run_scan_shift.sh $(FLOW)/6_final.v" \
 	    "$(MAKE) --no-print-directory clock-report" \
 	    "$(MAKE) --no-print-directory check-floorplan" \
 	    "python3 flow/check_slvt.py $(FLOW)/6_final.def" \
@@ -242,3 +253,18 @@ drc-draw:
 include flow/views.mk
 include flow/eco.mk
 include flow/models.mk
+include flow/lanes4.mk
+
+# Release 2.0's netlists and routed DEFs against the ones built here. The list
+# was written by make release-2.0-sums from the release 2.0 build (6f4992c);
+# the GDS files carry the time they were written and are left out.
+RELEASE_2_0_SUMS := runs/release-2.0.sha256
+RELEASE_2_0_FILES := $(SYNTH_NETLIST) $(FLOW)/6_final.v $(FLOW)/6_final.def \
+	$(ECO_SYNTH_NETLIST) $(ECO_JOINED) $(ECO_FLOW)/6_final.v $(ECO_FLOW)/6_final.def
+.PHONY: check-release-2.0 release-2.0-sums
+check-release-2.0:
+	@grep -v '^#' $(RELEASE_2_0_SUMS) | sha256sum -c -
+
+release-2.0-sums:
+	@{ echo "# Release 2.0 netlists and routed DEFs, written by make release-2.0-sums"; \
+	  sha256sum $(RELEASE_2_0_FILES); } > $(RELEASE_2_0_SUMS)

@@ -4,6 +4,7 @@ source [file join [file dirname [info script]] settings.tcl]
 set database $::env(VIEWS_FLOW)
 set views $::env(VIEWS_OUT)
 set view $::env(VIEW)
+set cell $::env(VIEW_CELL)
 
 # Pick the libraries of the session
 # A Liberty view is written in a session that reads its own corner alone. With
@@ -31,7 +32,7 @@ if {$view eq "abstract"} {
     # Write the abstract
     # Every layer that the block uses is blocked over the whole outline, so the
     # chip routes over the block on free layers only and reaches the pins at the edge.
-    set lef $views/nautical_cc.lef
+    set lef $views/$cell.lef
     write_abstract_lef -bloat_occupied_layers $lef
 
     # Put the abstract's outline on the die
@@ -48,14 +49,21 @@ if {$view eq "abstract"} {
     set lines [split [read -nonewline $handle] "\n"]
     close $handle
     set edited 0
+    set renamed 0
     set handle [open $lef w]
     puts $handle "# Nautical-CC abstract, written by flow/7_views.tcl from the routed database"
     foreach line $lines {
         if {[string match "# generated-by:*" $line]} {
             continue
         }
+
+        # Give the macro the view's cell name
+        if {$cell ne "nautical_cc" && [regexp {^(\s*)(MACRO|END) nautical_cc$} $line -> indent keyword]} {
+            set line "$indent$keyword $cell"
+            incr renamed
+        }
         if {[regexp {^(\s*)FOREIGN nautical_cc 0 0 ;$} $line -> indent]} {
-            set line [format "%sFOREIGN nautical_cc %.3f %.3f ;" $indent $die_x $die_y]
+            set line [format "%sFOREIGN %s %.3f %.3f ;" $indent $cell $die_x $die_y]
             incr edited
         } elseif {[regexp {^(\s*)SIZE \S+ BY \S+ ;$} $line -> indent]} {
             puts $handle [format "%sORIGIN %.3f %.3f ;" $indent [expr {0.0 - $die_x}] [expr {0.0 - $die_y}]]
@@ -68,6 +76,9 @@ if {$view eq "abstract"} {
     if {$edited != 2} {
         error "the abstract has no single FOREIGN and SIZE statement to place on the die"
     }
+    if {$cell ne "nautical_cc" && $renamed != 2} {
+        error "the abstract has no single MACRO and END statement to rename to $cell"
+    }
     puts [format "Views: wrote %s, outline %.3f x %.3f um from (%.3f, %.3f)" $lef $die_width $die_height $die_x $die_y]
 
     # Time both modes at both corners on the hand-off parasitics
@@ -78,8 +89,8 @@ if {$view eq "abstract"} {
         set_propagated_clock [all_clocks]
     }
     foreach mode {func shift} {
-        read_spef -corner ${mode}_slow $views/nautical_cc_ss.spef
-        read_spef -corner ${mode}_fast $views/nautical_cc_ff.spef
+        read_spef -corner ${mode}_slow $views/${cell}_ss.spef
+        read_spef -corner ${mode}_fast $views/${cell}_ff.spef
     }
     read_modes_again
     report_scenes "Views"
@@ -89,7 +100,7 @@ if {$view eq "abstract"} {
     # committed SDC finds with a procedure of the sign-off command. The written file names that
     # register, so it reads in any timer without that procedure.
     foreach mode {func shift} {
-        set sdc $views/nautical_cc.$mode.sdc
+        set sdc $views/$cell.$mode.sdc
         write_sdc -mode $mode -digits 4 $sdc
 
         # Drop the library from each driving cell
@@ -113,15 +124,15 @@ if {$view eq "abstract"} {
     # Time the functional mode on the corner's parasitics
     # The constraints are the hand-off functional SDC without set_driving_cell,
     # because the model would count the clock port's driver into every arc.
-    read_spef $views/nautical_cc_$view.spef
+    read_spef $views/${cell}_$view.spef
     read_sdc $::env(MODEL_SDC)
     set_propagated_clock [all_clocks]
     puts [format "Views: %s corner, setup WNS %.1f ps, hold WNS %.1f ps" $view \
         [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 
     # Write the timing model of the corner
-    set model $views/nautical_cc_$view.lib
-    write_timing_model -library_name nautical_cc_$view -cell_name nautical_cc $model
+    set model $views/${cell}_$view.lib
+    write_timing_model -library_name ${cell}_$view -cell_name $cell $model
 
     # Note the register files' view in the model's header
     set handle [open $model]

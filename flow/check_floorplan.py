@@ -199,11 +199,11 @@ def check_outline(design, sizes, settings):
     return core
 
 
-def check_macros(design, sizes, settings, core):
+def check_macros(design, sizes, settings, core, count):
     print("Macros")
     dbu = design["dbu"]
     macros = {name: comp for name, comp in design["components"].items() if comp["master"].startswith("fakeregfile")}
-    check(len(macros) >= 15, f"{len(macros)} macros found")
+    check(len(macros) == count, f"{len(macros)} macros found, {count} expected")
     loose = [name for name, comp in macros.items() if comp["status"] not in ("FIXED", "FIRM")]
     check(not loose, f"every macro is fixed {loose[:3]}")
     boxes = {name: box_of(comp, sizes, dbu) for name, comp in macros.items() if comp["status"]}
@@ -440,6 +440,7 @@ def main():
     parser.add_argument("--settings", required=True)
     parser.add_argument("--start", required=True, help="DEF at the start of placement")
     parser.add_argument("--placed", required=True, help="placed and stitched DEF")
+    parser.add_argument("--macros", type=int, required=True, help="register files that the lane count gives")
     arguments = parser.parse_args()
     try:
         settings = read_settings(arguments.settings)
@@ -450,7 +451,7 @@ def main():
         placed = read_def(arguments.placed)
         check_utilization(start, sizes, settings)
         core = check_outline(placed, sizes, settings)
-        check_macros(placed, sizes, settings, core)
+        check_macros(placed, sizes, settings, core, arguments.macros)
         check_pins(placed, settings, core)
         check_chains(placed, directions, settings)
         check_layers(placed, settings)

@@ -34,6 +34,31 @@ def base_name(name):
     return (match.group(1), int(match.group(2))) if match else (name, None)
 
 
+def gds_top_cells(path):
+    """Names of the cells that no other cell of a GDS stream places"""
+    defined, placed = [], set()
+    try:
+        with open(path, "rb") as handle:
+            while True:
+                header = handle.read(4)
+                if len(header) < 4:
+                    raise Unreadable(f"{path}: the stream ends without ENDLIB")
+                length = int.from_bytes(header[:2], "big")
+                record = header[2]
+                if length < 4:
+                    raise Unreadable(f"{path}: a record of length {length}")
+                if record in (0x06, 0x12):
+                    name = handle.read(length - 4).rstrip(b"\0").decode("ascii")
+                    (defined.append if record == 0x06 else placed.add)(name)
+                else:
+                    handle.seek(length - 4, 1)
+                if record == 0x04:
+                    break
+    except OSError as error:
+        raise Unreadable(f"{path}: {error}")
+    return [name for name in defined if name not in placed]
+
+
 def plain(name):
     return name.replace("\\", "")
 
@@ -473,6 +498,7 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--liberty", action="append", required=True, metavar="CORNER=FILE")
     parser.add_argument("--sdc", action="append", required=True)
+    parser.add_argument("--gds", help="layout whose one top cell must be --top")
     args = parser.parse_args()
 
     try:
@@ -493,12 +519,20 @@ def main():
         for path in args.sdc:
             print(f"views: reading {path}")
             constraints[path] = read_sdc(path)
+        gds_tops = None
+        if args.gds:
+            print(f"views: reading {args.gds}")
+            gds_tops = gds_top_cells(args.gds)
     except Unreadable as error:
         print(f"views: cannot read {error}")
         print("views: FAIL")
         return 2
 
     misses = []
+    if gds_tops is not None:
+        if gds_tops != [args.top]:
+            misses.append(f"GDS: top cells {', '.join(gds_tops) or 'none'}, not {args.top} alone")
+        print(f"views: GDS top cells {', '.join(gds_tops) or 'none'}: {'ok' if gds_tops == [args.top] else 'MISS'}")
     supplies = {name for name, (direction, use, shapes) in ports.items() if use in ("power", "ground")}
     signals = {name: direction for name, (direction, use, shapes) in ports.items() if name not in supplies}
     print(f"views: DEF: {len(ports)} ports, {len(signals)} signals and supplies {', '.join(sorted(supplies))}")

@@ -23,13 +23,13 @@ def read_lines(path):
 
 
 # Write the top of the model session
-def write_top(netlist, out):
+def write_top(netlist, out, cell):
     ports = []
     declarations = []
     lines = read_lines(netlist)
-    start = next((index for index, line in enumerate(lines) if re.match(r"module\s+nautical_cc\s*\(", line)), None)
+    start = next((index for index, line in enumerate(lines) if re.match(rf"module\s+{re.escape(cell)}\s*\(", line)), None)
     if start is None:
-        raise Failure(f"{netlist} has no module nautical_cc")
+        raise Failure(f"{netlist} has no module {cell}")
     header_done = False
     for line in lines[start + 1:]:
         text = line.strip()
@@ -46,13 +46,13 @@ def write_top(netlist, out):
             continue
         break
     if not ports:
-        raise Failure(f"no port declarations after the header of nautical_cc in {netlist}")
+        raise Failure(f"no port declarations after the header of {cell} in {netlist}")
     connections = ",\n".join(f"    .{port}({port})" for port in ports)
     with open(out, "w") as handle:
         handle.write(f"module nautical_cc_top ({', '.join(ports)});\n")
         for declaration in declarations:
             handle.write(f"  {declaration}\n")
-        handle.write(f"  nautical_cc u_block (\n{connections});\n")
+        handle.write(f"  {cell} u_block (\n{connections});\n")
         handle.write("endmodule\n")
     print(f"compare-models: {out} has {len(ports)} ports")
 
@@ -264,6 +264,7 @@ def main():
     top = commands.add_parser("top", help="write the top netlist of the model session")
     top.add_argument("--netlist", required=True)
     top.add_argument("--out", required=True)
+    top.add_argument("--cell", default="nautical_cc", help="module name of the block in the netlist and the model")
     table = commands.add_parser("compare", help="compare the figures of both sessions")
     table.add_argument("--sdc", required=True)
     table.add_argument("--block", required=True)
@@ -281,7 +282,7 @@ def main():
     args = parser.parse_args()
     try:
         if args.command == "top":
-            write_top(args.netlist, args.out)
+            write_top(args.netlist, args.out, args.cell)
             return 0
         if args.command == "rst":
             return write_rst(args)

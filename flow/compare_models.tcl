@@ -7,6 +7,7 @@ set database $::env(COMPARE_FLOW)
 set views $::env(COMPARE_VIEWS)
 set sdc $::env(COMPARE_SDC)
 set figures $::env(COMPARE_FIGURES)
+set cell $::env(COMPARE_CELL)
 
 # Pick the files of the session
 # The block session loads its corner's cell libraries alone, like the session that
@@ -16,10 +17,10 @@ set cell_libs(ff) [lrange $fast_libs 0 end-[llength $macro_libs]]
 if {![info exists cell_libs($corner)]} { error "COMPARE_CORNER is ss or ff, not '$corner'" }
 switch $side {
     block {
-        set inputs [concat $cell_libs($corner) $macro_libs [list $database/6_final.odb $views/nautical_cc_$corner.spef]]
+        set inputs [concat $cell_libs($corner) $macro_libs [list $database/6_final.odb $views/${cell}_$corner.spef]]
     }
     model {
-        set inputs [concat $cell_libs($corner) [list $views/nautical_cc.lef $views/nautical_cc_$corner.lib $::env(COMPARE_TOP)]]
+        set inputs [concat $cell_libs($corner) [list $views/$cell.lef $views/${cell}_$corner.lib $::env(COMPARE_TOP)]]
     }
     default { error "COMPARE_SIDE is block or model, not '$side'" }
 }
@@ -35,7 +36,7 @@ if {$side eq "block"} {
     foreach lib [concat $cell_libs($corner) $macro_libs] { read_liberty $lib }
     read_db $database/6_final.odb
     set ::clock_tree_built 1
-    read_spef $views/nautical_cc_$corner.spef
+    read_spef $views/${cell}_$corner.spef
     set source $database/6_final.odb
 }
 
@@ -44,11 +45,11 @@ if {$side eq "block"} {
 # time. The cell libraries give the driving cell of the inputs.
 if {$side eq "model"} {
     foreach lib $cell_libs($corner) { read_liberty $lib }
-    read_lef $views/nautical_cc.lef
-    read_liberty $views/nautical_cc_$corner.lib
+    read_lef $views/$cell.lef
+    read_liberty $views/${cell}_$corner.lib
     read_verilog $::env(COMPARE_TOP)
     link_design nautical_cc_top
-    set source $views/nautical_cc_$corner.lib
+    set source $views/${cell}_$corner.lib
 }
 
 # Read the functional constraints

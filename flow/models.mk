@@ -3,7 +3,8 @@
 # Databases and their views
 COMPARE_FLOW ?= $(FLOW)
 COMPARE_VIEWS ?= $(BUILD)/views
-COMPARE_OUT ?= $(BUILD)/models-compare/frozen
+COMPARE_NAME ?= frozen
+COMPARE_OUT ?= $(BUILD)/models-compare/$(COMPARE_NAME)
 COMPARE_ECO_FLOW ?= $(BUILD)/eco/flow
 COMPARE_ECO_VIEWS ?= $(BUILD)/views-eco
 COMPARE_ECO_OUT ?= $(BUILD)/models-compare/eco
@@ -35,7 +36,7 @@ MODEL_LISTED_slew = $(MODEL_RESETS) tile_addr[*]:setup:clk:3
 # $(1) side, $(2) corner, $(3) constraint set, $(4) database, $(5) views, $(6) work folder
 define compare_session
 	start=$$(date +%s); \
-	COMPARE_SIDE=$(1) COMPARE_CORNER=$(2) COMPARE_FLOW=$(abspath $(4)) COMPARE_VIEWS=$(abspath $(5)) \
+	COMPARE_SIDE=$(1) COMPARE_CORNER=$(2) COMPARE_FLOW=$(abspath $(4)) COMPARE_VIEWS=$(abspath $(5)) COMPARE_CELL=$(VIEW_CELL) \
 	  COMPARE_SDC=$$sdc COMPARE_TOP=$(abspath $(6))/top.v COMPARE_FIGURES=$(abspath $(6))/$(1)_$(3)_$(2).txt \
 	  $(PNR_RUN) flow/compare_models.tcl > $(6)/logs/$(1)_$(3)_$(2).log 2>&1 \
 	  || { tail -n 20 $(6)/logs/$(1)_$(3)_$(2).log; echo "compare-models: $(1) $(3) $(2) failed"; exit 1; }; \
@@ -50,13 +51,13 @@ endef
 # sessions read the model's tables away from their first point.
 # $(1) name, $(2) database, $(3) views, $(4) work folder
 define compare_models
-	@for file in $(addprefix $(2)/6_final,.odb) $(addprefix $(3)/nautical_cc,.v .lef) \
-	    $(foreach corner,$(COMPARE_CORNERS),$(3)/nautical_cc_$(corner).lib $(3)/nautical_cc_$(corner).spef) $(SDC_FUNC); do \
+	@for file in $(addprefix $(2)/6_final,.odb) $(addprefix $(3)/$(VIEW_CELL),.v .lef) \
+	    $(foreach corner,$(COMPARE_CORNERS),$(3)/$(VIEW_CELL)_$(corner).lib $(3)/$(VIEW_CELL)_$(corner).spef) $(SDC_FUNC); do \
 	  test -s $$file || { echo "compare-models: $$file is missing"; exit 1; }; \
 	done
 	@mkdir -p $(4)/logs && rm -f $(4)/*.txt $(4)/*.sdc $(4)/top.v $(4)/logs/*.log
 	@echo "compare-models: $(1) database $(2), views $(3), work in $(4)"
-	@python3 flow/compare_models.py top --netlist $(3)/nautical_cc.v --out $(4)/top.v
+	@python3 flow/compare_models.py top --netlist $(3)/$(VIEW_CELL).v --out $(4)/top.v --cell $(VIEW_CELL)
 	@grep -v '^set_driving_cell' $(SDC_FUNC) > $(4)/bare.sdc
 	@if cmp -s $(SDC_FUNC) $(4)/bare.sdc; then echo "compare-models: $(SDC_FUNC) has no set_driving_cell to leave out"; exit 1; fi
 	@{ cat $(4)/bare.sdc; echo "set_input_transition $(COMPARE_SLEW) [all_inputs]"; } > $(4)/slew.sdc
@@ -82,7 +83,7 @@ define compare_models
 endef
 
 compare-models:
-	$(call compare_models,frozen,$(COMPARE_FLOW),$(COMPARE_VIEWS),$(COMPARE_OUT))
+	$(call compare_models,$(COMPARE_NAME),$(COMPARE_FLOW),$(COMPARE_VIEWS),$(COMPARE_OUT))
 
 compare-models-eco:
 	$(call compare_models,eco,$(COMPARE_ECO_FLOW),$(COMPARE_ECO_VIEWS),$(COMPARE_ECO_OUT))

@@ -4,14 +4,18 @@
 # The ECO's database gets its own views with make views-eco.
 VIEWS_FLOW ?= $(FLOW)
 VIEWS ?= $(BUILD)/views
+# Cell name of the hand-off views. The sign-off database keeps the module name
+# nautical_cc, and a view under another name is renamed as it is written.
+VIEW_CELL ?= nautical_cc
 VIEWS_LOGS = $(VIEWS)/logs
 VIEWS_WORK = $(VIEWS)/work
 VIEW_CORNERS := ss tt ff
 VIEW_DATABASE = $(addprefix $(VIEWS_FLOW)/6_final,.odb .def .v .spef .gds)
-VIEW_SPEFS = $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/nautical_cc_$(corner).spef)
-VIEW_LIBS = $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/nautical_cc_$(corner).lib)
-VIEW_FILES = $(addprefix $(VIEWS)/nautical_cc,.gds .lef .v .func.sdc .shift.sdc) $(VIEW_SPEFS) $(VIEW_LIBS)
-VIEW_SESSION = VIEWS_FLOW=$(abspath $(VIEWS_FLOW)) VIEWS_OUT=$(abspath $(VIEWS)) MODEL_SDC=$(abspath $(VIEWS_WORK))/model.sdc $(MODES)
+VIEW_SPEFS = $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(VIEW_CELL)_$(corner).spef)
+VIEW_LIBS = $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(VIEW_CELL)_$(corner).lib)
+VIEW_FILES = $(addprefix $(VIEWS)/$(VIEW_CELL),.gds .lef .v .func.sdc .shift.sdc) $(VIEW_SPEFS) $(VIEW_LIBS)
+VIEW_SESSION = VIEWS_FLOW=$(abspath $(VIEWS_FLOW)) VIEWS_OUT=$(abspath $(VIEWS)) VIEW_CELL=$(VIEW_CELL) \
+	MODEL_SDC=$(abspath $(VIEWS_WORK))/model.sdc $(MODES)
 
 .PHONY: views check-views views-eco check-views-eco
 # Each session reads the whole routed design, so they run one at a time.
@@ -26,7 +30,7 @@ views-eco:
 # Copy the abstract and the timing models to views/, where sign-off compares
 # them with the ones built from each database
 COMMITTED_VIEWS ?= views/frozen
-COMMITTED_VIEW_FILES = $(VIEWS)/nautical_cc.lef $(VIEW_LIBS)
+COMMITTED_VIEW_FILES = $(VIEWS)/$(VIEW_CELL).lef $(VIEW_LIBS)
 
 .PHONY: update-views update-views-eco
 update-views: $(COMMITTED_VIEW_FILES)
@@ -64,35 +68,47 @@ define run_views
 endef
 
 # Copy the layout and the netlist
+ifeq ($(VIEW_CELL),nautical_cc)
 $(VIEWS)/nautical_cc.gds: $(VIEWS_WORK)/database.sums
 	@echo "views: copy $(VIEWS_FLOW)/6_final.gds to $@"
 	@cp $(VIEWS_FLOW)/6_final.gds $@
 $(VIEWS)/nautical_cc.v: $(VIEWS_WORK)/database.sums
 	@echo "views: copy $(VIEWS_FLOW)/6_final.v to $@"
 	@cp $(VIEWS_FLOW)/6_final.v $@
+else
+$(VIEWS)/$(VIEW_CELL).gds: flow/rename_gds_cell.py $(VIEWS_WORK)/database.sums
+	@echo "views: copy $(VIEWS_FLOW)/6_final.gds to $@ with the top cell named $(VIEW_CELL)"
+	@$(PYTHON_EXE) flow/rename_gds_cell.py $(VIEWS_FLOW)/6_final.gds nautical_cc $(VIEW_CELL) $@.part
+	@mv $@.part $@
+$(VIEWS)/$(VIEW_CELL).v: $(VIEWS_WORK)/database.sums
+	@echo "views: copy $(VIEWS_FLOW)/6_final.v to $@ with the module named $(VIEW_CELL)"
+	@sed -E 's/^module nautical_cc([ (]|$$)/module $(VIEW_CELL)\1/' $(VIEWS_FLOW)/6_final.v > $@.part
+	@test "$$(grep -c '^module $(VIEW_CELL)\b' $@.part)" = 1 || { echo "views: no module $(VIEW_CELL) in $@.part"; exit 1; }
+	@mv $@.part $@
+endif
 
 # Write the parasitics of each corner
 # The platform has one set of extraction rules, so every corner gets the same
 # extraction, named after its corner in a comment.
-$(VIEWS)/nautical_cc_%.spef: $(VIEWS_WORK)/database.sums
+$(VIEWS)/$(VIEW_CELL)_%.spef: $(VIEWS_WORK)/database.sums
 	@echo "views: parasitics of corner $* to $@"
 	@{ head -n 1 $(VIEWS_FLOW)/6_final.spef; \
 	  echo "// Corner $*: the platform's only extraction rules, rcx_patterns.rules, as in $(notdir $(VIEWS_FLOW))/6_final.spef"; \
-	  tail -n +2 $(VIEWS_FLOW)/6_final.spef; } > $@.part
+	  tail -n +2 $(VIEWS_FLOW)/6_final.spef | sed '1,20s/^\*DESIGN "nautical_cc"$$/*DESIGN "$(VIEW_CELL)"/'; } > $@.part
 	@mv $@.part $@
 
 # Abstract and each mode's constraints, timed at both corners
 $(VIEWS_WORK)/abstract.sums: flow/7_views.tcl flow/timing_setup.tcl $(SETTINGS) $(SDC_FUNC) $(SDC_SHIFT) \
-    $(VIEWS_WORK)/database.sums $(VIEWS)/nautical_cc_ss.spef $(VIEWS)/nautical_cc_ff.spef FORCE
+    $(VIEWS_WORK)/database.sums $(VIEWS)/$(VIEW_CELL)_ss.spef $(VIEWS)/$(VIEW_CELL)_ff.spef FORCE
 	$(checksums)
-$(VIEWS)/nautical_cc.lef: $(VIEWS_WORK)/abstract.sums
-	$(call run_views,abstract,$(addprefix $(VIEWS)/nautical_cc,.lef .func.sdc .shift.sdc))
-$(VIEWS)/nautical_cc.func.sdc $(VIEWS)/nautical_cc.shift.sdc: $(VIEWS)/nautical_cc.lef
+$(VIEWS)/$(VIEW_CELL).lef: $(VIEWS_WORK)/abstract.sums
+	$(call run_views,abstract,$(addprefix $(VIEWS)/$(VIEW_CELL),.lef .func.sdc .shift.sdc))
+$(VIEWS)/$(VIEW_CELL).func.sdc $(VIEWS)/$(VIEW_CELL).shift.sdc: $(VIEWS)/$(VIEW_CELL).lef
 
 # Derive the timing models' constraints: the functional SDC without port drivers
 # The model would count the clock port's driving cell into every arc. The SDC
 # writer breaks set_driving_cell over several lines, so lines are joined first.
-$(VIEWS_WORK)/model.sdc: $(VIEWS)/nautical_cc.func.sdc
+$(VIEWS_WORK)/model.sdc: $(VIEWS)/$(VIEW_CELL).func.sdc
 	@mkdir -p $(@D)
 	@perl -0777 -pe 's/\\\n\s*/ /g' $< | grep -v '^set_driving_cell' > $@
 	@if grep -q 'set_driving_cell' $@; then echo "views: set_driving_cell is still in $@"; rm -f $@; exit 1; fi
@@ -101,13 +117,13 @@ $(VIEWS_WORK)/model.sdc: $(VIEWS)/nautical_cc.func.sdc
 # Timing models, one session a corner
 .SECONDARY: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_WORK)/model_$(corner).sums)
 $(VIEWS_WORK)/model_%.sums: flow/7_views.tcl $(SETTINGS) $(VIEWS_WORK)/model.sdc $(VIEWS_WORK)/database.sums \
-    $(VIEWS)/nautical_cc_%.spef FORCE
+    $(VIEWS)/$(VIEW_CELL)_%.spef FORCE
 	$(checksums)
-$(VIEWS)/nautical_cc_%.lib: $(VIEWS_WORK)/model_%.sums
+$(VIEWS)/$(VIEW_CELL)_%.lib: $(VIEWS_WORK)/model_%.sums
 	$(call run_views,$*,$@)
 
 # Pins of the layout against every view
 check-views: views
-	python3 flow/check_views.py --top nautical_cc --def $(VIEWS_FLOW)/6_final.def --lef $(VIEWS)/nautical_cc.lef \
-	  --netlist $(VIEWS)/nautical_cc.v $(foreach corner,$(VIEW_CORNERS),--liberty $(corner)=$(VIEWS)/nautical_cc_$(corner).lib) \
-	  --sdc $(VIEWS)/nautical_cc.func.sdc --sdc $(VIEWS)/nautical_cc.shift.sdc
+	python3 flow/check_views.py --top $(VIEW_CELL) --def $(VIEWS_FLOW)/6_final.def --lef $(VIEWS)/$(VIEW_CELL).lef \
+	  --netlist $(VIEWS)/$(VIEW_CELL).v $(foreach corner,$(VIEW_CORNERS),--liberty $(corner)=$(VIEWS)/$(VIEW_CELL)_$(corner).lib) \
+	  --sdc $(VIEWS)/$(VIEW_CELL).func.sdc --sdc $(VIEWS)/$(VIEW_CELL).shift.sdc --gds $(VIEWS)/$(VIEW_CELL).gds

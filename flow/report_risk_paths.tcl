@@ -1,0 +1,72 @@
+# Setup slack of the layout risks
+
+source [file join [file dirname [info script]] settings.tcl]
+set out $::env(FLOW_OUT)
+set stage $::env(RISK_STAGE)
+set report_file $out/reports/risks_$stage.rpt
+file mkdir $out/reports
+
+read_lef $tech_lef
+foreach lef $cell_lefs { read_lef $lef }
+foreach lef $macro_lefs { read_lef $lef }
+foreach lib $slow_libs { read_liberty $lib }
+foreach lib [lrange $fast_libs 0 end-[llength $macro_libs]] { read_liberty $lib }
+read_db $out/$stage.odb
+
+# Time the functional mode, ideal at placement and propagated once the tree is built
+set ::clock_tree_built [expr {$stage ne "3_place"}]
+set timing_modes [list func $::env(SDC_FUNC)]
+source [file join [file dirname [info script]] timing_setup.tcl]
+set_mode func
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set_wire_rc -clock -layer $clock_wire_layer
+if {$::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+switch $stage {
+    3_place - 4_cts { estimate_parasitics -placement }
+    5_1_grt { estimate_parasitics -global_routing }
+    6_final {
+        foreach corner {slow fast} {
+            read_spef -corner func_$corner $out/6_final.spef
+        }
+    }
+    default { error "RISK_STAGE is 3_place, 4_cts, 5_1_grt or 6_final, not '$stage'" }
+}
+
+# Find the register files and registers of each risk by name
+proc macros_named {pattern} {
+    set found [get_cells -quiet -filter "ref_name =~ fakeregfile*" $pattern]
+    if {![llength $found]} { error "no register file matches $pattern" }
+    return $found
+}
+proc registers_named {pattern} {
+    set found [get_cells -quiet -filter "is_sequential == 1" $pattern]
+    if {![llength $found]} { error "no register matches $pattern" }
+    return $found
+}
+set trial_macros [macros_named {g_trial[*].u_trial.g_macro.u_macro}]
+set l1_macro [macros_named {g_lmem[1].u_lmem.g_macro.u_macro}]
+set risks [list \
+    "trial read to the packer" [list -from $trial_macros -to [registers_named u_packer.*]] \
+    "L1 read to lanes 2 and 3" [list -from $l1_macro -to [concat [registers_named {g_lane[2].*}] [registers_named {g_lane[3].*}]]] \
+    "lane totals into mode select" [list -to [registers_named u_select.*]] \
+    "design" {}]
+
+# Report the worst path of each risk at the slow corner
+set report [open $report_file w]
+proc say {line} {
+    upvar report report
+    puts $report $line
+    puts "Risks: $line"
+}
+say "Layout risks in $stage at SS, clocks [expr {$::clock_tree_built ? {propagated} : {ideal}}], func mode"
+say [format "%-32s %9s  %s" "risk" "slack ps" "worst path"]
+foreach {name options} $risks {
+    set ends [find_timing_paths {*}$options -path_delay max -group_path_count 1 -sort_by_slack]
+    if {![llength $ends]} { error "no path for the risk '$name'" }
+    set end [lindex $ends 0]
+    say [format "%-32s %9.1f  %s -> %s" $name [get_property $end slack] \
+        [get_property [get_property $end startpoint] full_name] [get_property [get_property $end endpoint] full_name]]
+}
+close $report
