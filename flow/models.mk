@@ -21,12 +21,26 @@ COMPARE_SLEW := 40
 # The models' input slew tables miss up to 2.4 ps at the tile_addr pins with long
 # wires. The figures are in the run record *models-01: timing models against the
 # routed block*.
+# The four-lane derivative's die is 12 um taller and its clk net longer. Its
+# clock driver's miss reached 3.1 ps, and the slew tables' miss 3.8 ps at
+# tile_addr[0] to tile_addr[5], whose pins lie farthest from their input
+# buffers; in the full set the two add to 4.4 ps there. The figures are in the
+# run record *lanes4-01: the four-lane derivative*.
+ifeq ($(COMPARE_NAME),lanes4)
+MODEL_DRIVER_PS := 3.5
+MODEL_ADDRESS_SLEW_PS := 4.5
+MODEL_ADDRESS_FULL := tile_addr[*]:setup:clk:5 tile_addr[*]:hold:clk:5
+else
+MODEL_DRIVER_PS := 3
+MODEL_ADDRESS_SLEW_PS := 3
+MODEL_ADDRESS_FULL :=
+endif
 MODEL_RESETS := reset_inputs:setup:max_delay/clk:230 reset_inputs:setup:max_delay/cfg_clk:90
 MODEL_CLOCK_DRIVER := $(foreach item,tile_inputs:setup tile_inputs:hold tile_ready:co_max tile_ready:co_min \
-  line_outputs:co_max line_outputs:co_min line_ready:setup line_ready:hold,$(item):clk:3)
-MODEL_LISTED_full = $(MODEL_RESETS) $(MODEL_CLOCK_DRIVER)
+  line_outputs:co_max line_outputs:co_min line_ready:setup line_ready:hold,$(item):clk:$(MODEL_DRIVER_PS))
+MODEL_LISTED_full = $(MODEL_RESETS) $(MODEL_ADDRESS_FULL) $(MODEL_CLOCK_DRIVER)
 MODEL_LISTED_bare = $(MODEL_RESETS)
-MODEL_LISTED_slew = $(MODEL_RESETS) tile_addr[*]:setup:clk:3
+MODEL_LISTED_slew = $(MODEL_RESETS) tile_addr[*]:setup:clk:$(MODEL_ADDRESS_SLEW_PS)
 
 .PHONY: compare-models compare-models-eco
 # Each block session reads the whole routed design, so they run one at a time.
