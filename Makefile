@@ -235,13 +235,14 @@ own-checks: $(FLOW)/6_final.gds
 	echo "own checks: $$failed failed"; \
 	test $$failed -eq 0
 
-# One further draw of the DRC deck on a GDS (DRC_CONFIG nautical_cc or
-# nautical_cc_eco), in a folder of its own. The windows of every draw so far are
+# One further draw of the DRC deck on a GDS (DRC_CONFIG nautical_cc,
+# nautical_cc_eco or nautical_cc_lanes4), in a folder of its own. The windows of every draw so far are
 # counted, and the new draw's window files (about 700 MB) are then deleted,
 # since the counter keeps their places in drc/windows.txt.
 DRC_SEED ?= 2
 DRC_CONFIG ?= nautical_cc
-DRC_DEF = $(if $(filter nautical_cc_eco,$(DRC_CONFIG)),$(BUILD)/eco/flow/6_final.def,$(FLOW)/6_final.def)
+DRC_DEF = $(if $(filter nautical_cc_eco,$(DRC_CONFIG)),$(BUILD)/eco/flow/6_final.def,\
+	$(if $(filter nautical_cc_lanes4,$(DRC_CONFIG)),$(BUILD)/lanes4/flow/6_final.def,$(FLOW)/6_final.def))
 DRC_DRAWS = $(BUILD)/signoff/drc-$(DRC_CONFIG)
 .PHONY: drc-draw
 drc-draw:
