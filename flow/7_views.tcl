@@ -115,6 +115,9 @@ if {$view eq "abstract"} {
             if {[string match "set_driving_cell *" $line]} {
                 regsub {^set_driving_cell -library \S+ } $line "set_driving_cell " line
             }
+            if {$line eq "current_design nautical_cc"} {
+                set line "current_design $cell"
+            }
             puts $handle $line
         }
         close $handle

@@ -439,6 +439,7 @@ def read_sdc(path):
     text = re.sub(r"\\\n", " ", text)
     ports = []
     commands = {}
+    designs = []
     for number, line in enumerate(text.splitlines(), 1):
         line = line.strip()
         if not line or line.startswith("#"):
@@ -450,13 +451,15 @@ def read_sdc(path):
             if query not in SDC_QUERIES:
                 raise Unreadable(f"{path}: line {number}: '[{query}' is not an object query")
         commands[command] = commands.get(command, 0) + 1
+        if command == "current_design":
+            designs.extend(line.split()[1:])
         for braced, bare in re.findall(r"\[\s*get_ports\s+(?:\{([^}]*)\}|([^\]\s]+))", line):
             ports.extend(braced.split() if braced else [bare])
         if "get_ports" in line and not re.search(r"\[\s*get_ports\s+(?:\{[^}]*\}|[^\]\s]+)\s*\]", line):
             raise Unreadable(f"{path}: line {number}: cannot read its get_ports")
     if not commands.get("create_clock"):
         raise Unreadable(f"{path}: no create_clock")
-    return ports, commands
+    return ports, commands, designs
 
 
 def matches(pattern, names):
@@ -626,7 +629,9 @@ def main():
             misses.append(f"Liberty {faster}: nominal voltage {libraries[faster][3]} is not above {slower}'s")
 
     # Check that the constraints name only ports of the DEF
-    for path, (names, commands) in constraints.items():
+    for path, (names, commands, designs) in constraints.items():
+        if any(design != args.top for design in designs):
+            misses.append(f"SDC {path}: current_design {' '.join(designs)}, not {args.top}")
         unknown = sorted({name for name in names if not matches(plain(name), ports)})
         for name in unknown:
             misses.append(f"SDC {path}: port {name} is not a DEF port")
