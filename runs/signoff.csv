@@ -41,3 +41,25 @@ nautical_cc_eco,setup_slack_ns,0.020875
 nautical_cc_eco,synth_cells,103379
 nautical_cc_eco,timed_endpoints,85500
 nautical_cc_eco,wire_length_um,674154
+nautical_cc_lanes4,bench_cycles,5354
+nautical_cc_lanes4,bench_latency_cycles,133
+nautical_cc_lanes4,bench_quadrant_latency_cycles,133
+nautical_cc_lanes4,bench_quadrant_tile_interval_cycles,16
+nautical_cc_lanes4,bench_tile_interval_cycles,16
+nautical_cc_lanes4,bench_weighted_latency_cycles,133
+nautical_cc_lanes4,bench_weighted_tile_interval_cycles,16
+nautical_cc_lanes4,bench_weights_cycles,3124
+nautical_cc_lanes4,cell_area_um2,19520.5
+nautical_cc_lanes4,cell_power_mw,50.6812
+nautical_cc_lanes4,core_area_um2,40662.5
+nautical_cc_lanes4,die_area_um2,42422.7
+nautical_cc_lanes4,excepted_endpoints,476
+nautical_cc_lanes4,exceptions,17
+nautical_cc_lanes4,hold_slack_ns,0.002423
+nautical_cc_lanes4,max_delays_ns,0.9
+nautical_cc_lanes4,period_ns,0.909
+nautical_cc_lanes4,power_mw,127.404
+nautical_cc_lanes4,setup_slack_ns,0.029928
+nautical_cc_lanes4,synth_cells,122031
+nautical_cc_lanes4,timed_endpoints,98484
+nautical_cc_lanes4,wire_length_um,781669
