@@ -355,3 +355,84 @@ records *gating-01* and *power-01*).
        guide and the release notes say that the abstract changed.
      - Floorplan check of the outline and the view check of the abstract on
        the new die (233.280 x 157.140 um from the origin).
+
+
+Release 2.1
+===========
+
+The four-lane derivative of release 2.1 was reviewed the same way, in one
+reading of the statement of work, the plan's section *Four-lane derivative*,
+the derivative's limits and the released design's files, hunting faults in
+operation, at resets and mode changes, and against the budgets. Rows D1 to D5
+are its findings. The derivative's build and sign-off are in the run record
+*lanes4-01*, and the release runs of all three databases in *signoff-06*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - D1
+     - The repository holds one design. A three-lane and a four-lane block
+       side by side, both named ``nautical_cc``, read as a two-point lane
+       sweep, and at four lanes there is no frozen database with the weights
+       as an ECO, which is what acceptance names.
+     - serious (presentation)
+     - The four-lane block is a second product of the same RTL, with its own
+       hand-off under the cell name ``nautical_cc_lanes4``. Release 2.0's
+       frozen and ECO databases stay the acceptance deliverables, unchanged,
+       and the documents present the derivative as a product.
+     - ``make check-release-2.0`` holds the 2.0 synthesized, joined and
+       routed netlists and the routed DEFs to their release 2.0 checksums,
+       and failed on a DEF with one more edit. Both 2.0 configurations pass
+       ``--release`` from clean clones of the 2.1 commit (*signoff-06*).
+   * - D2
+     - The locked testbench instantiates ``nautical_cc``, so the
+       derivative's LEF, Liberty and GDS would come out as ``nautical_cc``
+       too, with another outline than 2.0's. A chip library that holds both
+       keeps one definition.
+     - minor
+     - The hand-off views carry the cell name ``nautical_cc_lanes4``. The
+       integration notes and the hand-off guide say that it is not a
+       drop-in for 2.0.
+     - ``make lanes4-check-views`` holds the cell name in the LEF, the three
+       models, the netlist and the GDS, the outline at the origin and the
+       edge pins. It failed on a LEF and on a GDS with the old name. The
+       ``rebuilt`` check holds the committed views in ``views/lanes4``.
+   * - D3
+     - The clock estimate started from the frozen 275.0 ps with 10% more
+       pins. The baseline that already holds the weights is the 2.0 ECO
+       (280.2 ps, 32.9 ps), and the derivative has about 16% more clk pins.
+     - minor
+     - Estimate redone: about 300 ps of insertion and 35 ps of skew, against
+       350 ps and 80 ps.
+     - The clock report on the routed, extracted derivative: 292.5 ps
+       insertion and 28.3 ps skew at SS over 23,661 clk pins, the 32
+       register file clock pins included (*lanes4-01*).
+   * - D4
+     - The derivative's limits hold neither the insertion cap, the skew
+       bound, the SLVT cap nor the pin sides, and sign-off's own clock
+       figures leave out the register file pins. A database with 360 ps at
+       a corner macro's ``rclk`` would pass ``signoff run``.
+     - serious
+     - ``make signoff-lanes4`` runs the derivative's own checks after the
+       command: the clock report with every register file pin, the SLVT
+       share, the floorplan and scan check, the shift test with resets held
+       and released, the four-state reset check on the RTL and the netlist,
+       the routed netlist's equivalence, the source check and the view
+       check.
+     - Every own check passed on the derivative's database (*lanes4-01*,
+       *signoff-06*).
+   * - D5
+     - Release 2.0 caps standard-cell power at 48.0 mW in each database. The
+       derivative's limits left the cap out, so a derivative that lost its
+       gating would still pass.
+     - minor
+     - A cap of 57.0 mW: 48.0 mW at 102,500 cells, scaled to the planned
+       122,000.
+     - Sign-off's power check and the ``cell_power_mw`` goal on the workload
+       (*lanes4-01*).

@@ -5,9 +5,11 @@ Nautical-CC hand-off
 Nautical-CC is handed to chip integration as one flat ASAP7 hard block. Its
 views are written from a routed database: the frozen one in ``build/flow``
 first, and later the ECO database in ``build/eco/flow``, which has the same
-file names. Every view is named after the top module, ``nautical_cc``. The
-chip's side of the interface (clocks, resets, port budgets, scan and power) is
-given in *Nautical-CC integration notes*.
+file names. Every view of these two databases is named after the top module,
+``nautical_cc``. The four-lane derivative, a second product of the same RTL,
+has views of its own under the cell name ``nautical_cc_lanes4``, built into
+``build/lanes4/views``. The chip's side of the interface (clocks, resets,
+port budgets, scan and power) is given in *Nautical-CC integration notes*.
 
 
 Views
@@ -158,6 +160,9 @@ missing or that it cannot read, and on any of the differences below.
 * Each SDC names only ports of the DEF. It holds constraint commands and
   object queries alone, so a ``source`` command or a call to a procedure fails
   the check.
+* The LEF macro, the netlist's top module, each Liberty cell and each SDC's
+  ``current_design`` carry the views' cell name (``--top``), and the GDS has
+  one top cell, of that name (``--gds``).
 
 The supply ports are not ports of the netlist, so only the LEF and the Liberty
 models are checked for them.
@@ -661,12 +666,435 @@ the derate of the session that reads them, so apply the chip's on-chip
 derate to them as to any cell.
 
 
+Four-lane derivative
+====================
+
+The four-lane derivative is a second product of the same RTL. The error
+weights change is built into its RTL rather than applied as an ECO, and it is
+synthesized at ``LANES`` = 4, so it has 16 register files: ``u_raw0`` to
+``u_raw3`` (``fakeregfile_128x64``), and ``u_r1``, ``u_r2``, ``g_lmem[0]``,
+``g_lmem[1]``, ``g_trial[0]`` to ``g_trial[3]`` and ``u_queue0`` to
+``u_queue3`` (``fakeregfile_64x64``). Its whole sign-off run is recorded in the
+run record *lanes4-01: the four-lane derivative*.
+
+Views of the derivative
+-----------------------
+
+Every ``make lanes4-TARGET`` runs ``TARGET`` of the same flow in
+``build/lanes4`` at ``LANES`` = 4, with ``VIEW_CELL=nautical_cc_lanes4``. You
+build and check the views in four steps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - command
+     - result
+   * - ``make lanes4-gds``
+     - The routed database and its GDS in ``build/lanes4/flow``.
+   * - ``make lanes4-views THREADS=4``
+     - The views in ``build/lanes4/views``, with one log a session in
+       ``build/lanes4/views/logs``.
+   * - ``make lanes4-check-views``
+     - The view check of Checking the views, on the derivative's DEF and
+       under its cell name.
+   * - ``make lanes4-update-views``
+     - Copies a changed abstract or timing model to ``views/lanes4``, to be
+       committed.
+
+Sign-off's ``rebuilt`` check holds the committed abstract and the three models
+in ``views/lanes4`` to the ones just written, as for the 2.0 databases.
+``make signoff-lanes4`` signs off the derivative and then runs its own checks,
+the view check included.
+
+The sign-off database keeps the module name ``nautical_cc``, which the
+testbench instantiates. The hand-off views carry the cell name
+``nautical_cc_lanes4`` instead, so that one chip library can hold the
+derivative beside the 2.0 block. The name is changed as each file is written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - file
+     - where the name is set
+   * - ``nautical_cc_lanes4.lef``
+     - the ``MACRO``, ``FOREIGN`` and ``END`` statements, written by
+       ``flow/7_views.tcl``
+   * - ``nautical_cc_lanes4_ss.lib``, ``_tt.lib``, ``_ff.lib``
+     - cell ``nautical_cc_lanes4`` in library ``nautical_cc_lanes4_ss`` (and
+       so on), from ``write_timing_model -cell_name``
+   * - ``nautical_cc_lanes4.v``
+     - the module line of ``6_final.v``, rewritten by ``sed``
+   * - ``nautical_cc_lanes4.gds``
+     - the top cell of ``6_final.gds``, renamed by
+       ``flow/rename_gds_cell.py``
+   * - ``nautical_cc_lanes4_ss.spef``, ``_tt.spef``, ``_ff.spef``
+     - the ``*DESIGN`` line
+   * - ``nautical_cc_lanes4.func.sdc``, ``nautical_cc_lanes4.shift.sdc``
+     - the ``current_design`` line, which the view script writes with the
+       cell name
+
+In every other respect each file is made as described under Views. The
+register files are black boxes in the GDS, and every arc and check through
+them is an estimate in the models, because their typical view serves every
+corner.
+
+``make lanes4-check-views`` runs ``flow/check_views.py`` with ``--top
+nautical_cc_lanes4`` and ``--gds``. It failed on a LEF that kept the old name
+(exit 2, ``no MACRO nautical_cc_lanes4 (found nautical_cc)``) and on the
+sign-off GDS, whose top cell is ``nautical_cc`` (exit 1, ``GDS: top cells
+nautical_cc, not nautical_cc_lanes4 alone``). Hand off the GDS from
+``build/lanes4/views``, never ``build/lanes4/flow/6_final.gds``.
+
+Abstract and pins
+-----------------
+
+The die of the derivative's routed database (``make lanes4-gds``) runs from
+(0, 0) to (250.992, 169.020) um in the DEF, and its abstract in
+``views/lanes4`` places it as described under Origin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - statement
+     - effect
+   * - ``SIZE 250.992 BY 169.020``
+     - The outline is the die, 250.992 x 169.020 um.
+   * - ``ORIGIN 0.000 0.000``
+     - The die's corner is on the placement point.
+   * - ``FOREIGN nautical_cc_lanes4 0.000 0.000``
+     - The GDS cell's origin is the die's corner.
+
+Signal pins are on M4 (west and east edges) and M5 (south edge), and ``VDD``
+and ``VSS`` on M9. M1 to M9 are obstructed over the whole die. The floorplan
+spreads the west and east pins evenly over the span of the edge that no
+register file blocks and puts each on a routing track, so neighbouring pins
+stand one of two pitches apart. South pins stand one pitch apart, with three
+pitches on each side of ``clk``. The north edge has no pins.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 7 7 46 16 16
+
+   * - edge
+     - layer
+     - pins
+     - order
+     - pin centres (um)
+     - pitch (um)
+   * - west
+     - M4
+     - 165
+     - south to north: ``tile_valid``, ``tile_ready``, ``tile_last``,
+       ``tile_addr[0]`` to ``[33]``, ``tile_data[0]`` to ``[127]``
+     - 40.332 to 128.700
+     - 0.528 or 0.576 (0.539 mean)
+   * - east
+     - M4
+     - 165
+     - south to north: ``line_valid``, ``line_ready``, ``line_last``,
+       ``line_addr[0]`` to ``[33]``, ``line_data[0]`` to ``[127]``
+     - 34.764 to 134.220
+     - 0.576 or 0.624 (0.606 mean)
+   * - south
+     - M5
+     - 97
+     - west to east: ``cfg_rdata[31]`` to ``[0]``, ``cfg_wdata[31]`` to
+       ``[0]``, ``cfg_addr[5]`` to ``[0]``, ``cfg_write``, ``cfg_ack``,
+       ``cfg_req``, ``cfg_rst_n``, ``cfg_clk``, ``clk``, ``rst_n``,
+       ``scan_en``, ``scan_mode``, ``scan_in[0]`` to ``[8]``,
+       ``scan_out[0]`` to ``[8]``
+     - 110.700 to 129.900, ``clk`` at 125.484
+     - 0.192, and 0.576 on each side of ``clk``
+
+The derivative is not a drop-in replacement for the 2.0 block. Its outline is
+17.712 um wider and 11.880 um taller than the 2.0 outline of 233.280 x 157.140
+um. The pins keep their edges and their order, but the west and east pitch
+follows the taller edges (0.432 or 0.480 um on the west and 0.528 or 0.576 um
+on the east edge of the 2.0 block). The south edge keeps its pitch, but its
+pins form one row, where the 2.0 block splits the register port with a
+16.896 um gap between ``cfg_rdata[25]`` and ``cfg_rdata[24]``. Its ``ID``
+register reads 0x0000_0104, and it has the ``WEIGHTS`` register at address 5.
+A chip must place and route to the derivative's abstract as to a new block,
+as *Nautical-CC integration notes*, section Four-lane derivative, describes.
+
+Clock insertion, four-lane derivative
+-------------------------------------
+
+All figures below come from ``make lanes4-clock-report`` on the derivative's
+routed database, built by ``make lanes4-gds``, with its extracted parasitics
+(run record *lanes4-01*). Insertion, skew and their limits are defined as
+under Clock insertion, frozen database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - register file
+     - master
+     - ``rclk`` SS (ps)
+     - ``wclk`` SS (ps)
+     - ``rclk`` FF (ps)
+     - ``wclk`` FF (ps)
+   * - ``g_lmem[0].u_lmem.g_macro.u_macro``
+     - 64x64
+     - 267.4
+     - 280.7
+     - 176.0
+     - 183.1
+   * - ``g_lmem[1].u_lmem.g_macro.u_macro``
+     - 64x64
+     - 272.0
+     - 272.5
+     - 177.4
+     - 177.8
+   * - ``g_trial[0].u_trial.g_macro.u_macro``
+     - 64x64
+     - 262.9
+     - 263.4
+     - 170.9
+     - 171.4
+   * - ``g_trial[1].u_trial.g_macro.u_macro``
+     - 64x64
+     - 261.8
+     - 262.4
+     - 169.9
+     - 170.4
+   * - ``g_trial[2].u_trial.g_macro.u_macro``
+     - 64x64
+     - 272.8
+     - 273.1
+     - 177.9
+     - 178.2
+   * - ``g_trial[3].u_trial.g_macro.u_macro``
+     - 64x64
+     - 264.0
+     - 263.1
+     - 174.9
+     - 174.1
+   * - ``u_queue0.g_macro.u_macro``
+     - 64x64
+     - 264.9
+     - 264.5
+     - 173.2
+     - 172.7
+   * - ``u_queue1.g_macro.u_macro``
+     - 64x64
+     - 264.2
+     - 265.9
+     - 172.7
+     - 174.6
+   * - ``u_queue2.g_macro.u_macro``
+     - 64x64
+     - 260.4
+     - 260.0
+     - 170.9
+     - 170.5
+   * - ``u_queue3.g_macro.u_macro``
+     - 64x64
+     - 259.7
+     - 260.2
+     - 170.5
+     - 170.9
+   * - ``u_r1.g_macro.u_macro``
+     - 64x64
+     - 281.6
+     - 281.1
+     - 183.9
+     - 183.5
+   * - ``u_r2.g_macro.u_macro``
+     - 64x64
+     - 258.4
+     - 272.7
+     - 169.9
+     - 177.8
+   * - ``u_raw0.g_macro.u_macro``
+     - 128x64
+     - 281.1
+     - 281.3
+     - 183.4
+     - 183.7
+   * - ``u_raw1.g_macro.u_macro``
+     - 128x64
+     - 280.8
+     - 280.0
+     - 183.2
+     - 182.5
+   * - ``u_raw2.g_macro.u_macro``
+     - 128x64
+     - 279.6
+     - 270.3
+     - 180.2
+     - 178.1
+   * - ``u_raw3.g_macro.u_macro``
+     - 128x64
+     - 268.9
+     - 268.7
+     - 176.9
+     - 176.7
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - flops
+     - insertion min (ps)
+     - insertion max (ps)
+     - skew (ps)
+   * - ``clk``
+     - SS
+     - 23,629
+     - 258.3
+     - 292.5
+     - 28.3
+   * - ``clk``
+     - FF
+     - 23,629
+     - 163.4
+     - 187.3
+     - 22.5
+   * - ``cfg_clk``
+     - SS
+     - 74
+     - 89.0
+     - 93.4
+     - 3.1
+   * - ``cfg_clk``
+     - FF
+     - 74
+     - 55.2
+     - 57.5
+     - 2.1
+
+Every register file pin lies within the flops' insertion range, between 258.4
+and 281.6 ps at SS and between 169.9 and 183.9 ps at FF. Against the mean
+arrival at the registers, the register file pins arrive from 10.9 ps early to
+10.4 ps late at SS, and from 3.2 ps early to 10.2 ps late at FF. Taken over
+all 23,661 clock pins of ``clk``, the 32 register file pins included, the
+skew is 28.3 ps at SS and 22.5 ps at FF, and the report passes both limits.
+
+Timing models of the derivative
+-------------------------------
+
+``make lanes4-compare-models`` compares the derivative's models with its
+routed block as described under Timing models against the block, and writes
+its table to ``build/lanes4/models-compare/lanes4/table.txt``. It passed at
+SS and FF. The table gives the worst figure over each group's ports in the
+full set (the committed functional constraints, driving cells included), the
+block's first and then the model's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - figure
+     - SS (ps)
+     - FF (ps)
+   * - tile inputs
+     - setup
+     - 205.2 / 203.1
+     - 81.8 / 79.6
+   * - tile inputs
+     - hold
+     - 209.8 / 212.3
+     - 133.8 / 137.1
+   * - ``tile_ready``
+     - clock to output, max
+     - 603.7 / 606.4
+     - 376.5 / 379.5
+   * - ``tile_ready``
+     - clock to output, min
+     - 392.1 / 394.1
+     - 235.0 / 237.3
+   * - line outputs
+     - clock to output, max
+     - 565.1 / 567.8
+     - 352.8 / 355.8
+   * - line outputs
+     - clock to output, min
+     - 337.3 / 339.2
+     - 206.1 / 208.3
+   * - ``line_ready``
+     - setup
+     - 63.6 / 61.5
+     - 17.8 / 15.6
+   * - ``line_ready``
+     - hold
+     - 139.9 / 142.4
+     - 111.4 / 114.0
+   * - register inputs
+     - setup
+     - 39.8 / 39.5
+     - 11.7 / 11.5
+   * - register inputs
+     - hold
+     - 32.5 / 32.9
+     - 27.7 / 28.0
+   * - register outputs
+     - clock to output, max
+     - 385.3 / 385.8
+     - 215.5 / 215.9
+   * - register outputs
+     - clock to output, min
+     - 189.1 / 189.4
+     - 107.6 / 107.7
+   * - resets
+     - setup, ``cfg_clk`` flops
+     - 35.2 / -34.9
+     - 17.8 / -27.4
+   * - resets
+     - setup, ``clk`` flops
+     - 32.5 / -186.4
+     - 16.2 / -130.1
+
+The differences beyond 1 ps are those of the 2.0 models, larger at the clock
+port and the long ``tile_addr`` wires, so the derivative has bounds of its
+own in ``flow/models.mk``. The measured figures cover all three constraint
+sets at both corners.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 36 20
+
+   * - difference
+     - measured
+     - listed bound
+   * - reset inputs, setup on ``clk`` flops
+     - 143.6 to 218.8 ps lower in the models
+     - 230 ps
+   * - reset inputs, setup on ``cfg_clk`` flops
+     - 43.5 to 74.5 ps lower in the models
+     - 90 ps
+   * - every ``clk`` group, with the driving cell on ``clk``
+     - up to 3.1 ps
+     - 3.5 ps
+   * - ``tile_addr[0]`` to ``[5]``, setup at a 40 ps transition
+     - up to 3.8 ps lower in the models
+     - 4.5 ps
+   * - ``tile_addr``, setup and hold in the full set
+     - up to 4.4 ps, at ``tile_addr[0]``
+     - 5 ps
+
+The reset difference is the clock latency at the reset synchronizers, which
+the block's ``set_max_delay -ignore_clock_latency`` leaves out and the
+model's check contains, as in the 2.0 models. The driving cell of ``clk``
+sees the model's pin as a lumped load, and the derivative's taller die gives
+it a longer ``clk`` net. The models' input slew tables miss most at
+``tile_addr[0]`` to ``tile_addr[5]``, whose pins lie farthest from their input
+buffers, and in the full set both misses add up there. Without drivers every
+other group agrees within 0.9 ps, and at a 40 ps transition within 0.4 ps.
+The register port agrees within 0.6 ps in the full set.
+
+
 Open points
 ===========
 
 * The timing models differ from the block beyond 1 ps in three places,
   listed under Timing models against the block: the reset inputs' checks,
   the ``clk`` port's driving cell, and the input slew tables of the long
-  ``tile_addr`` wires.
-* The three SPEF files are identical but for their comment, because the
-  platform has one set of extraction rules.
+  ``tile_addr`` wires. The derivative's models differ in the same places,
+  with the larger bounds given under Timing models of the derivative.
+* The three SPEF files of each database are identical but for their
+  comment, because the platform has one set of extraction rules.

@@ -8,7 +8,8 @@ on the east edge, and the register port, the scan ports, both clocks and both
 resets are on the south edge. The port behaviour is specified in *Nautical-CC
 interface*, and the block's own floorplan in *Nautical-CC plan*, section
 Floorplan. This document gives what the chip must provide and what it
-receives.
+receives. It covers the release 2.0 block and, in Four-lane derivative, what
+differs for the chip in the four-lane block built from the same RTL.
 
 Release 2.0 is not a drop-in replacement for release 1.0.1 in a chip layout.
 Its clock gates removed about a thousand square microns of cells, so the die
@@ -244,3 +245,61 @@ are longer, so you take test patterns from the ECO's own netlist.
 ``make signoff`` rebuilds the frozen database from a clean checkout and signs
 it off. ``make signoff-eco`` applies the ECO to that database and signs off
 the result with the same limits.
+
+
+Four-lane derivative
+====================
+
+The four-lane derivative is a second product of the same RTL, with the error
+weights built in and four lanes. For the chip it is a cell of its own,
+``nautical_cc_lanes4``, and every hand-off view carries that name, so one
+chip library can hold it beside the 2.0 block.
+
+It is not a drop-in replacement for the 2.0 block. Its die is 250.992 x
+169.020 um from the origin, against 233.280 x 157.140 um. The pins keep their
+edges and their order, but those on the west and east edges stand farther
+apart along the taller edges. Place and route the chip to the derivative's
+abstract as to a new block. The pin places are given in *Nautical-CC
+hand-off*, section Four-lane derivative.
+
+The ports, the clocks, the resets, the port budgets and every timing target
+above, the insertion delay bound included, are the same. So are the supply
+pins ``VDD`` and ``VSS`` on M9, and the scan ports with their 9 chains,
+chains 0 to 7 on ``clk`` and chain 8 on ``cfg_clk``. The chains are longer,
+so you take the chain lengths and the test patterns from the derivative's own
+netlist.
+
+The register map is that of the ECO database at four lanes, so three
+registers read differently from the 2.0 frozen block.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 14 50 30
+
+   * - addr
+     - name
+     - in the derivative
+     - reset
+   * - 0
+     - ``ID``
+     - ``LANES`` = 4, revision 0x01
+     - 0x0000_0104
+   * - 1
+     - ``CONTROL``
+     - four lane enables
+     - every lane set (0x0000_000F)
+   * - 5
+     - ``WEIGHTS``
+     - as in *Nautical-CC interface*, section Error weights ECO
+     - every weight 1 (0x0000_1111)
+
+A driver tells the derivative from the 2.0 blocks by the ``LANES`` field of
+``ID``. ``WEIGHTS`` follows the reset rules given above under Error weights
+ECO.
+
+The views are built by ``make lanes4-views`` into ``build/lanes4/views`` and
+checked by ``make lanes4-check-views``, and the abstract and the three timing
+models are committed in ``views/lanes4``. ``make signoff-lanes4`` signs the
+derivative off and runs its own checks. Its two SDC files set
+``current_design nautical_cc_lanes4``, the module name of its hand-off
+netlist.

@@ -307,6 +307,12 @@ returns the value written.
 Address 5 is reserved for a later register. The frozen testbench does not
 access it.
 
+The lane count is read from ``ID``. Release 2.0 has three lanes, so its
+``ID`` reads 0x0000_0103 and its ``CONTROL`` resets to 0x0000_0007. The
+four-lane derivative ``nautical_cc_lanes4`` reads 0x0000_0104 and resets
+``CONTROL`` to 0x0000_000F, and its address 5 holds ``WEIGHTS`` as in
+`Error weights ECO`_.
+
 
 Register port
 =============

@@ -937,3 +937,146 @@ their own clocks and routes only the nets it touched. The outline, the pins
 and the macro places stay fixed. The cell budget, the scan changes and the
 tests are given in *Nautical-CC error weights ECO*, sections Implementation
 and Verification.
+
+
+Four-lane derivative
+====================
+
+Release 2.1 adds a second product of the same RTL, the four-lane block
+``nautical_cc_lanes4``. It tries four bit splits a tile instead of three,
+with the error weights of the ECO built in, and has the 16 register files of
+the planned design. It is a hard block of its own with its own outline,
+views and sign-off. Release 2.0's frozen and ECO databases stay as they are.
+
+Function
+--------
+
+The derivative is the frozen RTL with the error weights patch of the ECO
+applied as RTL, at ``LANES`` = 4. The testbench cannot set parameters, so make
+writes a copy of ``rtl/`` into ``build/lanes4/rtl``, applies the patch and
+sets the default of the top level's ``LANES`` to 4, and copies ``tb/`` with
+the ECO's testbench patch beside it. ``make check-lanes4-source`` holds the
+copy to exactly that. Everything else is synthesized, placed and routed from
+the copy like the frozen design, with the weights registers as ordinary RTL
+registers.
+
+Lanes 0 to 3 use the first four bit splits of `Line format`_, so four modes
+are tried for every tile. Mode select compares four 28-bit weighted totals
+and keeps the lowest lane number on a tie. ``WEIGHTS`` at address 5 behaves
+as specified in *Nautical-CC error weights ECO*, ``ID`` reads 0x0000_0104,
+and ``CONTROL`` resets to 0x0000_000F. The lanes run side by side, and the
+combine keeps its four cycles, so the interval stays at 16 cycles and the
+latency at 133 cycles (sign-off bench, workload run).
+
+Sizes
+-----
+
+.. list-table:: Synthesized size of the derivative
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - cells
+     - 122,047
+   * - registers
+     - 23,703
+   * - cell area
+     - 19,919 um2
+   * - inferred clock gates
+     - 629, in front of 14,282 flops
+   * - enable bits left on muxes
+     - 231
+   * - RTL clock gates
+     - 44 (12 units and 32 register file clock pins)
+   * - register files
+     - 16 (four 128x64, twelve 64x64)
+
+The gates are inferred with the widths and the enable estimate of release
+2.0 (section `Clock gating`_). The count is within the 150,000 cells that
+sign-off accepts for the derivative.
+
+Outline
+-------
+
+The floorplan script derives the outline from the derivative's own netlist,
+as for release 2.0. Every cell with each flop at its scan twin's size, the
+16 macros and the 9 gates that end the chains give 21,726.9 um2, and one tap
+every 25 um of each row and one at each end make about 7,320 taps. At 54%::
+
+   core area = (21,726.9 + 7,320 x 0.0146) / 0.54 = 40,433 um2
+   width     = sqrt(1.5 x 40,433)                 = 246.3 um
+
+Rounded to whole sites and rows, the core is 4,572 sites by 610 rows,
+246.888 x 164.700 um (aspect 1.499, 40,662.5 um2). It sits 2.052 and 2.160 um
+inside the die, which is 250.992 x 169.020 um (42,423 um2) from the origin.
+Placement starts at 53.87%. The floorplan check holds the aspect, the
+utilization, the die's corner at the origin, the 16 macros and their rows.
+
+The macros stand in the rows of `Floorplan`_, with trial 3 beside trial 2 in
+the south row's third pair. Lanes 0 and 1 sit north beside L0 and their trial
+macros, lanes 2 and 3 south beside L1 and theirs, and the packer and mode
+select between the trial pairs. The pins keep their edges and their order,
+and their pitch on the west and east edges follows the taller die.
+
+.. list-table:: Register files of the derivative, lower left corner in um
+   :header-rows: 1
+
+   * - row
+     - pair 1
+     - pair 2
+     - pair 3
+     - pair 4
+   * - north
+     - raw 0 MY (2.056, 133.248), raw 1 R0 (20.424, 133.248)
+     - R1 MY (75.352, 138.816), L0 R0 (93.720, 138.816)
+     - trial 0 MY (148.648, 138.816), trial 1 R0 (167.016, 138.816)
+     - queue 0 MY (221.944, 138.816), queue 1 R0 (240.312, 138.816)
+   * - south
+     - raw 2 R180 (2.056, 2.184), raw 3 MX (20.424, 2.184)
+     - R2 R180 (75.352, 2.168), L1 MX (93.720, 2.168)
+     - trial 2 R180 (148.648, 2.168), trial 3 MX (167.016, 2.168)
+     - queue 2 R180 (221.944, 2.168), queue 3 MX (240.312, 2.168)
+
+Clocking
+--------
+
+The tree is built as in `Clocking`_, with the 32 register file clock pins on
+the register tree. On the routed, extracted database the clock report reads:
+
+.. list-table:: clk on the derivative's routed database
+   :header-rows: 1
+
+   * - figure
+     - SS
+     - FF
+     - bound
+   * - clock pins (32 of register files)
+     - 23,661
+     - 23,661
+     -
+   * - insertion, latest late edge
+     - 292.5 ps
+     - 187.3 ps
+     - 350 ps
+   * - skew, spread of the mean arrival
+     - 28.3 ps
+     - 22.5 ps
+     - 80 ps
+   * - register file clock pins, insertion
+     - 258.4 to 281.6 ps
+     - 169.9 to 183.9 ps
+     -
+
+The corner macros (raw 0, raw 2, queue 1 and queue 3) reach 281.3, 279.6,
+265.9 and 260.2 ps at SS. ``cfg_clk`` reaches its 74 registers within
+93.4 ps at SS with 3.1 ps of skew.
+
+Power and test
+--------------
+
+The grid, the test structure and the power goal follow `Power`_ and `Test`_.
+The derivative's standard cells may draw at most 57.0 mW on the workload,
+which is release 2.0's 48.0 mW at 102,500 cells scaled to 122,000 cells.
+The 23,693 scan flops stand on 9 chains, chains 0 to 7 on clk with 2,953 or
+2,954 flops each and chain 8 on cfg_clk with 68, and the shift test runs
+through every chain with the resets held and released.
