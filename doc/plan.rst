@@ -948,8 +948,8 @@ with the error weights of the ECO built in, and has the 16 register files of
 the planned design. It is a hard block of its own with its own outline,
 views and sign-off. Release 2.0's frozen and ECO databases stay as they are.
 
-Function
---------
+Lanes and registers
+-------------------
 
 The derivative is the frozen RTL with the error weights patch of the ECO
 applied as RTL, at ``LANES`` = 4. The testbench cannot set parameters, so make
@@ -1037,8 +1037,8 @@ and their pitch on the west and east edges follows the taller die.
      - trial 2 R180 (148.648, 2.168), trial 3 MX (167.016, 2.168)
      - queue 2 R180 (221.944, 2.168), queue 3 MX (240.312, 2.168)
 
-Clocking
---------
+Clock tree
+----------
 
 The tree is built as in `Clocking`_, with the 32 register file clock pins on
 the register tree. On the routed, extracted database the clock report reads:

@@ -2,6 +2,122 @@
 Nautical-CC release notes
 ===========================
 
+Release 2.1
+===========
+
+Release 2.1 is commit 5364d69. It adds a third database, the four-lane
+derivative ``nautical_cc_lanes4``: the frozen RTL with the error weights
+patch applied as RTL, at ``LANES`` = 4, with 16 register files, built by the
+same flow in ``build/lanes4`` on an outline of its own (250.992 x 169.020 um
+from the origin). Its hand-off views carry the cell name
+``nautical_cc_lanes4``, so that a chip library can hold it beside the 2.0
+block, and it is not a drop-in replacement for that block (*Nautical-CC
+integration notes*, section Four-lane derivative). Release 2.0's frozen and
+ECO databases are unchanged and stay the acceptance deliverables.
+
+What was added
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - item
+     - change
+   * - derivative sources
+     - ``make lanes4-source`` writes ``rtl/`` with ``eco/rtl.patch`` and
+       ``LANES`` = 4, and ``tb/`` with ``eco/tb.patch``, into
+       ``build/lanes4``. ``make check-lanes4-source`` holds the copy to
+       exactly that.
+   * - derivative flow
+     - ``make lanes4-TARGET`` runs any flow target on the copy in
+       ``build/lanes4``. Synthesis infers 629 gates with the 2.0 widths and
+       enable estimate. The floorplan derives the outline from the
+       derivative's netlist, with trial 3 beside trial 2 in the south row.
+   * - derivative sign-off
+     - ``signoff/nautical_cc_lanes4.toml`` with the locked limits (57.0 mW
+       cell power cap), and ``make signoff-lanes4`` with the own checks of
+       release 2.0, the source check and the view check.
+   * - views
+     - ``views/lanes4`` holds the derivative's abstract and SS, TT and FF
+       models under its cell name. The view check also holds the cell name
+       of the GDS and of the SDC views. The 2.0 views are byte-identical.
+   * - release 2.0 check
+     - ``make check-release-2.0`` holds the 2.0 synthesized, joined and
+       routed netlists and routed DEFs to their release 2.0 checksums.
+   * - risk report
+     - ``make risk-report`` times the trial reads, the L1 read bus and mode
+       select at placement and on the routed database.
+   * - CI
+     - ``.ci/run`` also runs the derivative's source check, design and bench,
+       its placement with the floorplan checks, the equivalence of its placed
+       netlist and its early sign-off.
+
+What was run
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - result
+   * - ``make signoff-lanes4 SIGNOFF_ARGS=--record`` in the working checkout
+     - SIGNOFF PASS, 29 checks, own checks pass, exit 0, 52 minutes
+   * - ``make signoff-lanes4`` with ``--release`` from a clean clone of
+       5364d69 with an empty build folder
+     - SIGNOFF PASS, 30 checks, own checks pass, exit 0, 4,363 s
+   * - ``make signoff`` with ``--release`` from a clean clone of 5364d69
+     - SIGNOFF PASS, 30 checks, own checks pass, exit 0, 3,609 s
+   * - ``make signoff-eco`` with ``--release`` from a clean clone of 5364d69
+     - SIGNOFF PASS, 31 checks, own checks pass, exit 0, 4,383 s
+   * - ``make check-release-2.0`` in the ECO clone
+     - the seven 2.0 netlists and DEFs equal release 2.0's, exit 0
+   * - ``.ci/run`` in a clean clone of 13077c9 with an empty home folder
+     - 11 passed, 0 failed, 720 s in its steps
+
+The derivative's runs are recorded in ``runs/lanes4-01.rst``, the release
+runs in ``runs/signoff-06.rst`` and the DRC draws in ``runs/drc-03.rst``.
+
+What stays open
+---------------
+
+* DRC windows that no draw has checked: 80 of the frozen GDS, 93 of the ECO's
+  and 146 of the derivative's (``runs/drc-03.rst``).
+* The timing models' listed differences, larger on the derivative (3.1 ps at
+  the clock driver, 3.8 ps at the low ``tile_addr`` pins), and the TT models
+  and shift mode, which were not compared.
+* The register files have a typical view only and no layout: paths through
+  them, power and IR drop are estimates.
+* Four mutants survive in the derivative and six in the frozen draw, with
+  written reasons.
+* The derivative's hold at FF has 2.4 ps of margin, and its limits have no
+  die goal yet.
+
+Building each database
+----------------------
+
+From a clean clone of 5364d69 with an empty build folder:
+
+.. list-table::
+   :header-rows: 1
+
+   * - database
+     - command
+     - result
+   * - 2.0 frozen
+     - ``make signoff``
+     - ``build/flow``, views in ``build/views``
+   * - 2.0 ECO
+     - ``make signoff-eco``
+     - ``build/eco/flow``, views in ``build/views-eco``
+   * - four-lane derivative
+     - ``make signoff-lanes4``
+     - ``build/lanes4/flow``, views in ``build/lanes4/views``
+
+``make check-release-2.0`` then compares the 2.0 netlists and DEFs with
+release 2.0's. Release 1.0.1 builds at ad083ad as described below.
+
+
 Release 2.0
 ===========
 

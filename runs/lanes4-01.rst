@@ -89,17 +89,17 @@ Clock tree and routing
 
 The clock report on the routed, extracted database:
 
-======================================  ============  ============  =====
-figure                                  SS            FF            bound
-======================================  ============  ============  =====
-clk pins (32 register file pins)        23,661        23,661
-insertion, latest late edge             292.5 ps      187.3 ps      350
-skew                                    28.3 ps       22.5 ps       80
-register file clock pins                258.4 to      169.9 to
-                                        281.6 ps      183.9 ps
-corner macros (raw 0, raw 2, queue 1,   281.3, 279.6, 183.7, 180.2,
-queue 3), latest pin                    265.9, 260.2  174.6, 170.9
-======================================  ============  ============  =====
+======================================  ==============  ==============  =====
+figure                                  SS              FF              bound
+======================================  ==============  ==============  =====
+clk pins (32 register file pins)        23,661          23,661
+insertion, latest late edge             292.5 ps        187.3 ps        350
+skew                                    28.3 ps         22.5 ps         80
+register file clock pins                258.4 to        169.9 to
+                                        281.6 ps        183.9 ps
+corner macros (raw 0, raw 2, queue 1,   281.3, 279.6,   183.7, 180.2,
+queue 3), latest pin                    265.9, 260.2    174.6, 170.9
+======================================  ==============  ==============  =====
 
 Global routing ended with no overflow (the tightest area at 99%), and
 detailed routing left 0 violations and 0 antenna violations. The flow read

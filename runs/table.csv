@@ -31,3 +31,6 @@ signoff-05 release ECO,2026-12-23,6f4992c,whole sign-off with release bars (clea
 lanes4-01 placed,2026-12-23,c5e7780,detailed placement (ideal clocks),0.048,0.000,0.009,,,
 lanes4-01 routed,2026-12-23,c5e7780,global and detailed route and GDS (flow estimate),0.023,0.000,0.002,0,0,19521
 lanes4-01 sign-off,2026-12-23,dad2dcf,whole sign-off with --record,0.030,0.000,0.002,0,0,19521
+signoff-06 release derivative,2026-12-23,5364d69,whole sign-off with release bars (clean clone),0.030,0.000,0.002,0,0,19521
+signoff-06 release frozen,2026-12-23,5364d69,whole sign-off with release bars (clean clone),0.033,0.000,0.005,1,0,16493
+signoff-06 release ECO,2026-12-23,5364d69,whole sign-off with release bars (clean clone),0.021,0.000,0.005,,0,16735
