@@ -95,6 +95,13 @@ name = ["*"]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10.0
 
+# Outline: cells, taps and macros at 54% utilization at the start of
+# placement, 1.5:1, as the floorplan derived it (250.992 x 169.020 um,
+# 42,423 um2)
+[[goal]]
+figure = "die_area_um2"
+max = 42450
+
 # Sustained throughput and latency, from the testbench's workload run
 [[goal]]
 figure = "bench_tile_interval_cycles"
