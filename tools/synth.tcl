@@ -79,7 +79,14 @@ if {[string is integer -strict $timing]} {
   # reaches the gate's registers later than the gate itself. The figures fit the
   # release 1.0 tree: 55 ps behind a gate of 10 flops, 89 ps at 284 and 144 ps at
   # 3,000. A set_clock_gating_check margin changes nothing in this synthesis.
-  set_layout_estimate -figures {latency 55 latency_growth 0.25}
+  set layout_figures {latency 55 latency_growth 0.25}
+
+  # Price the SLVT twins higher where a build asks for it (SYNTH_LEAK_PRICE),
+  # since a faster clock otherwise takes more of them than the share allows
+  if {[info exists ::env(SYNTH_LEAK_PRICE)] && $::env(SYNTH_LEAK_PRICE) ne ""} {
+    lappend layout_figures leak_price $::env(SYNTH_LEAK_PRICE)
+  }
+  set_layout_estimate -figures $layout_figures
 }
 
 # Keep the instantiated clock gates, also one whose enable turns out constant

@@ -13,7 +13,9 @@ CELL_MODELS := gatesyn models
 EQUIV := eqcheck
 
 RTL_FILES := rtl/cc_pkg.sv $(filter-out rtl/cc_pkg.sv,$(sort $(wildcard rtl/*.sv)))
-FUNC_SDC := constraints/nautical_cc.func.sdc
+# Constraints of the build: constraints/nautical_cc, or a variant's own prefix
+SDC_PREFIX ?= constraints/nautical_cc
+FUNC_SDC := $(SDC_PREFIX).func.sdc
 
 # Synthesis
 SYNTH_DIR := $(BUILD)/synth
@@ -24,19 +26,26 @@ SYNTH_LOG := $(SYNTH_DIR)/synth.log
 
 synth: $(SYNTH_NETLIST)
 
-# Rewrite the settings file only when LANES changes, so that a new value rebuilds
+# Rewrite the settings file only when LANES or the SLVT price changes, so that a new value rebuilds
 $(SYNTH_DIR)/settings.txt: FORCE
 	@mkdir -p $(@D)
-	@echo "LANES=$(LANES)" | cmp -s - $@ || echo "LANES=$(LANES)" > $@
+	@echo "LANES=$(LANES)$(if $(SYNTH_LEAK_PRICE), LEAK_PRICE=$(SYNTH_LEAK_PRICE))" | cmp -s - $@ \
+	  || echo "LANES=$(LANES)$(if $(SYNTH_LEAK_PRICE), LEAK_PRICE=$(SYNTH_LEAK_PRICE))" > $@
 
-ifeq ($(VARIANT),lanes4)
-# The four-lane derivative is synthesized from its patched copy, which
-# flow/lanes4.mk writes to rtl/ in its build folder, where the script reads it.
+# The 1,200 MHz grade prices SLVT cells higher, to keep their share in bounds
+ifeq ($(VARIANT),1200)
+SYNTH_LEAK_PRICE ?= 0.2
+endif
+
+ifneq ($(filter lanes4 1200,$(VARIANT)),)
+# The four-lane derivative and the 1,200 MHz grade are synthesized from their
+# patched copies, which flow/lanes4.mk and flow/grade_1200.mk write to rtl/ in
+# their build folders, where the script reads them.
 RTL_FILES := $(patsubst rtl/%,$(BUILD)/rtl/%,$(RTL_FILES))
 
 $(SYNTH_NETLIST): tools/synth.tcl $(FUNC_SDC) $(RTL_FILES) $(SYNTH_DIR)/settings.txt
-	@echo "synth: four-lane derivative at LANES=$(LANES), log in $(SYNTH_LOG)"
-	@cd $(BUILD) && $(SYNTH) $(abspath tools/synth.tcl) synth nautical_cc $(THREADS) $(abspath $(FUNC_SDC)) \
+	@echo "synth: variant $(VARIANT) at LANES=$(LANES) with $(FUNC_SDC), log in $(SYNTH_LOG)"
+	@cd $(BUILD) && SYNTH_LEAK_PRICE=$(SYNTH_LEAK_PRICE) $(SYNTH) $(abspath tools/synth.tcl) synth nautical_cc $(THREADS) $(abspath $(FUNC_SDC)) \
 	  LANES=$(LANES) > synth/synth.log 2>&1 \
 	  || { tail -n 30 synth/synth.log; echo "synth: failed"; exit 1; }
 	@grep -h -e 'ERROR' -e 'FLOW-04[0-2]' -e 'PROOF-001' $(SYNTH_LOG) || true
@@ -51,12 +60,13 @@ endif
 # One unit alone at the clk period: make synth-unit UNIT=cc_lane UNIT_PARAMETERS="LANE=0"
 UNIT ?= cc_seed
 UNIT_PARAMETERS ?=
+UNIT_PERIOD ?= 909
 UNIT_DIR = $(BUILD)/synth/units/$(UNIT)
 
 synth-unit:
 	@mkdir -p $(UNIT_DIR)
-	@echo "synth: $(UNIT) $(UNIT_PARAMETERS) at 909 ps, log in $(UNIT_DIR)/synth.log"
-	@$(SYNTH) tools/synth.tcl $(UNIT_DIR) $(UNIT) $(THREADS) 909 $(UNIT_PARAMETERS) > $(UNIT_DIR)/synth.log 2>&1 \
+	@echo "synth: $(UNIT) $(UNIT_PARAMETERS) at $(UNIT_PERIOD) ps, log in $(UNIT_DIR)/synth.log"
+	@$(SYNTH) tools/synth.tcl $(UNIT_DIR) $(UNIT) $(THREADS) $(UNIT_PERIOD) $(UNIT_PARAMETERS) > $(UNIT_DIR)/synth.log 2>&1 \
 	  || { tail -n 30 $(UNIT_DIR)/synth.log; echo "synth: failed"; exit 1; }
 	@grep -h -e 'ERROR' -e 'FLOW-04[0-2]' $(UNIT_DIR)/synth.log || true
 
