@@ -6,8 +6,8 @@ include eco/eco.mk
 FLOW := $(BUILD)/flow
 FLOW_LOGS := $(FLOW)/logs
 SETTINGS := flow/settings.tcl
-SDC_FUNC := constraints/nautical_cc.func.sdc
-SDC_SHIFT := constraints/nautical_cc.shift.sdc
+SDC_FUNC := $(SDC_PREFIX).func.sdc
+SDC_SHIFT := $(SDC_PREFIX).shift.sdc
 PICTURE := doc/layout_placed.png
 PICTURE_ROUTED := doc/layout_routed.png
 SIGNOFF_CONFIG ?= signoff/nautical_cc.toml
@@ -87,10 +87,10 @@ $(FLOW)/3_place.odb: $(FLOW)/3_place.sums
 $(FLOW)/3_place.def $(FLOW)/3_place.v: $(FLOW)/3_place.odb
 
 # Placed timing, one session a mode
-$(FLOW)/reports/place_%.sums: flow/3_4_timing.tcl flow/timing_setup.tcl $(SETTINGS) constraints/nautical_cc.%.sdc $(FLOW)/3_place.odb FORCE
+$(FLOW)/reports/place_%.sums: flow/3_4_timing.tcl flow/timing_setup.tcl $(SETTINGS) $(SDC_PREFIX).%.sdc $(FLOW)/3_place.odb FORCE
 	$(checksums)
 $(FLOW)/reports/place_%.rpt: $(FLOW)/reports/place_%.sums
-	$(call run_stage,3_4_timing,MODE=$* SDC_FILE=$(abspath constraints/nautical_cc.$*.sdc))
+	$(call run_stage,3_4_timing,MODE=$* SDC_FILE=$(abspath $(SDC_PREFIX).$*.sdc))
 	@mv $(FLOW_LOGS)/3_4_timing.log $(FLOW_LOGS)/3_4_timing_$*.log
 
 # Clock tree and its repair, timed in both modes at both corners
@@ -255,6 +255,7 @@ include flow/views.mk
 include flow/eco.mk
 include flow/models.mk
 include flow/lanes4.mk
+include flow/grade_1200.mk
 
 # Release 2.0's netlists and routed DEFs against the ones built here. The list
 # was written by make release-2.0-sums from the release 2.0 build (6f4992c);
@@ -269,3 +270,10 @@ check-release-2.0:
 release-2.0-sums:
 	@{ echo "# Release 2.0 netlists and routed DEFs, written by make release-2.0-sums"; \
 	  sha256sum $(RELEASE_2_0_FILES); } > $(RELEASE_2_0_SUMS)
+
+# Release 2.1's derivative netlists and routed DEF against the ones built here.
+# The list was taken from a build of the release 2.1 commit (5364d69).
+RELEASE_2_1_SUMS := runs/release-2.1.sha256
+.PHONY: check-release-2.1
+check-release-2.1:
+	@grep -v '^#' $(RELEASE_2_1_SUMS) | sha256sum -c -
