@@ -168,6 +168,37 @@ foreach unit [lsort -command {apply {{a b} {
     lassign [dict get $by_unit $unit] count worst total
     puts $channel [format "%-28s %9d %10s %10s" $unit $count [ps $worst] [ps $total]]
 }
+
+# Endpoints near the clock by unit and by logic depth
+# These are the work list of a faster clock, so they count where nothing fails yet.
+set near_ps 50
+set near_json $reports/place_${mode}_near.json
+report_checks -path_delay max -group_path_count 100000 -slack_max $near_ps -format json > $near_json
+set near_unit [dict create]
+set near_depth [dict create]
+set near_count 0
+if {[sta::worst_slack_cmd max] < $near_ps * 1e-12} {
+    foreach path [read_paths $near_json] {
+        incr near_count
+        set unit [unit_of [dict get $path endpoint]]
+        set depth [dict get [describe $path] depth]
+        set bin [expr {$depth / 5 * 5}]
+        dict incr near_unit $unit
+        dict incr near_depth $bin
+    }
+}
+puts $channel ""
+puts $channel "Setup endpoints under $near_ps ps by unit: $near_count"
+puts $channel ""
+foreach {unit count} [lsort -integer -decreasing -stride 2 -index 1 $near_unit] {
+    puts $channel [format "%-28s %9d" $unit $count]
+}
+puts $channel ""
+puts $channel "Setup endpoints under $near_ps ps by logic depth (cells on the path)"
+puts $channel ""
+foreach bin [lsort -integer [dict keys $near_depth]] {
+    puts $channel [format "%2d to %2d cells %9d" $bin [expr {$bin + 4}] [dict get $near_depth $bin]]
+}
 close $channel
 
 # Full paths for reference

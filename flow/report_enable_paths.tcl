@@ -25,6 +25,10 @@ if {$::clock_tree_built} {
 }
 if {$stage eq "3_place" || $stage eq "4_cts"} {
     estimate_parasitics -placement
+} elseif {$stage eq "6_final"} {
+    foreach corner {slow fast} {
+        read_spef -corner func_$corner $out/6_final.spef
+    }
 } else {
     estimate_parasitics -global_routing
 }
@@ -64,10 +68,57 @@ say "Clock gate enables in $stage at SS, clocks [expr {$::clock_tree_built ? {pr
 say [format "Worst setup slack of the design %.1f ps, of an inferred gate's enable %.1f ps (%s)" \
     $worst_all $worst_enable $worst_pin]
 say "[llength $inferred] inferred and [llength $wrapped] RTL gates, $below inferred enables with negative slack"
+
+# Take the subtree estimate off each enable while the clocks are ideal
+# An ideal clock reaches a gate with its registers, so the placed slack misses the
+# tree behind the gate. The margin is the synthesis estimate for up to 35 registers.
+set margin [expr {$::clock_tree_built ? 0.0 : $enable_subtree_estimate}]
+if {!$::clock_tree_built} {
+    set short 0
+    foreach row $enable_slacks {
+        if {[lindex $row 1] - $margin < $enable_slack_goal} { incr short }
+    }
+    say [format "Less the %.0f ps subtree estimate: worst inferred enable %.1f ps, %d below the %.0f ps goal" \
+        $margin [expr {$worst_enable - $margin}] $short $enable_slack_goal]
+}
+
+# Count the registers behind a gate through the buffers of its subtree
+proc gated_registers {gate} {
+    set count 0
+    set nets {}
+    foreach iterm [$gate getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} { lappend nets [$iterm getNet] }
+    }
+    while {[llength $nets]} {
+        set nets [lassign $nets current]
+        foreach iterm [$current getITerms] {
+            if {![$iterm isInputSignal]} { continue }
+            set inst [$iterm getInst]
+            if {[regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }
+                }
+            } else {
+                incr count
+            }
+        }
+    }
+    return $count
+}
+
+# List every inferred gate with its registers, the first twenty on the console too
 say ""
-say [format "%-70s %9s" "inferred gate enable" "slack ps"]
-foreach row [lrange $enable_slacks 0 19] {
-    say [format "%-70s %9.1f" [lindex $row 0] [lindex $row 1]]
+set heading [format "%-44s %9s %9s %9s" "inferred gate enable" "slack ps" "less est." registers]
+puts $report $heading
+puts "Enables: $heading"
+set rank 0
+foreach row $enable_slacks {
+    lassign $row name slack
+    set gate [get_cells -of_objects [get_pins $name]]
+    set registers [gated_registers [[ord::get_db_block] findInst [get_full_name $gate]]]
+    set line [format "%-44s %9.1f %9.1f %9d" $name $slack [expr {$slack - $margin}] $registers]
+    puts $report $line
+    if {[incr rank] <= 20} { puts "Enables: $line" }
 }
 close $report
 report_checks -path_delay max -through [lindex $enable_slacks 0 0] -format full_clock_expanded \

@@ -47,10 +47,26 @@ proc registers_named {pattern} {
 }
 set trial_macros [macros_named {g_trial[*].u_trial.g_macro.u_macro}]
 set l1_macro [macros_named {g_lmem[1].u_lmem.g_macro.u_macro}]
+set l1_lanes [registers_named {g_lane[2].*}]
+set l1_name "L1 read to lane 2"
+if {[llength [get_cells -quiet {g_lane[3].*}]]} {
+    lappend l1_lanes {*}[registers_named {g_lane[3].*}]
+    set l1_name "L1 read to lanes 2 and 3"
+}
+set line_registers {}
+foreach inst [get_fanin -to [get_ports {line_valid line_last line_data[*] line_addr[*]}] -startpoints_only -only_cells] {
+    if {[get_full_name $inst] ne "" && [get_property $inst is_sequential]} { lappend line_registers $inst }
+}
+if {![llength $line_registers]} { error "no register drives the line outputs" }
 set risks [list \
     "trial read to the packer" [list -from $trial_macros -to [registers_named u_packer.*]] \
-    "L1 read to lanes 2 and 3" [list -from $l1_macro -to [concat [registers_named {g_lane[2].*}] [registers_named {g_lane[3].*}]]] \
+    $l1_name [list -from $l1_macro -to $l1_lanes] \
     "lane totals into mode select" [list -to [registers_named u_select.*]] \
+    "lane counter into the sums" [list -from [registers_named {g_lane[*].u_lane.count*}]] \
+    "refine squares" [list -to [registers_named {u_refine*.square_q*}]] \
+    "refit products" [list -to [registers_named {u_refine*.u_solver.product_*}]] \
+    "line_ready to its registers" [list -from [get_ports line_ready]] \
+    "line_ready to the line outputs" [list -from [get_ports line_ready] -to $line_registers] \
     "design" {}]
 
 # Report the worst path of each risk at the slow corner
@@ -69,4 +85,18 @@ foreach {name options} $risks {
     say [format "%-32s %9.1f  %s -> %s" $name [get_property $end slack] \
         [get_property [get_property $end startpoint] full_name] [get_property [get_property $end endpoint] full_name]]
 }
+
+# Split the line_ready path to the line output registers into the port budget
+# and the time inside
+set ready [lindex [find_timing_paths -from [get_ports line_ready] -to $line_registers -path_delay max -group_path_count 1] 0]
+set ready_end [get_property $ready endpoint]
+set ready_register [get_cells -of_objects $ready_end]
+set ready_clock [get_pins -of_objects $ready_register -filter "is_clock == 1"]
+set ready_arrival [get_property $ready arrival]
+set ready_required [get_property $ready required]
+set ready_clock_arrival [get_property $ready_clock arrival_max_rise]
+set ready_driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $ready_clock] -filter "direction == output"]]
+say [format "line_ready: data arrives at %.1f ps, required %.1f ps, capture clock at %.1f ps, at %s behind %s (%s)" \
+    $ready_arrival $ready_required $ready_clock_arrival [get_full_name $ready_end] [get_full_name $ready_driver] \
+    [get_property $ready_driver ref_name]]
 close $report

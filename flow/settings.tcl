@@ -110,6 +110,10 @@ set clock_root_buffer BUFx24_ASAP7_75t_SL
 set clock_max_skew 40
 set macro_gate_master ICGx4_ASAP7_75t_SL
 set clock_insertion_limit 350
+# Synthesis estimate of the tree behind an inferred gate, and the placed slack
+# that every enable keeps after it before the tree is built
+set enable_subtree_estimate 55
+set enable_slack_goal 20
 set clock_skew_limit 80
 
 # Post-tree repair
