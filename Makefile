@@ -236,20 +236,37 @@ own-checks: $(FLOW)/6_final.gds
 	test $$failed -eq 0
 
 # One further draw of the DRC deck on a GDS (DRC_CONFIG nautical_cc,
-# nautical_cc_eco or nautical_cc_lanes4), in a folder of its own. The windows of every draw so far are
-# counted, and the new draw's window files (about 700 MB) are then deleted,
-# since the counter keeps their places in drc/windows.txt.
+# nautical_cc_eco, nautical_cc_lanes4 or nautical_cc_1200), in a folder of its
+# own. The new draw and every committed list are counted, and the new draw's
+# window files (about 700 MB) are then deleted, since its list keeps their
+# places. make drc-default lists the default draw of a whole sign-off run.
 DRC_SEED ?= 2
 DRC_CONFIG ?= nautical_cc
 DRC_DEF = $(if $(filter nautical_cc_eco,$(DRC_CONFIG)),$(BUILD)/eco/flow/6_final.def,\
-	$(if $(filter nautical_cc_lanes4,$(DRC_CONFIG)),$(BUILD)/lanes4/flow/6_final.def,$(FLOW)/6_final.def))
+	$(if $(filter nautical_cc_lanes4,$(DRC_CONFIG)),$(BUILD)/lanes4/flow/6_final.def,\
+	$(if $(filter nautical_cc_1200,$(DRC_CONFIG)),$(BUILD)/1200/flow/6_final.def,$(FLOW)/6_final.def)))
 DRC_DRAWS = $(BUILD)/signoff/drc-$(DRC_CONFIG)
+# Each draw's window list is kept in runs/drc-windows, so that coverage counts
+# the draws of earlier machines too
+DRC_LISTS = runs/drc-windows
 .PHONY: drc-draw
 drc-draw:
 	signoff run signoff/$(DRC_CONFIG).toml --only drc --seed $(DRC_SEED) -j 3 --out $(DRC_DRAWS)-seed$(DRC_SEED)
-	@python3 flow/drc_windows.py $(DRC_DEF) $(DRC_DRAWS)-* > $(BUILD)/signoff/coverage-$(DRC_CONFIG)-last.txt || { cat $(BUILD)/signoff/coverage-$(DRC_CONFIG)-last.txt; exit 1; }
+	@python3 flow/drc_windows.py $(DRC_DEF) $(DRC_DRAWS)-seed$(DRC_SEED) $(wildcard $(DRC_LISTS)/$(DRC_CONFIG)-*.txt) \
+	  > $(BUILD)/signoff/coverage-$(DRC_CONFIG)-last.txt || { cat $(BUILD)/signoff/coverage-$(DRC_CONFIG)-last.txt; exit 1; }
 	@tee -a $(BUILD)/signoff/coverage-$(DRC_CONFIG).txt < $(BUILD)/signoff/coverage-$(DRC_CONFIG)-last.txt
+	@mkdir -p $(DRC_LISTS)
+	@{ echo "# DRC windows (column row) of signoff/$(DRC_CONFIG).toml --seed $(DRC_SEED), written by make drc-draw"; \
+	  cat $(DRC_DRAWS)-seed$(DRC_SEED)/drc/windows.txt; } > $(DRC_LISTS)/$(DRC_CONFIG)-seed$(DRC_SEED).txt
 	rm -f $(DRC_DRAWS)-seed$(DRC_SEED)/drc/window*.gds
+
+DRC_DEFAULT_OUT ?= $(BUILD)/signoff/$(DRC_CONFIG)
+.PHONY: drc-default
+drc-default:
+	@python3 flow/drc_windows.py $(DRC_DEF) $(DRC_DEFAULT_OUT) $(wildcard $(DRC_LISTS)/$(DRC_CONFIG)-*.txt)
+	@mkdir -p $(DRC_LISTS)
+	@{ echo "# DRC windows (column row) of signoff/$(DRC_CONFIG).toml's default draw, written by make drc-default"; \
+	  cat $(DRC_DEFAULT_OUT)/drc/windows.txt; } > $(DRC_LISTS)/$(DRC_CONFIG)-default.txt
 
 include flow/views.mk
 include flow/eco.mk

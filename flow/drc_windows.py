@@ -26,6 +26,17 @@ print(f"drc_windows: die {die_width:.3f} x {die_height:.3f} um, {columns} x {row
 
 seen = {}
 for folder in sys.argv[2:]:
+    # Take a committed list of a draw's windows as it stands
+    if folder.endswith(".txt"):
+        with open(folder) as handle:
+            windows = {tuple(int(value) for value in line.split()) for line in handle
+                       if line.strip() and not line.startswith("#")}
+        if not windows:
+            sys.exit(f"drc_windows: {folder} lists no window")
+        for window in windows:
+            seen.setdefault(window, []).append(os.path.basename(folder))
+        print(f"drc_windows: {folder}: {len(windows)} windows, committed list")
+        continue
     paths = sorted(glob.glob(os.path.join(folder, "drc", "window*.gds")))
     listed = os.path.join(folder, "drc", "windows.txt")
 

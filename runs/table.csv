@@ -34,3 +34,7 @@ lanes4-01 sign-off,2026-12-23,dad2dcf,whole sign-off with --record,0.030,0.000,0
 signoff-06 release derivative,2026-12-23,5364d69,whole sign-off with release bars (clean clone),0.030,0.000,0.002,0,0,19521
 signoff-06 release frozen,2026-12-23,5364d69,whole sign-off with release bars (clean clone),0.033,0.000,0.005,1,0,16493
 signoff-06 release ECO,2026-12-23,5364d69,whole sign-off with release bars (clean clone),0.021,0.000,0.005,,0,16735
+speed-01 run 1 (SLVT price 0.04),2026-12-23,2ef6ec7,detailed placement,0.025,0.000,0.009,,,17481
+speed-01 run 2 (SLVT price 0.1),2026-12-23,2ef6ec7,detailed placement,0.032,0.000,0.009,,,17627
+speed-01 run 3 (SLVT price 0.2),2026-12-23,2ef6ec7,detailed placement,0.035,0.000,0.009,,,17719
+speed-01 run 4 (SLVT price 0.4),2026-12-23,2ef6ec7,detailed placement,0.034,0.000,0.009,,,17816
