@@ -81,14 +81,19 @@ def read_groups(sdc):
 
 
 # Read the figures of one session
-def read_figures(path, side, corner):
+# The second line names the constraints that the session read, which must be the
+# constraint set's own file.
+def read_figures(path, side, corner, constraints):
     lines = read_lines(path)
     if not lines or not re.fullmatch(rf"session {side} {corner} \S+", lines[0]):
         raise Failure(f"{path} does not begin with the {side} session at {corner}")
+    if len(lines) < 2 or not lines[1].startswith("constraints ") \
+            or Path(lines[1].split(" ", 1)[1]).resolve() != Path(constraints).resolve():
+        raise Failure(f"{path} does not name {constraints} as the constraints of its session")
     ports = {}
     figures = {}
     count = None
-    for number, line in enumerate(lines[1:], start=2):
+    for number, line in enumerate(lines[2:], start=3):
         fields = line.split()
         if count is not None:
             raise Failure(f"{path}:{number}: line after the end: {line}")
@@ -134,10 +139,11 @@ def worst(values, kind):
 
 def compare(args):
     groups = read_groups(args.sdc)
-    block_ports, block = read_figures(args.block, "block", args.corner)
-    model_ports, model = read_figures(args.model, "model", args.corner)
+    block_ports, block = read_figures(args.block, "block", args.corner, args.constraints)
+    model_ports, model = read_figures(args.model, "model", args.corner, args.constraints)
     listed = read_listed(args.listed)
     problems = []
+    missing = {}
 
     if block_ports != model_ports:
         only = sorted(set(block_ports.items()) ^ set(model_ports.items()))
@@ -162,7 +168,7 @@ def compare(args):
                               {"block": [], "model": [], "difference": 0.0, "port": "", "ports": set(), "beyond": set()})
         if key not in block or key not in model:
             side = "block" if key in block else "model"
-            problems.append(f"{port} {kind} {edge} {reference}: only the {side} has this figure")
+            missing.setdefault((group, kind, reference, side), []).append(port)
             continue
         block_value, model_value = block[key][0], model[key][0]
         row["ports"].add(port)
@@ -199,14 +205,42 @@ def compare(args):
     for line in lines:
         print(f"compare-models: {line}")
 
+    # Take out the figures of ports that the models leave out on purpose, each
+    # pattern of which must still match a figure
+    unmodelled = 0
+    for pattern in args.unmodelled:
+        matched = 0
+        for key in list(missing):
+            if key[3] != "block":
+                continue
+            kept = [port for port in missing[key] if not sdc_pattern(pattern).match(port)]
+            matched += len(missing[key]) - len(kept)
+            if kept:
+                missing[key] = kept
+            else:
+                del missing[key]
+        if not matched:
+            problems.append(f"no figure of the block alone matches the unmodelled ports {pattern}")
+        unmodelled += matched
+        print(f"compare-models: listed: {matched} block figures at {pattern}, which the models leave out")
+
+    # Figures that one side lacks, one line for each group, figure, reference and side,
+    # after the differences, so that they do not push a difference out of the list
     shown = problems[:40]
     for problem in shown:
         print(f"compare-models: FAIL {problem}")
     if len(problems) > len(shown):
         print(f"compare-models: FAIL and {len(problems) - len(shown)} more")
+    absent = 0
+    for (group, kind, reference, side), ports in sorted(missing.items()):
+        names = sorted(set(ports), key=lambda port: [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", port)])
+        print(f"compare-models: FAIL {group} {kind} {reference}: only the {side} has {len(ports)} figures, "
+              f"at {len(names)} ports: {' '.join(names[:12])}{' ...' if len(names) > 12 else ''}")
+        absent += len(ports)
+    failures = len(problems) + absent
     print(f"compare-models: {args.database} {args.corner} {args.set}, {len(block)} block and {len(model)} model figures, "
-          f"{len(problems)} failures, table in {args.table}")
-    return 1 if problems else 0
+          f"{failures} failures ({absent} figures on one side only), table in {args.table}")
+    return 1 if failures else 0
 
 
 # Write the worst figures of one constraint set as a reStructuredText table
@@ -266,7 +300,10 @@ def main():
     top.add_argument("--out", required=True)
     top.add_argument("--cell", default="nautical_cc", help="module name of the block in the netlist and the model")
     table = commands.add_parser("compare", help="compare the figures of both sessions")
-    table.add_argument("--sdc", required=True)
+    table.add_argument("--sdc", required=True, help="SDC of the mode, whose port groups the table follows")
+    table.add_argument("--constraints", required=True, help="SDC that both sessions read")
+    table.add_argument("--unmodelled", nargs="*", default=[],
+                       help="port patterns whose block figures the models leave out")
     table.add_argument("--block", required=True)
     table.add_argument("--model", required=True)
     table.add_argument("--database", required=True)

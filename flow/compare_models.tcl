@@ -11,10 +11,13 @@ set cell $::env(COMPARE_CELL)
 
 # Pick the files of the session
 # The block session loads its corner's cell libraries alone, like the session that
-# wrote the model, so that both sides see the same delays.
+# wrote the model, so that both sides see the same delays. The typical libraries
+# are the slow ones with _SS_ changed to _TT_, the choice flow/7_views.tcl makes
+# for the TT model; the register files keep their one typical view.
 set cell_libs(ss) [lrange $slow_libs 0 end-[llength $macro_libs]]
+set cell_libs(tt) [lmap lib $cell_libs(ss) { string map {_SS_ _TT_} $lib }]
 set cell_libs(ff) [lrange $fast_libs 0 end-[llength $macro_libs]]
-if {![info exists cell_libs($corner)]} { error "COMPARE_CORNER is ss or ff, not '$corner'" }
+if {![info exists cell_libs($corner)]} { error "COMPARE_CORNER is ss, tt or ff, not '$corner'" }
 switch $side {
     block {
         set inputs [concat $cell_libs($corner) $macro_libs [list $database/6_final.odb $views/${cell}_$corner.spef]]
@@ -52,7 +55,7 @@ if {$side eq "model"} {
     set source $views/${cell}_$corner.lib
 }
 
-# Read the functional constraints
+# Read the constraints of the mode, functional or scan shift
 read_sdc $sdc
 set_propagated_clock [all_clocks]
 puts [format "Models: %s %s, setup WNS %.1f ps, hold WNS %.1f ps" $side $corner \
@@ -100,6 +103,7 @@ proc end_figure {end port direction kind} {
 # each edge is timed alone, and an error in one table is not hidden by the other.
 set handle [open $figures.part w]
 puts $handle "session $side $corner $source"
+puts $handle "constraints $sdc"
 set count 0
 foreach direction {input output} {
     if {$direction eq "input"} {

@@ -8,7 +8,10 @@ COMPARE_OUT ?= $(BUILD)/models-compare/$(COMPARE_NAME)
 COMPARE_ECO_FLOW ?= $(BUILD)/eco/flow
 COMPARE_ECO_VIEWS ?= $(BUILD)/views-eco
 COMPARE_ECO_OUT ?= $(BUILD)/models-compare/eco
-COMPARE_CORNERS := ss ff
+# Both modes are compared at every corner of the views, SS, TT and FF: the
+# views have one model a corner, which the chip reads in both modes.
+COMPARE_MODES := func shift
+COMPARE_CORNERS := ss tt ff
 COMPARE_SLEW := 40
 
 # Differences beyond 1 ps that the models keep, as GROUP:FIGURE:REFERENCE:BOUND_PS
@@ -26,14 +29,32 @@ COMPARE_SLEW := 40
 # tile_addr[0] to tile_addr[5], whose pins lie farthest from their input
 # buffers; in the full set the two add to 4.4 ps there. The figures are in the
 # run record *lanes4-01: the four-lane derivative*.
+# In the derivative the first flop of chain 4, u_ingest.raw_wdata[48]
+# (SDFHx1_ASAP7_75t_L), takes tile_data[48] on D and scan_in[4] on SI. The cell's
+# checks on D depend on SE and SI. The models are written in the functional mode,
+# whose case analysis holds scan_in, and so this SI, at 0, which selects the
+# check under !SE * !SI: at SS a setup of 14.2 ps and a hold of -9.9 ps. With
+# scan_en at 1 the block takes 18.6 and -8.1 ps, as a functional session does
+# without the case analysis on scan_in, so in shift mode the model reads that
+# port's setup up to 4.4 ps low and its hold 1.8 ps low (1.8 and 0.0 ps at FF,
+# 0.5 and 0.0 ps at TT), and in the full set the clock driver's miss adds to
+# 6.5 ps. Shift selects SI, so no shifted bit passes that check. The figures
+# came from the first lanes4-compare-models with the shift mode, on the views of
+# the release 2.1 derivative.
 ifeq ($(COMPARE_NAME),lanes4)
 MODEL_DRIVER_PS := 3.5
 MODEL_ADDRESS_SLEW_PS := 4.5
 MODEL_ADDRESS_FULL := tile_addr[*]:setup:clk:5 tile_addr[*]:hold:clk:5
+MODEL_CHAIN_HEAD_PS := 5
+MODEL_CHAIN_HEAD_FULL_PS := 7
+MODEL_CHAIN_HEAD := tile_data[48]:setup:clk:$(MODEL_CHAIN_HEAD_PS) tile_data[48]:hold:clk:$(MODEL_CHAIN_HEAD_PS)
+MODEL_CHAIN_HEAD_FULL := tile_data[48]:setup:clk:$(MODEL_CHAIN_HEAD_FULL_PS)
 else
 MODEL_DRIVER_PS := 3
 MODEL_ADDRESS_SLEW_PS := 3
 MODEL_ADDRESS_FULL :=
+MODEL_CHAIN_HEAD :=
+MODEL_CHAIN_HEAD_FULL :=
 endif
 MODEL_RESETS := reset_inputs:setup:max_delay/clk:230 reset_inputs:setup:max_delay/cfg_clk:90
 MODEL_CLOCK_DRIVER := $(foreach item,tile_inputs:setup tile_inputs:hold tile_ready:co_max tile_ready:co_min \
@@ -41,6 +62,30 @@ MODEL_CLOCK_DRIVER := $(foreach item,tile_inputs:setup tile_inputs:hold tile_rea
 MODEL_LISTED_full = $(MODEL_RESETS) $(MODEL_ADDRESS_FULL) $(MODEL_CLOCK_DRIVER)
 MODEL_LISTED_bare = $(MODEL_RESETS)
 MODEL_LISTED_slew = $(MODEL_RESETS) tile_addr[*]:setup:clk:$(MODEL_ADDRESS_SLEW_PS)
+
+# The TT corner keeps the lists and bounds above. Its differences have the same
+# causes, and in each of the four databases every one of them lay within those
+# of SS and FF when TT was first compared, with the shift mode.
+# The shift constraints group the tile and line ports with chains 0 to 7 under
+# clk_inputs and clk_outputs, so the shift lists name the clock driver's ports by
+# pattern, every figure on clk of a tile_* or line_* port, where the functional
+# lists name their groups. The reset group and its bound are the functional
+# mode's, and so are the reset entries. Every other figure of a functional port
+# was within 0.002 ps of the functional mode's in both sessions, but for the
+# derivative's chain head above, which comes before the clock driver so that
+# its own bound applies.
+# The models are written from the functional constraints, which hold scan_en
+# and scan_in at 0, so they have no arc at scan_in and no timing group at
+# scan_out, and the block's 72 figures of the scan ports (setup and hold at
+# scan_in[8:0], both clock-to-outputs at scan_out[8:0], each edge) have no
+# partner. The shift sets list those ports as left out of the models, so that
+# every other figure is still compared; a pattern that no longer matches fails.
+# Scan timing at the chip comes from the shift SDC view with the netlist.
+MODEL_CLOCK_DRIVER_SHIFT := $(foreach port,tile_* line_*,$(foreach kind,setup hold co_max co_min,$(port):$(kind):clk:$(MODEL_DRIVER_PS)))
+MODEL_LISTED_shift_full = $(MODEL_RESETS) $(MODEL_ADDRESS_FULL) $(MODEL_CHAIN_HEAD_FULL) $(MODEL_CLOCK_DRIVER_SHIFT)
+MODEL_LISTED_shift_bare = $(MODEL_RESETS) $(MODEL_CHAIN_HEAD)
+MODEL_LISTED_shift_slew = $(MODEL_RESETS) $(MODEL_CHAIN_HEAD) tile_addr[*]:setup:clk:$(MODEL_ADDRESS_SLEW_PS)
+MODEL_UNMODELLED_shift := scan_in[*] scan_out[*]
 
 .PHONY: compare-models compare-models-eco
 # Each block session reads the whole routed design, so they run one at a time.
@@ -58,15 +103,18 @@ define compare_session
 	echo "compare-models: $(1) $(3) $(2) took $$(( $$(date +%s) - start )) s"
 endef
 
-# Compare the models of one database at every corner
-# The full set is the committed functional SDC, driving cells included. The bare
-# set leaves out set_driving_cell, as the session that writes the models does, and
-# the slew set gives every input of the bare set one transition, so that both
-# sessions read the model's tables away from their first point.
+# Compare the models of one database at every corner, in both modes
+# In each mode the full set is the committed SDC of the mode, driving cells
+# included. The bare set leaves out set_driving_cell, as the session that writes
+# the models does, and the slew set gives every input of the bare set one
+# transition, so that both sessions read the model's tables away from their first
+# point. The functional sets are full, bare and slew, the shift sets shift_full,
+# shift_bare and shift_slew, and each set's port groups are those of its mode's SDC.
 # $(1) name, $(2) database, $(3) views, $(4) work folder
 define compare_models
 	@for file in $(addprefix $(2)/6_final,.odb) $(addprefix $(3)/$(VIEW_CELL),.v .lef) \
-	    $(foreach corner,$(COMPARE_CORNERS),$(3)/$(VIEW_CELL)_$(corner).lib $(3)/$(VIEW_CELL)_$(corner).spef) $(SDC_FUNC); do \
+	    $(foreach corner,$(COMPARE_CORNERS),$(3)/$(VIEW_CELL)_$(corner).lib $(3)/$(VIEW_CELL)_$(corner).spef) \
+	    $(SDC_FUNC) $(SDC_SHIFT); do \
 	  test -s $$file || { echo "compare-models: $$file is missing"; exit 1; }; \
 	done
 	@mkdir -p $(4)/logs && rm -f $(4)/*.txt $(4)/*.sdc $(4)/top.v $(4)/logs/*.log
@@ -75,24 +123,40 @@ define compare_models
 	@grep -v '^set_driving_cell' $(SDC_FUNC) > $(4)/bare.sdc
 	@if cmp -s $(SDC_FUNC) $(4)/bare.sdc; then echo "compare-models: $(SDC_FUNC) has no set_driving_cell to leave out"; exit 1; fi
 	@{ cat $(4)/bare.sdc; echo "set_input_transition $(COMPARE_SLEW) [all_inputs]"; } > $(4)/slew.sdc
-	@set -f; status=0; \
-	for corner in $(COMPARE_CORNERS); do \
-	  for set in full bare slew; do \
-	    case $$set in \
-	      full) sdc=$(abspath $(SDC_FUNC)); listed="$(MODEL_LISTED_full)";; \
-	      bare) sdc=$(abspath $(4))/bare.sdc; listed="$(MODEL_LISTED_bare)";; \
-	      slew) sdc=$(abspath $(4))/slew.sdc; listed="$(MODEL_LISTED_slew)";; \
-	    esac; \
-	    $(call compare_session,block,$${corner},$${set},$(2),$(3),$(4)); \
-	    $(call compare_session,model,$${corner},$${set},$(2),$(3),$(4)); \
-	    python3 flow/compare_models.py compare --sdc $(SDC_FUNC) --database $(1) --corner $$corner --set $$set \
-	      --block $(4)/block_$${set}_$$corner.txt --model $(4)/model_$${set}_$$corner.txt \
-	      --table $(4)/table_$${set}_$$corner.txt --listed $$listed || status=1; \
+	@grep -v '^set_driving_cell' $(SDC_SHIFT) > $(4)/shift_bare.sdc
+	@if cmp -s $(SDC_SHIFT) $(4)/shift_bare.sdc; then echo "compare-models: $(SDC_SHIFT) has no set_driving_cell to leave out"; exit 1; fi
+	@{ cat $(4)/shift_bare.sdc; echo "set_input_transition $(COMPARE_SLEW) [all_inputs]"; } > $(4)/shift_slew.sdc
+	@set -f; status=0; failed=; \
+	for mode in $(COMPARE_MODES); do \
+	  case $$mode in \
+	    func) groups=$(SDC_FUNC); sets="full bare slew";; \
+	    shift) groups=$(SDC_SHIFT); sets="shift_full shift_bare shift_slew";; \
+	    *) echo "compare-models: no mode $$mode"; exit 1;; \
+	  esac; \
+	  for corner in $(COMPARE_CORNERS); do \
+	    for set in $$sets; do \
+	      case $$set in \
+	        full) sdc=$(abspath $(SDC_FUNC)); listed="$(MODEL_LISTED_full)"; unmodelled=;; \
+	        bare) sdc=$(abspath $(4))/bare.sdc; listed="$(MODEL_LISTED_bare)"; unmodelled=;; \
+	        slew) sdc=$(abspath $(4))/slew.sdc; listed="$(MODEL_LISTED_slew)"; unmodelled=;; \
+	        shift_full) sdc=$(abspath $(SDC_SHIFT)); listed="$(MODEL_LISTED_shift_full)"; unmodelled="$(MODEL_UNMODELLED_shift)";; \
+	        shift_bare) sdc=$(abspath $(4))/shift_bare.sdc; listed="$(MODEL_LISTED_shift_bare)"; unmodelled="$(MODEL_UNMODELLED_shift)";; \
+	        shift_slew) sdc=$(abspath $(4))/shift_slew.sdc; listed="$(MODEL_LISTED_shift_slew)"; unmodelled="$(MODEL_UNMODELLED_shift)";; \
+	        *) echo "compare-models: no constraint set $$set"; exit 1;; \
+	      esac; \
+	      $(call compare_session,block,$${corner},$${set},$(2),$(3),$(4)); \
+	      $(call compare_session,model,$${corner},$${set},$(2),$(3),$(4)); \
+	      python3 flow/compare_models.py compare --sdc $$groups --constraints $$sdc --database $(1) --corner $$corner --set $$set \
+	        --block $(4)/block_$${set}_$$corner.txt --model $(4)/model_$${set}_$$corner.txt \
+	        --table $(4)/table_$${set}_$$corner.txt --listed $$listed --unmodelled $$unmodelled \
+	        && echo "compare-models: $(1) $$mode $$set $$corner passed" \
+	        || { status=1; failed="$$failed $$set/$$corner"; echo "compare-models: $(1) $$mode $$set $$corner FAILED"; }; \
+	    done; \
 	  done; \
 	done; \
 	set +f; cat $(4)/table_*.txt | grep -v '^#' | sort > $(4)/table.txt; \
 	echo "compare-models: $(1) table in $(4)/table.txt"; \
-	if [ $$status -ne 0 ]; then echo "compare-models: $(1) FAILED"; else echo "compare-models: $(1) passed"; fi; \
+	if [ $$status -ne 0 ]; then echo "compare-models: $(1) FAILED in$$failed"; else echo "compare-models: $(1) passed"; fi; \
 	exit $$status
 endef
 
