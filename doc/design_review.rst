@@ -436,3 +436,86 @@ are its findings. The derivative's build and sign-off are in the run record
        122,000.
      - Sign-off's power check and the ``cell_power_mw`` goal on the workload
        (*lanes4-01*).
+
+Release 2.2
+===========
+
+The 1,200 MHz speed grade of release 2.2 was reviewed the same way, in one
+reading of the statement of work and the whole plan, hunting faults of the
+grade in operation, at resets and mode changes, and against the budgets. Rows
+S1 to S4 are its findings. The grade's first placement is in the run record
+*speed-01*, its layout and sign-off in *grade-01*, and the release runs of
+all four databases in *signoff-07*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - S1
+     - The plan gave the internal port budgets (443, 303 and 353 ps) less the
+       clock's arrival at the register. At about 290 ps of insertion that
+       leaves 13 ps from ``line_ready`` to its registers and 3 ps from a line
+       output register at the 350 ps cap, so a correct design would be judged
+       failing, or its port registers pushed to the pins for nothing.
+     - serious
+     - The budgets count from the mean clock arrival at the registers, as
+       sign-off and the released constraints count them, and only a
+       register's difference from the mean counts.
+     - Sign-off's port budgets in the functional mode at SS on the routed,
+       extracted grade passed, with the worst path of the design from
+       ``line_ready`` to ``u_outq.in_flight[1]`` at +11.7 ps. The port
+       registers lie within 10.6 ps of the mean arrival (sign-off's
+       ``port_skew_ns``). ``make 1200-risk-report RISK_STAGE=6_final`` times
+       ``line_ready`` to the line output registers at +14.8 ps (*grade-01*).
+   * - S2
+     - A gate of "within about 5% of 833 ps" lets the tree be built at
+       -41 ps placed. The derivative lost 18 ps from placement to the routed
+       database, so such a placement routes near -59 ps, and the inferred
+       gates' enable loss is not seen at placement.
+     - serious
+     - The tree is built only at +20 ps placed setup or better with no
+       negative endpoint, with every inferred enable timed at placement
+       less the 55 ps subtree estimate.
+     - The grade placed at +35 ps with no negative endpoint and its worst
+       inferred enable at +99.2 ps less the estimate, before the tree
+       (*speed-01*). Routed setup at SS is +11.7 ps in sign-off, and the worst
+       enable +21.7 ps on the routed tree (*grade-01*).
+   * - S3
+     - The plan put the enable loss at about 180 ps and forbade leaving a
+       group on its mux, while 2.0's synthesis margin is a 55 to 143 ps
+       estimate and 2.0 allowed the mux. The line output registers load on
+       ``line_ready`` through ``take``, and behind a gate that path keeps
+       about 218 ps, not 303 ps.
+     - serious
+     - One figure, 2.0's estimate of 55 ps for up to 35 registers, is the
+       synthesis margin. The built tree is read gate by gate, a group may
+       stay on its mux with its reason and count, and the line output
+       registers stay on their load mux unless a gate beside the east pins
+       meets the path.
+     - Synthesis inferred 569 gates for 12,822 bits and left 222 bits in small
+       sets on their muxes, none for a late enable. ``make 1200-enable-report``
+       lists every gate at placement, on the built tree and on the routed
+       database, and ``make 1200-gate-subtree`` each gate's lead (49.0 to
+       82.6 ps). The line output registers' six gates sit beside the east
+       pins and meet the path by +21.7 ps, so those registers stay behind
+       them (*grade-01*).
+   * - S4
+     - The plan counted a decode moved to the flop that feeds it among the
+       changes that keep every register. Decoding ``age == K`` one cycle
+       early makes a register that holds ``age_next == K``, which the
+       weights RTL does not have, so a register-matching proof fails.
+     - minor
+     - Such changes are held by the bench, with each reset alone in
+       mid-traffic and an access in the first cycle after each reset, and
+       only changes that keep every register and its next-state function
+       are proved.
+     - The grade's timing patch is empty, so no register was moved or added,
+       and ``make check-1200-source`` holds the grade's RTL to the weights
+       RTL exactly. The routed netlist is proved equal to that RTL, and the
+       twelve bench runs, the reset runs among them, pass on the grade's RTL
+       and netlists (*grade-01*).

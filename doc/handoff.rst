@@ -1088,6 +1088,330 @@ other group agrees within 0.9 ps, and at a 40 ps transition within 0.4 ps.
 The register port agrees within 0.6 ps in the full set.
 
 
+1,200 MHz speed grade
+=====================
+
+The speed grade is the function of the 2.0 ECO database, synthesized from the
+weights RTL at ``LANES`` = 3 for an 833 ps ``clk`` and laid out anew, so it
+has the 15 register files of the 2.0 block. Its whole sign-off run is
+recorded in the run record *grade-01: the 1,200 MHz grade*.
+
+Views of the grade
+------------------
+
+Every ``make 1200-TARGET`` runs ``TARGET`` of the same flow in
+``build/1200`` with the grade's constraints
+(``constraints/nautical_cc_1200.func.sdc`` and ``.shift.sdc``) and
+``VIEW_CELL=nautical_cc_1200``. You build and check the views as for the
+derivative: ``make 1200-gds``, ``make 1200-views THREADS=4``, ``make
+1200-check-views``, and ``make 1200-update-views`` to copy a changed abstract
+or model to ``views/1200``. Sign-off's ``rebuilt`` check holds the committed
+files to the ones just written. The cell name is set in each file as
+described under Four-lane derivative, with ``nautical_cc_1200`` in place of
+``nautical_cc_lanes4``. ``make 1200-check-views`` failed on a LEF that kept
+the old name. Hand off the GDS from ``build/1200/views``, never
+``build/1200/flow/6_final.gds``.
+
+Abstract and pins
+-----------------
+
+The die of the grade's routed database runs from (0, 0) to
+(236.790, 159.570) um. The abstract has ``SIZE 236.790 BY 159.570``, ``ORIGIN
+0.000 0.000`` and ``FOREIGN nautical_cc_1200 0.000 0.000``. Layers,
+obstructions and the pin order are those of the 2.0 block.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 7 7 46 16 16
+
+   * - edge
+     - layer
+     - pins
+     - order
+     - pin centres (um)
+     - pitch (um)
+   * - west
+     - M4
+     - 165
+     - south to north: ``tile_valid``, ``tile_ready``, ``tile_last``,
+       ``tile_addr[0]`` to ``[33]``, ``tile_data[0]`` to ``[127]``
+     - 40.284 to 119.292
+     - 0.480 or 0.528 (0.482 mean)
+   * - east
+     - M4
+     - 165
+     - south to north: ``line_valid``, ``line_ready``, ``line_last``,
+       ``line_addr[0]`` to ``[33]``, ``line_data[0]`` to ``[127]``
+     - 34.716 to 124.860
+     - 0.528 or 0.576 (0.550 mean)
+   * - south
+     - M5
+     - 97
+     - west to east: ``cfg_rdata[31]`` to ``[0]``, ``cfg_wdata[31]`` to
+       ``[0]``, ``cfg_addr[5]`` to ``[0]``, ``cfg_write``, ``cfg_ack``,
+       ``cfg_req``, ``cfg_rst_n``, ``cfg_clk``, ``clk``, ``rst_n``,
+       ``scan_en``, ``scan_mode``, ``scan_in[0]`` to ``[8]``,
+       ``scan_out[0]`` to ``[8]``
+     - 86.892 to 122.796, ``clk`` at 118.380
+     - 0.192, 0.576 on each side of ``clk``, and a 16.896 um gap between
+       ``cfg_rdata[28]`` and ``cfg_rdata[27]``
+
+The grade is not a drop-in replacement for the 2.0 block. Its outline is
+3.510 um wider and 2.430 um taller than 233.280 x 157.140 um, and the west and
+east pitch follows the taller edges. A chip must place and route to the
+grade's abstract as to a new block, as *Nautical-CC integration notes*,
+section 1,200 MHz speed grade, describes.
+
+Clock insertion, 1,200 MHz grade
+--------------------------------
+
+All figures below come from ``make 1200-clock-report`` on the grade's routed
+database with its extracted parasitics. Insertion, skew and their limits are
+defined as under Clock insertion, frozen database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - register file
+     - master
+     - ``rclk`` SS (ps)
+     - ``wclk`` SS (ps)
+     - ``rclk`` FF (ps)
+     - ``wclk`` FF (ps)
+   * - ``g_lmem[0].u_lmem.g_macro.u_macro``
+     - 64x64
+     - 255.7
+     - 255.0
+     - 166.3
+     - 165.7
+   * - ``g_lmem[1].u_lmem.g_macro.u_macro``
+     - 64x64
+     - 273.0
+     - 272.9
+     - 179.9
+     - 179.8
+   * - ``g_trial[0].u_trial.g_macro.u_macro``
+     - 64x64
+     - 254.5
+     - 255.0
+     - 165.0
+     - 165.3
+   * - ``g_trial[1].u_trial.g_macro.u_macro``
+     - 64x64
+     - 255.2
+     - 255.3
+     - 165.8
+     - 165.9
+   * - ``g_trial[2].u_trial.g_macro.u_macro``
+     - 64x64
+     - 273.7
+     - 274.0
+     - 177.1
+     - 177.3
+   * - ``u_queue0.g_macro.u_macro``
+     - 64x64
+     - 264.8
+     - 261.1
+     - 174.7
+     - 171.7
+   * - ``u_queue1.g_macro.u_macro``
+     - 64x64
+     - 264.4
+     - 264.1
+     - 174.5
+     - 173.7
+   * - ``u_queue2.g_macro.u_macro``
+     - 64x64
+     - 272.4
+     - 272.6
+     - 175.8
+     - 175.9
+   * - ``u_queue3.g_macro.u_macro``
+     - 64x64
+     - 272.1
+     - 272.3
+     - 175.6
+     - 175.8
+   * - ``u_r1.g_macro.u_macro``
+     - 64x64
+     - 271.2
+     - 270.1
+     - 176.3
+     - 175.7
+   * - ``u_r2.g_macro.u_macro``
+     - 64x64
+     - 273.6
+     - 273.4
+     - 180.3
+     - 180.1
+   * - ``u_raw0.g_macro.u_macro``
+     - 128x64
+     - 269.3
+     - 269.5
+     - 175.1
+     - 175.2
+   * - ``u_raw1.g_macro.u_macro``
+     - 128x64
+     - 268.5
+     - 268.9
+     - 174.3
+     - 174.7
+   * - ``u_raw2.g_macro.u_macro``
+     - 128x64
+     - 274.3
+     - 275.0
+     - 181.0
+     - 181.7
+   * - ``u_raw3.g_macro.u_macro``
+     - 128x64
+     - 273.4
+     - 274.6
+     - 180.2
+     - 181.2
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - clock pins
+     - mean arrival (ps)
+     - insertion max (ps)
+     - skew (ps)
+   * - ``clk``
+     - SS
+     - 20,458
+     - 237.5 to 262.7
+     - 284.3
+     - 25.3
+   * - ``clk``
+     - FF
+     - 20,458
+     - 150.7 to 170.1
+     - 181.7
+     - 19.4
+   * - ``cfg_clk``
+     - SS
+     - 74
+     - 83.2 to 85.3
+     - 92.6
+     - 2.1
+   * - ``cfg_clk``
+     - FF
+     - 74
+     - 51.0 to 55.6
+     - 59.6
+     - 4.7
+
+Against the mean arrival at the registers, the register file pins arrive from
+11.9 ps early to 7.2 ps late at SS, and from 5.1 ps early to 10.7 ps late at
+FF. Taken over all 20,458 clock pins of ``clk``, the 30 register file pins
+included, the report passes both limits.
+
+Timing models of the grade
+--------------------------
+
+``make 1200-compare-models`` compares the grade's models with its routed
+block as described under Timing models against the block, and writes its
+table to ``build/1200/models-compare/1200/table.txt``. It compares the SS, TT
+and FF models, in the functional mode and in scan shift, each with the full,
+bare and slew constraint sets, and it passed in all eighteen. The table gives
+the worst figure over each group's ports in the functional full set, the
+block's first and then the model's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - figure
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+   * - tile inputs
+     - hold
+     - 183.4 / 185.1
+     - 143.5 / 145.2
+     - 123.6 / 125.5
+   * - tile inputs
+     - setup
+     - 131.8 / 130.6
+     - 73.2 / 71.9
+     - 41.8 / 40.2
+   * - ``tile_ready``
+     - clock to output, max
+     - 518.8 / 520.8
+     - 389.2 / 391.3
+     - 319.8 / 322.0
+   * - ``tile_ready``
+     - clock to output, min
+     - 381.7 / 382.9
+     - 283.2 / 284.6
+     - 228.2 / 229.7
+   * - line outputs
+     - clock to output, max
+     - 478.5 / 480.6
+     - 361.2 / 363.3
+     - 296.6 / 298.7
+   * - line outputs
+     - clock to output, min
+     - 336.3 / 337.4
+     - 251.4 / 252.7
+     - 204.5 / 205.8
+   * - ``line_ready``
+     - hold
+     - 144.8 / 146.5
+     - 118.6 / 120.3
+     - 106.3 / 108.2
+   * - ``line_ready``
+     - setup
+     - 21.0 / 19.8
+     - -2.1 / -3.5
+     - -14.3 / -15.8
+   * - register inputs
+     - hold
+     - 18.9 / 19.2
+     - 18.7 / 19.0
+     - 21.4 / 21.7
+   * - register inputs
+     - setup
+     - 38.1 / 37.8
+     - 19.4 / 19.2
+     - 11.1 / 10.9
+   * - register outputs
+     - clock to output, max
+     - 380.0 / 380.5
+     - 272.6 / 273.1
+     - 210.7 / 211.1
+   * - register outputs
+     - clock to output, min
+     - 190.4 / 190.7
+     - 138.5 / 138.7
+     - 108.1 / 108.2
+   * - resets
+     - setup, ``cfg_clk`` flops
+     - 36.3 / -37.3
+     - 24.3 / -33.1
+     - 19.1 / -29.9
+   * - resets
+     - setup, ``clk`` flops
+     - 31.4 / -192.3
+     - 22.1 / -152.2
+     - 16.0 / -132.0
+
+Every difference beyond 1 ps lies within release 2.0's listed bounds: the
+reset inputs' checks (down to -224.3 ps on ``clk`` flops against 230 ps, and
+-73.6 ps on ``cfg_clk`` flops against 90 ps), the driving cell of ``clk`` (up
+to 2.6 ps against 3 ps) and the slew tables at ``tile_addr`` (up to 2.8 ps at
+a 40 ps transition against 3 ps). The TT figures lie between those of SS and
+FF. In scan shift every figure of a functional port equals its functional
+figure within 0.002 ps. The models are written from the functional
+constraints, which hold ``scan_en`` and ``scan_in`` at 0, so they have no arc
+at ``scan_in`` and no timing group at ``scan_out``. The 72 figures of the scan
+ports in each shift set are therefore listed as left out of the models, and
+the comparison fails if that list no longer matches. Time scan shift at the
+chip from the shift SDC view with the netlist and SPEF, not from the models.
+
+
 Open points
 ===========
 

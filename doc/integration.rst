@@ -8,8 +8,9 @@ on the east edge, and the register port, the scan ports, both clocks and both
 resets are on the south edge. The port behaviour is specified in *Nautical-CC
 interface*, and the block's own floorplan in *Nautical-CC plan*, section
 Floorplan. This document gives what the chip must provide and what it
-receives. It covers the release 2.0 block and, in Four-lane derivative, what
-differs for the chip in the four-lane block built from the same RTL.
+receives. It covers the release 2.0 block and, in Four-lane derivative and
+1,200 MHz speed grade, what differs for the chip in the two blocks built from
+the same RTL.
 
 Release 2.0 is not a drop-in replacement for release 1.0.1 in a chip layout.
 Its clock gates removed about a thousand square microns of cells, so the die
@@ -303,3 +304,36 @@ models are committed in ``views/lanes4``. ``make signoff-lanes4`` signs the
 derivative off and runs its own checks. Its two SDC files set
 ``current_design nautical_cc_lanes4``, the module name of its hand-off
 netlist.
+
+
+1,200 MHz speed grade
+=====================
+
+The speed grade is the 2.0 ECO block's function hardened for a 1.2 GHz
+``clk``, for a chip whose system cache writes to LPDDR5X-9600. For the chip
+it is a cell of its own, ``nautical_cc_1200``, and every hand-off view
+carries that name.
+
+It is not a drop-in replacement for the 2.0 block. Its die is 236.790 x
+159.570 um from the origin, against 233.280 x 157.140 um. The pins keep their
+edges and their order, and those on the west and east edges stand slightly
+farther apart. Place and route the chip to the grade's abstract as to a new
+block. The pin places are given in *Nautical-CC hand-off*, section 1,200 MHz
+speed grade.
+
+``clk`` runs at 833 ps. The port budgets outside the block stay in absolute
+picoseconds (tile input 360 ps, ``tile_ready`` 400 ps, line output 450 ps,
+``line_ready`` 500 ps, register port 4 ns), each counted from the mean clock
+arrival at the block's registers, so the L2 and the slice must balance their
+registers to that mean as for the 2.0 block. ``cfg_clk``, scan shift, the
+resets, the supply pins and the 9 scan chains are as for the 2.0 block, and
+the insertion bound is still 350 ps. The register map, the reset values and
+the latency (133 cycles) are those of the 2.0 ECO database, so ``ID`` reads
+0x0000_0103 and ``WEIGHTS`` sits at address 5. A driver cannot tell the grade
+from the 2.0 ECO block by its registers, only by the chip's own records.
+
+The views are built by ``make 1200-views`` into ``build/1200/views`` and
+checked by ``make 1200-check-views``, and the abstract and the three timing
+models are committed in ``views/1200``. ``make signoff-1200`` signs the grade
+off and runs its own checks. Its two SDC files set ``current_design
+nautical_cc_1200``.

@@ -238,7 +238,9 @@ on any beat, and nothing is lost or repeated.
 
 The latency bound and the sustained rate of one tile every 16 cycles are
 given in *Nautical-CC plan*, section Pipeline. The testbench's sustained
-workload run measures both.
+workload run measures both. The 1,200 MHz grade ``nautical_cc_1200`` has the
+same pipeline, so its latency is the same 133 cycles (about 111 ns at
+833 ps) and its interval 16 cycles.
 
 
 Registers
@@ -311,7 +313,8 @@ The lane count is read from ``ID``. Release 2.0 has three lanes, so its
 ``ID`` reads 0x0000_0103 and its ``CONTROL`` resets to 0x0000_0007. The
 four-lane derivative ``nautical_cc_lanes4`` reads 0x0000_0104 and resets
 ``CONTROL`` to 0x0000_000F, and its address 5 holds ``WEIGHTS`` as in
-`Error weights ECO`_.
+`Error weights ECO`_. The 1,200 MHz grade ``nautical_cc_1200`` reads and
+resets as the 2.0 ECO database, with ``WEIGHTS`` at address 5.
 
 
 Register port

@@ -1080,3 +1080,203 @@ which is release 2.0's 48.0 mW at 102,500 cells scaled to 122,000 cells.
 The 23,693 scan flops stand on 9 chains, chains 0 to 7 on clk with 2,953 or
 2,954 flops each and chain 8 on cfg_clk with 68, and the shift test runs
 through every chain with the resets held and released.
+
+
+1,200 MHz speed grade
+=====================
+
+Release 2.2 hardens the shipping function, the three-lane block with the
+error weights, for a 1.2 GHz clock as a fourth database, ``nautical_cc_1200``.
+Its function, registers, ports and latency are those of the 2.0 ECO database.
+Its outline, timing models and sign-off are its own. Releases 2.0 and 2.1
+stay as they are.
+
+Clock and bandwidth
+-------------------
+
+Eight instances each write one 64-byte line every 16 cycles. At 1.1 GHz that
+is 35.2 GB/s, half of an LPDDR5X-8800 x64 channel. Half of an LPDDR5X-9600
+x64 channel is 38.4 GB/s, which needs::
+
+   f = 38.4 GB/s / (8 x 64 B / 16 cycles) = 1.2 GHz, a period of 833.3 ps
+
+``clk`` is therefore 833 ps, rounded down, with 30 ps of setup and 10 ps of
+hold uncertainty, 5% OCV and 10% on the register files' typical-only view.
+``cfg_clk`` and scan shift stay at 100 MHz. The crossings' and resets'
+``set_max_delay`` is 800 ps, under one period. The grade's constraints are
+``constraints/nautical_cc_1200.func.sdc`` and ``.shift.sdc``, which differ
+from the released ones only in the period and that bound.
+
+Source
+------
+
+The grade's RTL is ``rtl/`` (ce10e80) with the weights patch at ``LANES`` = 3
+and the grade's timing patch ``speed/nautical_cc_1200.patch``, copied by make
+into ``build/1200/rtl``. The testbench is ``tb/`` with the weights testbench
+patch. ``make check-1200-source`` holds the copy to exactly these patches. The
+timing patch is empty at release 2.2, because the first placement at 833 ps
+showed no failing path that an RTL change would mend (see `Timing changes`_).
+The grade is therefore the weights RTL exactly: ``ID`` reads 0x0000_0103, the
+interval is 16 cycles and the latency 133 cycles, as in the 2.0 ECO database.
+
+Port budgets
+------------
+
+The port budgets stay in absolute picoseconds, because the neighbours spend
+them on their own side of the port. Sign-off counts each budget from the mean
+clock arrival at the registers, to which the neighbours balance, so the
+insertion delay cancels and only a register's difference from the mean
+counts. Inside 833 ps, less 30 ps of uncertainty, the block keeps:
+
+.. list-table:: Port budgets at 833 ps
+   :header-rows: 1
+
+   * - path
+     - outside
+     - inside the block
+   * - tile input to its first register
+     - 360 ps
+     - 443 ps
+   * - register to ``tile_ready``
+     - 400 ps
+     - 403 ps
+   * - ``line_ready`` to the output registers' load
+     - 500 ps
+     - 303 ps
+   * - line output register to its pin
+     - 450 ps
+     - 353 ps
+
+``line_ready`` drives the load of the line output registers through
+``take``. Behind an inferred gate that path also loses the gate's subtree
+delay (about 55 ps), which leaves about 218 ps. Synthesis gated the line
+output data registers with six gates of 27 or 28 flops (``clockgate$_5`` to
+``clockgate$_10``), and placement put them beside the east pins, 59 to 83 ps
+ahead of their registers on the routed tree. Their enables keep 21.7 ps or
+more at SS on the routed database, so these registers stay behind their
+gates. ``line_valid`` stays on its load mux.
+
+Timing changes
+--------------
+
+Synthesis for the 833 ps period was the first change the plan allowed, and
+the only one needed. With the synthesis' own price of SLVT cells the first
+placement met setup at SS with +25 ps but held 33.2% SLVT cells, against the
+32% bound. Priced higher (``leak_price`` 0.2), synthesis used 108,866 cells
+with 14.1% SLVT, and placement reached +35 ps with 20.1%. No placed endpoint
+failed in either run. The worst paths are full adder chains of about 20 cells
+inside one unit: the lanes' squared errors and channel sums, the refine
+squares and solver products, and clustering's sample sums. Their wires are
+under 12 ps, so a decode moved one cycle early, carry-save sums or a register
+inside a path had no cause in the reports, and none was made.
+
+Sizes
+-----
+
+.. list-table:: Synthesized size of the grade
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - cells
+     - 108,866
+   * - registers
+     - 20,502
+   * - cell area
+     - 17,719.0 um2
+   * - inferred clock gates
+     - 569, in front of 12,822 flops
+   * - enable bits left on muxes
+     - 222
+   * - RTL clock gates
+     - 41 (11 units and 30 register file clock pins)
+   * - register files
+     - 15 (four 128x64, eleven 64x64)
+
+The gates are inferred with the widths (8 to 32 flops) and the 55 ps enable
+estimate of release 2.0.
+
+Outline
+-------
+
+The floorplan script derives the outline from the grade's own netlist.
+Every cell with each flop at its scan twin's size, the 15 macros and the 9
+gates that end the chains give 19,288.8 um2, and the taps number about 6,900.
+At 54%::
+
+   core area = (19,288.8 + 6,900 x 0.0146) / 0.54 = 35,907 um2
+   width     = sqrt(1.5 x 35,907)                 = 232.1 um
+
+Rounded to whole sites and rows, the core is 4,309 sites by 575 rows,
+232.686 x 155.250 um (aspect 1.499, 36,124.5 um2), inside a die of
+236.790 x 159.570 um (37,785 um2) from the origin. Placement starts at
+53.85%. The die is 3.1% larger than release 2.0's 233.280 x 157.140 um, so
+the grade is not a drop-in for 2.0. The pins keep their edges and order.
+
+.. list-table:: Register files of the grade, lower left corner in um
+   :header-rows: 1
+
+   * - row
+     - pair 1
+     - pair 2
+     - pair 3
+     - pair 4
+   * - north
+     - raw 0 MY (2.056, 123.792), raw 1 R0 (20.424, 123.792)
+     - R1 MY (70.600, 129.408), L0 R0 (88.968, 129.408)
+     - trial 0 MY (139.144, 129.408), trial 1 R0 (157.512, 129.408)
+     - queue 0 MY (207.688, 129.408), queue 1 R0 (226.056, 129.408)
+   * - south
+     - raw 2 R180 (2.056, 2.184), raw 3 MX (20.424, 2.184)
+     - R2 R180 (73.384, 2.168), L1 MX (91.752, 2.168)
+     - trial 2 R180 (144.712, 2.168)
+     - queue 2 R180 (207.688, 2.168), queue 3 MX (226.056, 2.168)
+
+Clock tree
+----------
+
+The tree is built as in `Clocking`_ once placed setup is at least +20 ps with
+no negative endpoint and every inferred enable keeps +20 ps with the 55 ps
+estimate taken off. The grade's placement met that with +35 ps and +99.2 ps.
+On the routed, extracted database the clock report reads:
+
+.. list-table:: clk on the grade's routed database
+   :header-rows: 1
+
+   * - figure
+     - SS
+     - FF
+     - bound
+   * - clock pins (30 of register files)
+     - 20,458
+     - 20,458
+     -
+   * - insertion, latest late edge
+     - 284.3 ps
+     - 181.7 ps
+     - 350 ps
+   * - skew, spread of the mean arrival
+     - 25.3 ps
+     - 19.4 ps
+     - 80 ps
+   * - register file clock pins, insertion
+     - 254.5 to 275.0 ps
+     - 165.0 to 181.7 ps
+     -
+
+The corner macros (raw 0, raw 2, queue 1 and queue 3) reach 269.5, 275.0,
+264.4 and 272.3 ps at SS. ``cfg_clk`` reaches its 74 registers within
+92.6 ps at SS with 2.1 ps of skew. On the routed tree the inferred gates lead
+their registers by 49.0 to 82.6 ps (median 61.9 ps, ``make 1200-gate-subtree``),
+and the worst enable keeps +21.7 ps.
+
+Power and test
+--------------
+
+The grid and the test structure follow `Power`_ and `Test`_. For the static
+drop sign-off adds 2.73 mW to each 128x64 register file and 2.18 mW to each
+64x64, the statement of work's figures scaled to 1.2 GHz. The standard cells
+may draw at most 52.4 mW on the workload, release 2.0's 48.0 mW scaled by the
+clock. The 20,492 scan flops stand on 9 chains, chains 0 to 7 on clk with
+2,553 flops each and chain 8 on cfg_clk with 68, and the shift test runs through every chain with
+the resets held and released.
