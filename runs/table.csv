@@ -38,3 +38,4 @@ speed-01 run 1 (SLVT price 0.04),2026-12-23,2ef6ec7,detailed placement,0.025,0.0
 speed-01 run 2 (SLVT price 0.1),2026-12-23,2ef6ec7,detailed placement,0.032,0.000,0.009,,,17627
 speed-01 run 3 (SLVT price 0.2),2026-12-23,2ef6ec7,detailed placement,0.035,0.000,0.009,,,17719
 speed-01 run 4 (SLVT price 0.4),2026-12-23,2ef6ec7,detailed placement,0.034,0.000,0.009,,,17816
+grade-01 sign-off,2026-12-23,ce8deac,whole sign-off with --record,0.012,0.000,0.004,0,0,17238
