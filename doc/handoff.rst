@@ -548,6 +548,16 @@ and then the model's. The figures come from ``make compare-models`` and
 ``make compare-models-eco`` on the release 2.0 views (run record
 *signoff-05*).
 
+Since release 2.2 the same targets also compare the TT models and both modes,
+the scan shift mode under the committed shift constraints, and pass in all
+eighteen comparisons of each database (run record *models-02*). The TT
+differences lie between those of SS and FF. In shift mode the functional
+ports read as in the functional mode. The models have no timing at
+``scan_in`` and ``scan_out``, because they are written from the functional
+constraints, which hold the scan inputs at 0, so the comparison lists those
+ports as left out of the models. Time scan shift at the chip from the shift
+SDC view with the netlist and SPEF.
+
 .. list-table::
    :header-rows: 1
 
@@ -981,7 +991,8 @@ Timing models of the derivative
 ``make lanes4-compare-models`` compares the derivative's models with its
 routed block as described under Timing models against the block, and writes
 its table to ``build/lanes4/models-compare/lanes4/table.txt``. It passed at
-SS and FF. The table gives the worst figure over each group's ports in the
+SS and FF, and since release 2.2 at TT and in shift mode too, where
+``tile_data[48]`` needs a bound of its own (below). The table gives the worst figure over each group's ports in the
 full set (the committed functional constraints, driving cells included), the
 block's first and then the model's.
 
@@ -1076,6 +1087,12 @@ sets at both corners.
    * - ``tile_addr``, setup and hold in the full set
      - up to 4.4 ps, at ``tile_addr[0]``
      - 5 ps
+
+In shift mode the derivative's ``tile_data[48]`` reads up to 4.4 ps lower in
+the model (6.5 ps in the full set), listed at 5 and 7 ps. Its flop is the
+first of chain 4, with ``scan_in[4]`` on its SI pin, and the functional
+constraints that write the model hold ``scan_in`` at 0, which selects the
+cell's check on D for SI low (run record *models-02*).
 
 The reset difference is the clock latency at the reset synchronizers, which
 the block's ``set_max_delay -ignore_clock_latency`` leaves out and the
