@@ -2,6 +2,99 @@
 Nautical-CC release notes
 ===========================
 
+Release 2.2
+===========
+
+Release 2.2 is commit 4c1c31f. It adds a fourth database, the 1,200 MHz speed
+grade ``nautical_cc_1200``: the three-lane block with the error weights,
+hardened for an 833 ps ``clk``, so that eight instances fill half of an
+LPDDR5X-9600 x64 channel. It is ``rtl/`` with ``eco/rtl.patch`` at ``LANES`` =
+3 and the grade's own timing patch, which is empty, built by the same flow in
+``build/1200`` with its own constraints, on an outline of its own (236.790 x
+159.570 um from the origin). Its hand-off views carry the cell name
+``nautical_cc_1200``, and it is not a drop-in replacement for the 2.0 block
+(*Nautical-CC integration notes*, section 1,200 MHz speed grade). The 2.0 and
+2.1 databases are unchanged, and 2.0's stay the acceptance deliverables.
+
+What was added
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - item
+     - change
+   * - grade sources
+     - ``make 1200-source`` writes ``rtl/`` with ``eco/rtl.patch`` and
+       ``speed/nautical_cc_1200.patch``, and ``tb/`` with ``eco/tb.patch``,
+       into ``build/1200``. ``make check-1200-source`` holds the copy to
+       exactly that.
+   * - grade constraints
+     - ``constraints/nautical_cc_1200.func.sdc`` and ``.shift.sdc``: ``clk``
+       at 833 ps and the crossing and reset bound at 800 ps. The released
+       SDC files are unchanged.
+   * - grade flow
+     - ``make 1200-TARGET`` runs any flow target on the copy in
+       ``build/1200``. Synthesis prices SLVT cells at 0.2 for the grade, so
+       that 833 ps is met within the SLVT share.
+   * - grade sign-off
+     - ``signoff/nautical_cc_1200.toml`` with the locked limits (52.4 mW cell
+       power cap, register file power at 1.2 GHz), and ``make signoff-1200``
+       with the own checks of release 2.1.
+   * - views
+     - ``views/1200`` holds the grade's abstract and SS, TT and FF models.
+   * - reports
+     - The placed timing report lists endpoints within 50 ps by unit and
+       logic depth. The enable report takes the 55 ps subtree estimate off
+       each enable at placement, counts each gate's registers and times the
+       routed database. The risk report adds the lane sums, the refine
+       squares and products and ``line_ready``.
+   * - model comparison
+     - ``make compare-models`` compares SS, TT and FF in both modes, on every
+       database.
+   * - release checks
+     - ``make check-release-2.1`` holds the derivative's netlists and routed
+       DEF to the sums of a build of 5364d69.
+   * - DRC draws
+     - Each draw's window list is kept in ``runs/drc-windows``.
+   * - CI
+     - ``.ci/run`` also runs the grade's source check, design and bench, its
+       placement with its checks, the equivalence of its placed netlist and
+       its early sign-off.
+
+What was run
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - result
+   * - ``make signoff-1200 SIGNOFF_ARGS=--record`` in the working checkout
+     - SIGNOFF PASS, 29 checks, own checks pass, exit 0, 2,504 s
+   * - ``make signoff-1200`` with ``--release`` from a clean clone of
+       4c1c31f with an empty build folder
+     - SIGNOFF PASS, 30 checks, own checks pass, exit 0, 3,199 s
+   * - ``make signoff`` with ``--release`` from a clean clone of 4c1c31f
+     - SIGNOFF PASS, 30 checks, own checks pass, exit 0, 3,044 s
+   * - ``make signoff-eco`` with ``--release`` from a clean clone of 4c1c31f
+     - SIGNOFF PASS, 31 checks, own checks pass, exit 0, 3,768 s
+   * - ``make signoff-lanes4`` with ``--release`` from a clean clone of
+       4c1c31f
+     - SIGNOFF PASS, 30 checks (die goal included), own checks pass, exit 0,
+       3,640 s
+   * - ``make check-release-2.0`` in the ECO clone, ``make
+       check-release-2.1`` in the derivative's clone
+     - the 2.0 and 2.1 netlists and DEFs equal their releases', exit 0
+   * - ``.ci/run`` in a clean clone of 76c4efe with an empty home folder
+     - 16 passed, 0 failed, 910 s
+
+The grade's first placements are recorded in ``runs/speed-01.rst``, its
+layout and sign-off in ``runs/grade-01.rst``, the model comparison in
+``runs/models-02.rst``, the release runs in ``runs/signoff-07.rst`` and the
+DRC draws in ``runs/drc-04.rst``.
+
 Release 2.1
 ===========
 

@@ -39,3 +39,7 @@ speed-01 run 2 (SLVT price 0.1),2026-12-23,2ef6ec7,detailed placement,0.032,0.00
 speed-01 run 3 (SLVT price 0.2),2026-12-23,2ef6ec7,detailed placement,0.035,0.000,0.009,,,17719
 speed-01 run 4 (SLVT price 0.4),2026-12-23,2ef6ec7,detailed placement,0.034,0.000,0.009,,,17816
 grade-01 sign-off,2026-12-23,ce8deac,whole sign-off with --record,0.012,0.000,0.004,0,0,17238
+signoff-07 release grade,2026-12-23,4c1c31f,whole sign-off with release bars (clean clone),0.012,0.000,0.004,0,0,17238
+signoff-07 release frozen,2026-12-23,4c1c31f,whole sign-off with release bars (clean clone),0.033,0.000,0.005,1,0,16493
+signoff-07 release ECO,2026-12-24,4c1c31f,whole sign-off with release bars (clean clone),0.021,0.000,0.005,,0,16735
+signoff-07 release derivative,2026-12-24,4c1c31f,whole sign-off with release bars (clean clone),0.030,0.000,0.002,0,0,19521
