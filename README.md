@@ -7,9 +7,11 @@ beats, one tile every 16 cycles at 1.1 GHz. Each pixel's samples are folded
 into at most two colors, the tile is split into up to four partitions, two
 least-squares passes fit the endpoints, and three error lanes try three bit
 splits of the line and the best one is sent. It is one flat ASAP7 block with
-15 register-file macros at `LANES` = 3. A second product of the same RTL, the
-four-lane block `nautical_cc_lanes4`, has the error weights built in, tries
-four bit splits a tile and holds 16 register files.
+15 register-file macros at `LANES` = 3. Two more products come from the same
+RTL: the four-lane block `nautical_cc_lanes4`, which has the error weights
+built in, tries four bit splits a tile and holds 16 register files, and the
+1,200 MHz speed grade `nautical_cc_1200`, the three-lane block with the
+weights hardened for an 833 ps clock.
 
 ![Routed and filled layout, release 2.0 frozen database, register files named (make picture at 6f4992c)](doc/layout_routed.png)
 
@@ -21,6 +23,24 @@ test or run that covers each finding are in `doc/design_review.rst`. The
 release notes are in `doc/release.rst`.
 
 ## Status
+
+Release 2.2 is commit 4c1c31f. It adds the 1,200 MHz speed grade
+`nautical_cc_1200` as a fourth database, for half of an LPDDR5X-9600 x64
+channel with eight instances. The grade is `rtl/` with the error weights
+patch at `LANES` = 3 and an empty timing patch, built by the same flow in
+`build/1200` (`make 1200-gds`) with its own 833 ps constraints, on its own
+outline of 236.790 x 159.570 um, with hand-off views under its own cell name.
+Synthesis for 833 ps, with SLVT cells priced higher to keep their share at
+20%, closed the clock with no RTL change (`runs/speed-01.rst`). It is
+**signed off**: a whole run with `--record` gave SIGNOFF PASS with 29 checks
+and every own check passed (`runs/grade-01.rst`). From clean clones of
+4c1c31f with empty build folders, `make signoff-1200`, `make signoff`,
+`make signoff-eco` and `make signoff-lanes4` with `SIGNOFF_ARGS=--release`
+gave SIGNOFF PASS with 30, 30, 31 and 30 checks, every own check passed and
+all four exited 0, and `make check-release-2.0` and `make check-release-2.1`
+found the 2.0 and 2.1 netlists and routed DEFs equal to their releases'
+(`runs/signoff-07.rst`).
+It is not a drop-in replacement for the 2.0 block (`doc/integration.rst`).
 
 Release 2.1 is commit 5364d69. It adds the four-lane derivative
 `nautical_cc_lanes4` as a third database beside release 2.0's two, which it
@@ -77,58 +97,66 @@ The outline, the pins and the register file places are unchanged, and every
 target of the frozen design still holds. The ECO's cell changes and the clock
 insertion at every register file of both databases are in `doc/handoff.rst`.
 
-| target | limit | frozen | ECO | four-lane derivative | run |
-|---|---|---|---|---|---|
-| clock `clk`, functional, extracted | 909 ps | setup +32.8 ps (SS), hold +4.9 ps (FF) | setup +20.9 ps (SS), hold +5.0 ps (FF) | setup +29.9 ps (SS), hold +2.4 ps (FF) | sign-off, signoff-05, lanes4-01 |
-| scan shift mode | 10 ns | setup +494.1 ps (SS) | setup +274.9 ps (SS) | setup +397.3 ps (SS) | sign-off, signoff-05, lanes4-01 |
-| tile interval | 16 cycles | 16.00 | 16.00 (weighted) | 16.00 (weighted) | bench `+test=workload`, signoff-05, lanes4-01 |
-| latency, first beat to last line beat | 136 cycles | 133 | 133 (weighted) | 133 (weighted) | bench `+test=workload`, signoff-05, lanes4-01 |
-| standard-cell power on the workload (flops, clock tree, logic) | 48.0 mW (derivative 57.0 mW) | 44.0 mW (18.6, 10.4, 15.0) | 43.0 mW (18.1, 10.1, 14.8) | 50.7 mW (21.4, 11.6, 17.7) | sign-off goal, signoff-05, `runs/power-01.rst`, lanes4-01 |
-| cells | about 50,000 planned; sign-off accepts synthesized cells up to 1.5 times the `cells` setting of 100,000 | 102,500 synthesized, 119,202 placed | 103,379 synthesized, 121,277 placed | 122,031 synthesized, 141,252 placed | sign-off size and placement checks, signoff-05, lanes4-01 |
-| clock gates | full clock gating | 41 in the RTL and 565 inferred, 12,744 of 20,408 flops behind an inferred gate | the same | 44 in the RTL and 629 inferred, 14,282 of 23,703 flops behind an inferred gate | synthesis, `runs/gating-01.rst`, lanes4-01 |
-| ECO cells added, removed or moved | under 5% of 102,500 (5,124) | | 3,729 (2,902 added, 827 removed, 0 moved) | not an ECO | sign-off frozen check and goal, signoff-05 |
-| outline | 1.5:1, 54% at the start of placement (2.0: die at most 38,300 um2) | 233.280 x 157.140 um from the origin, 36,658 um2, 53.89% | unchanged | 250.992 x 169.020 um from the origin, 42,423 um2, 53.87% | sign-off goals, `make check-floorplan`, signoff-05, lanes4-01 |
-| clock insertion, skew (flops and register files) | 350 ps, 80 ps | 275.0 ps, 28.5 ps (SS) | 280.2 ps, 32.9 ps (SS) | 292.5 ps, 28.3 ps (SS) | `make clock-report`, `make eco-clock-report`, `make lanes4-clock-report`, `doc/handoff.rst` |
-| SLVT share | 32% | 22.9% | 24.0% | 24.8% | `flow/check_slvt.py`, signoff-05, lanes4-01 |
-| static IR drop | 3% | 1.56% (10.9 mV) | 1.52% (10.7 mV) | 1.57% (11.0 mV) | sign-off, signoff-05, lanes4-01 (estimate: register file power from the specification) |
-| power in all | none set | 118.7 mW | 116.2 mW | 127.4 mW | sign-off, signoff-05, lanes4-01 (estimate) |
-| router violations, DRC, LVS | 0, clean, clean | 0, clean (304 of 384 windows over 12 draws), clean | 0, clean (291 of 384 windows over 10 draws), clean | 0, clean (296 of 442 windows over 6 draws), clean | sign-off, `runs/drc-03.rst` |
-| mutants caught, all and control logic | 26 of 30, 14 of 20 | 27 of 30, 17 of 20 | 27 of 30, 17 of 20 | 28 of 30, 18 of 20 | sign-off; survivors in `runs/mutants-02.rst` and `runs/lanes4-01.rst` |
-| coverage, lines and branches | 90%, 90% | 100%, 99.7% | 100%, 99.7% | 100%, 99.7% | sign-off, signoff-05, lanes4-01 |
+| target | limit | frozen | ECO | four-lane derivative | 1,200 MHz grade | run |
+|---|---|---|---|---|---|---|
+| clock `clk`, functional, extracted | 909 ps (grade 833 ps) | setup +32.8 ps (SS), hold +4.9 ps (FF) | setup +20.9 ps (SS), hold +5.0 ps (FF) | setup +29.9 ps (SS), hold +2.4 ps (FF) | setup +11.7 ps (SS), hold +4.5 ps (FF) at 833 ps | sign-off, signoff-05, lanes4-01, grade-01 |
+| scan shift mode | 10 ns | setup +494.1 ps (SS) | setup +274.9 ps (SS) | setup +397.3 ps (SS) | setup +357.9 ps (SS) | sign-off, signoff-05, lanes4-01, grade-01 |
+| tile interval | 16 cycles | 16.00 | 16.00 (weighted) | 16.00 (weighted) | 16.00 (weighted) | bench `+test=workload`, signoff-05, lanes4-01, grade-01 |
+| latency, first beat to last line beat | 136 cycles | 133 | 133 (weighted) | 133 (weighted) | 133 (weighted) | bench `+test=workload`, signoff-05, lanes4-01, grade-01 |
+| standard-cell power on the workload (flops, clock tree, logic) | 48.0 mW (derivative 57.0 mW, grade 52.4 mW) | 44.0 mW (18.6, 10.4, 15.0) | 43.0 mW (18.1, 10.1, 14.8) | 50.7 mW (21.4, 11.6, 17.7) | 47.7 mW (19.5, 11.3, 16.9) | sign-off goal, signoff-05, `runs/power-01.rst`, lanes4-01, grade-01 |
+| cells | about 50,000 planned; sign-off accepts synthesized cells up to 1.5 times the `cells` setting of 100,000 | 102,500 synthesized, 119,202 placed | 103,379 synthesized, 121,277 placed | 122,031 synthesized, 141,252 placed | 108,851 synthesized, 126,887 placed | sign-off size and placement checks, signoff-05, lanes4-01, grade-01 |
+| clock gates | full clock gating | 41 in the RTL and 565 inferred, 12,744 of 20,408 flops behind an inferred gate | the same | 44 in the RTL and 629 inferred, 14,282 of 23,703 flops behind an inferred gate | 41 in the RTL and 569 inferred, 12,822 of 20,502 flops behind an inferred gate | synthesis, `runs/gating-01.rst`, lanes4-01, grade-01 |
+| ECO cells added, removed or moved | under 5% of 102,500 (5,124) | | 3,729 (2,902 added, 827 removed, 0 moved) | not an ECO | not an ECO | sign-off frozen check and goal, signoff-05 |
+| outline | 1.5:1, 54% at the start of placement (2.0: die at most 38,300 um2; derivative 42,450 um2) | 233.280 x 157.140 um from the origin, 36,658 um2, 53.89% | unchanged | 250.992 x 169.020 um from the origin, 42,423 um2, 53.87% | 236.790 x 159.570 um from the origin, 37,785 um2, 53.85% | sign-off goals, `make check-floorplan`, signoff-05, lanes4-01, grade-01 |
+| clock insertion, skew (flops and register files) | 350 ps, 80 ps | 275.0 ps, 28.5 ps (SS) | 280.2 ps, 32.9 ps (SS) | 292.5 ps, 28.3 ps (SS) | 284.3 ps, 25.3 ps (SS) | `make clock-report`, `make eco-clock-report`, `make lanes4-clock-report`, `doc/handoff.rst`, `make 1200-clock-report` |
+| SLVT share | 32% | 22.9% | 24.0% | 24.8% | 19.3% | `flow/check_slvt.py`, signoff-05, lanes4-01, grade-01 |
+| static IR drop | 3% | 1.56% (10.9 mV) | 1.52% (10.7 mV) | 1.57% (11.0 mV) | 1.49% (10.4 mV) | sign-off, signoff-05, lanes4-01 (estimate: register file power from the specification), grade-01 |
+| power in all | none set | 118.7 mW | 116.2 mW | 127.4 mW | 127.1 mW | sign-off, signoff-05, lanes4-01 (estimate), grade-01 |
+| router violations, DRC, LVS | 0, clean, clean | 0, clean (304 of 384 windows over 12 draws), clean | 0, clean (291 of 384 windows over 10 draws), clean | 0, clean (296 of 442 windows over 6 draws), clean | 0, clean (268 of 384 windows over 7 draws), clean | sign-off, `runs/drc-03.rst`, `runs/drc-04.rst` |
+| mutants caught, all and control logic | 26 of 30, 14 of 20 | 27 of 30, 17 of 20 | 27 of 30, 17 of 20 | 28 of 30, 18 of 20 | 27 of 30, 17 of 20 | sign-off; survivors in `runs/mutants-02.rst` and `runs/lanes4-01.rst`, `runs/grade-01.rst` |
+| coverage, lines and branches | 90%, 90% | 100%, 99.7% | 100%, 99.7% | 100%, 99.7% | 100%, 99.7% | sign-off, signoff-05, lanes4-01, grade-01 |
 
 ## What is open
 
-- DRC: the deck checks 77 of the 2.0 die's 384 windows a run, and 89 of the
-  derivative's 442, drawn by seed. Clean draws have checked 304 windows of
-  the frozen GDS (12 draws), 291 of the ECO's (10) and 296 of the
-  derivative's (6) (`runs/drc-03.rst`). The other 80, 93 and 146 windows
-  are unchecked.
-- The timing models differ from the routed block by more than 1 ps in three
-  places, each traced and listed in `doc/handoff.rst`: the reset inputs'
-  checks (the block's `-ignore_clock_latency` bound, up to 219 ps), the
-  `clk` driving cell on a lumped pin (up to 2.6 ps at 2.0 and 3.1 ps on the
-  derivative) and the slew tables at the low `tile_addr` pins (up to 2.4 ps
-  at 2.0 and 3.8 ps on the derivative). The TT models and the shift mode
-  were not compared.
-- Mutants: six survivors of the frozen draw and four of the derivative's stay
-  with written reasons (`runs/mutants-02.rst`, `runs/lanes4-01.rst`), among
-  them a lane's clock gate held open, which no port shows: the bench may not
-  look inside the design, so no simulation checks that a gated clock stops.
-  The inferred gates have no mutants of their own, since mutants change the
-  RTL.
+- DRC: the deck checks 77 of a 2.0-size die's 384 windows a run, and 89 of
+  the derivative's 442, drawn by seed. Clean draws have checked 268 windows
+  of the grade's GDS (7 draws, `runs/drc-04.rst`). For the released GDS the
+  earlier draws checked 304 (frozen, 12 draws), 291 (ECO, 10) and 296
+  (derivative, 6) (`runs/drc-03.rst`), but their window lists were lost with
+  a machine, and the new committed lists hold 214, 258 and 233 windows. The
+  other windows are unchecked.
+- The timing models differ from the routed block by more than 1 ps in places
+  that are traced and listed in `doc/handoff.rst`: the reset inputs' checks
+  (the block's `-ignore_clock_latency` bound, up to 224 ps), the `clk` driving
+  cell on a lumped pin (up to 2.6 ps at 2.0 and 3.1 ps on the derivative),
+  the slew tables at the low `tile_addr` pins (up to 2.8 ps on the grade and
+  3.8 ps on the derivative), and the derivative's chain head at
+  `tile_data[48]` in shift mode. The models are functional-mode models, so
+  they carry no timing at the scan ports (`runs/models-02.rst`).
+- Mutants: six survivors of the frozen draw, four of the derivative's and six
+  of the grade's stay with written reasons (`runs/mutants-02.rst`,
+  `runs/lanes4-01.rst`, `runs/grade-01.rst`), among them a lane's clock gate
+  held open, which no port shows: the bench may not look inside the design,
+  so no simulation checks that a gated clock stops. The inferred gates have
+  no mutants of their own, since mutants change the RTL.
 - The clock gates were chosen from the enable structure and timing, not from
   the workload's activity; 222 enable bits (231 in the derivative) in sets
   under 8 bits keep their muxes (`runs/gating-01.rst`).
 - The register files have a typical view only, and their inside is a black
   box: paths through them, power and IR drop are estimates. The derivative's
-  hold at FF has 2.4 ps of margin, into a trial register file's read address.
+  hold at FF has 2.4 ps of margin, into a trial register file's read address,
+  and the grade's 4.5 ps, into a queue register file.
+- The grade meets 833 ps by +11.7 ps at SS, on the path from `line_ready` to
+  the output queue's beat count, which uses about 235 ps of its 303 ps inside
+  the block.
 - The ECO testbench draws random weights only as case configurations scaled
   by a common factor, or with one lane enabled, and no case tells a 27-bit
-  total from a 28-bit one. The derivative uses the same testbench.
+  total from a 28-bit one. The derivative and the grade use the same
+  testbench.
 - The cell count is twice the plan's estimate of 50,000 (`LANES` = 3 is the
   value nearest it, `runs/lanes.rst`); the sign-off size check accepts it,
-  and the derivative's 122,031 as well.
-- The derivative's limits have no die goal yet; the floorplan check holds its
+  the derivative's 122,031 and the grade's 108,851 as well.
+- The grade's limits have no die goal yet; the floorplan check holds its
   derived outline.
 
 ## Building
@@ -140,8 +168,8 @@ Make `build/` a link to a scratch folder if you want the results outside the
 checkout.
 
 | command | what it does |
-|---|---|
-| `bash .ci/run` | the test command: the function sign-off checks of the frozen design, the ECO and the derivative, and for the frozen design and the derivative the flow through placement with its checks, equivalence of the placed netlist and the early sign-off |
+|---|---|---|---|---|---|---|
+| `bash .ci/run` | the test command: the function sign-off checks of the frozen design, the ECO, the derivative and the grade, and for the frozen design, the derivative and the grade the flow through placement with its checks, equivalence of the placed netlist and the early sign-off |
 | `bash tests/run_bench.sh` | the twelve testbench runs in Verilator and the workload in the four-state simulator |
 | `bash tests/run_xcheck.sh [NETLIST]` | the four-state reset check, on the RTL or on a netlist |
 | `make synth` | synthesis at `LANES` = 3 |
@@ -154,11 +182,10 @@ checkout.
 | `make clock-report` | insertion and skew at every clock pin, at both corners |
 | `make enable-report ENABLE_STAGE=4_cts` | setup slack of the clock gates' enables among all endpoints |
 | `make gate-subtree` | delay from each clock gate's clock pin to its registers on the routed tree |
-| `make drc-draw DRC_SEED=N` | one further draw of the DRC deck (`DRC_CONFIG=nautical_cc_eco` or `nautical_cc_lanes4` for the other GDS), with the coverage of all draws |
 | `make signoff` | the frozen GDS, then its whole sign-off and the project's own checks |
 | `make views check-views` | hand-off views of the frozen database and their check (pins, outline, origin) |
 | `make update-views` | the abstract and timing models copied into `views/frozen`, which sign-off holds to the database |
-| `make compare-models` | the timing models against the routed block, port by port at SS and FF |
+| `make compare-models` | the timing models against the routed block, port by port at SS, TT and FF in both modes |
 | `make eco-rtl` | the ECO's RTL and testbench, patched from `eco/` into `build/eco` |
 | `make eco-gds` | the ECO stages on the frozen routed database, and their GDS |
 | `make signoff-eco` | the ECO GDS, then its whole sign-off and its own checks |
@@ -168,7 +195,12 @@ checkout.
 | `make lanes4-source check-lanes4-source` | the four-lane derivative's RTL and testbench, patched into `build/lanes4`, and their check |
 | `make lanes4-TARGET` | any flow target above on the derivative in `build/lanes4` (`lanes4-gds`, `lanes4-views`, `lanes4-clock-report`, `lanes4-compare-models`, `lanes4-picture`) |
 | `make signoff-lanes4` | the derivative's GDS, then its whole sign-off and its own checks |
-| `make risk-report RISK_STAGE=3_place` | setup slack of the trial reads, the L1 read bus and mode select (`lanes4-risk-report` on the derivative) |
+| `make risk-report RISK_STAGE=3_place` | setup slack of the trial reads, the L1 read bus, mode select, the lane sums, the refine squares and products and `line_ready` (`lanes4-risk-report` and `1200-risk-report` on the other databases) |
+| `make check-release-2.1` | release 2.1's derivative netlists and routed DEF against their checksums (`runs/release-2.1.sha256`) |
+| `make 1200-source check-1200-source` | the 1,200 MHz grade's RTL and testbench, patched into `build/1200`, and their check |
+| `make 1200-TARGET` | any flow target above on the grade in `build/1200` with its 833 ps constraints (`1200-gds`, `1200-views`, `1200-clock-report`, `1200-compare-models`, `1200-enable-report`, `1200-picture`) |
+| `make signoff-1200` | the grade's GDS, then its whole sign-off and its own checks |
+| `make drc-draw DRC_SEED=N` | one further draw of the DRC deck (`DRC_CONFIG=nautical_cc_eco`, `nautical_cc_lanes4` or `nautical_cc_1200` for the other GDS), with its window list kept in `runs/drc-windows` and the coverage of all listed draws |
 
 `SIGNOFF_ARGS=--record` or `SIGNOFF_ARGS=--release` passes that option to the
 sign-off command. The reference model writes the test cases:
@@ -177,4 +209,4 @@ sign-off command. The reference model writes the test cases:
 for the ECO.
 
 Run records are in `runs/`, with one line a run in `runs/table.csv`, and the
-sign-off figures of all three databases in `runs/signoff.csv`.
+sign-off figures of all four databases in `runs/signoff.csv`.
