@@ -37,10 +37,11 @@ ifeq ($(VARIANT),1200)
 SYNTH_LEAK_PRICE ?= 0.2
 endif
 
-ifneq ($(filter lanes4 1200,$(VARIANT)),)
-# The four-lane derivative and the 1,200 MHz grade are synthesized from their
-# patched copies, which flow/lanes4.mk and flow/grade_1200.mk write to rtl/ in
-# their build folders, where the script reads them.
+ifneq ($(filter lanes4 1200 tall,$(VARIANT)),)
+# The four-lane derivative, the 1,200 MHz grade and the tall outline are
+# synthesized from their patched copies, which flow/lanes4.mk,
+# flow/grade_1200.mk and flow/tall.mk write to rtl/ in their build folders,
+# where the script reads them.
 RTL_FILES := $(patsubst rtl/%,$(BUILD)/rtl/%,$(RTL_FILES))
 
 $(SYNTH_NETLIST): tools/synth.tcl $(FUNC_SDC) $(RTL_FILES) $(SYNTH_DIR)/settings.txt
