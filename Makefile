@@ -14,6 +14,9 @@ SIGNOFF_CONFIG ?= signoff/nautical_cc.toml
 RTL_DIR ?= rtl
 MACRO_COUNT = $(shell echo $$(( 10 + $(LANES) + ($(LANES) + 1) / 2 )))
 
+# Register files in rows (the released databases) or in columns (the tall outline)
+FLOORPLAN_STYLE ?= rows
+export FLOORPLAN_STYLE
 export FLOW_OUT = $(abspath $(FLOW))
 export NETLIST = $(abspath $(SYNTH_NETLIST))
 
@@ -273,6 +276,7 @@ include flow/eco.mk
 include flow/models.mk
 include flow/lanes4.mk
 include flow/grade_1200.mk
+include flow/tall.mk
 
 # Release 2.0's netlists and routed DEFs against the ones built here. The list
 # was written by make release-2.0-sums from the release 2.0 build (6f4992c);
@@ -294,3 +298,10 @@ RELEASE_2_1_SUMS := runs/release-2.1.sha256
 .PHONY: check-release-2.1
 check-release-2.1:
 	@grep -v '^#' $(RELEASE_2_1_SUMS) | sha256sum -c -
+
+# Release 2.2's grade netlists and routed DEF against the ones built here.
+# The list was taken from a build of the release 2.2 commit (4c1c31f).
+RELEASE_2_2_SUMS := runs/release-2.2.sha256
+.PHONY: check-release-2.2
+check-release-2.2:
+	@grep -v '^#' $(RELEASE_2_2_SUMS) | sha256sum -c -

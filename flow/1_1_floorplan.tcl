@@ -187,6 +187,7 @@ proc track_offset {inst} {
 # The west macro of a pair is mirrored so that both pin edges face the shared channel.
 set placed 0
 set channels {}
+if {$floorplan_style eq "rows"} {
 dict for {row pairs} $rows_plan {
     set widths {}
     set total 0
@@ -240,6 +241,78 @@ dict for {row pairs} $rows_plan {
         set pair_end [expr {$channel_ux + ([llength $pair] > 1 && [lindex $pair 1] ne "" ? [[[dict get $macro_by_key [lindex $pair 1]] getMaster] getWidth] : 0)}]
         set x [expr {$pair_end + $gap}]
     }
+}
+} else {
+
+# Columns: the north row's pairs stand in the east column and the south row's in
+# the west column, north to south, each flush with its core edge. The channels
+# open to the north and south, so each pair turns its read data end toward the
+# column's middle: pairs in the north half are R0 and MY, those in the south half
+# MX and R180, as the north and south rows are.
+set pair_gap_dbu [expr {round($pair_gap_min * $dbu)}]
+dict for {row pairs} $rows_plan {
+    set column [expr {$row eq "north" ? "east" : "west"}]
+    set heights {}
+    set total 0
+    foreach pair $pairs {
+        set height 0
+        foreach key $pair {
+            if {$key eq ""} { continue }
+            if {![dict exists $macro_by_key $key]} { error "macro $key is missing" }
+            set height [expr {max($height, [[[dict get $macro_by_key $key] getMaster] getHeight])}]
+        }
+        lappend heights $height
+        incr total $height
+    }
+    set gaps [expr {[llength $pairs] - 1}]
+    # Each pair may move by up to one M4 track to put its read data on a track
+    set free [expr {$core_uy - $core_ly - $total}]
+    if {$free - [llength $pairs] * $m4_pitch < $gaps * $pair_gap_dbu} {
+        error "$column column needs [expr {$total / double($dbu)}] um of macros and gaps of $pair_gap_min um, and the core is [expr {($core_uy - $core_ly) / double($dbu)}] um tall"
+    }
+    set gap [expr {$gaps > 0 ? $free / $gaps : 0}]
+    set top $core_uy
+    set index 0
+    foreach pair $pairs height $heights {
+        set north_half [expr {2 * $index < [llength $pairs]}]
+        set orients [expr {$north_half ? {MY R0} : {R180 MX}}]
+        lassign $pair west_key east_key
+        # A lone macro takes the place at the core edge, pins toward its channel
+        if {$east_key eq "" && $column eq "east"} {
+            set east_key $west_key
+            set west_key ""
+        }
+        set west_width [expr {$west_key eq "" ? 0 : [[[dict get $macro_by_key $west_key] getMaster] getWidth]}]
+        set east_width [expr {$east_key eq "" ? 0 : [[[dict get $macro_by_key $east_key] getMaster] getWidth]}]
+        if {$column eq "west"} {
+            set west_x [expr {[west_pin_edge_x [expr {$core_lx + $west_width}]] - $west_width}]
+            set east_x [pin_edge_x [expr {$west_x + $west_width + $channel}]]
+        } else {
+            # From the east core edge inward, each pin edge on the first grid point inside
+            set east_x [pin_edge_x [expr {$core_ux - $east_width - $m5_pitch + 1}]]
+            set west_x [expr {[west_pin_edge_x [expr {$east_x - $channel - $m5_pitch + 1}]] - $west_width}]
+        }
+        foreach key [list $west_key $east_key] orient $orients macro_x [list $west_x $east_x] {
+            if {$key eq ""} { continue }
+            set inst [dict get $macro_by_key $key]
+            set macro_height [[$inst getMaster] getHeight]
+            set macro_y [expr {$north_half ? $top - $macro_height : $top - $height}]
+            $inst setOrient $orient
+            $inst setLocation $macro_x $macro_y
+            set shift [expr {[track_offset $inst] * ($north_half ? -1 : 1)}]
+            $inst setLocation $macro_x [expr {$macro_y + $shift}]
+            $inst setPlacementStatus FIRM
+            incr placed
+        }
+        lappend channels [list [expr {$west_x + $west_width}] [expr {$top - $height}] $east_x $top]
+        puts [format "Floorplan: %s column pair %d (%s, %s) from %.3f to %.3f um, %s" $column $index \
+            [expr {$west_key eq "" ? "empty" : $west_key}] [expr {$east_key eq "" ? "empty" : $east_key}] \
+            [expr {($top - $height) / double($dbu)}] [expr {$top / double($dbu)}] [join $orients /]]
+        set top [expr {$top - $height - $gap}]
+        incr index
+    }
+    puts [format "Floorplan: %s column gaps of %.3f um" $column [expr {$gap / double($dbu)}]]
+}
 }
 if {$placed != [dict size $macro_by_key]} {
     error "placed $placed of [dict size $macro_by_key] macros"
@@ -297,7 +370,7 @@ proc bus_compare {a b} {
 # Free spans of an edge: the edge minus every macro that lies within reach of it
 proc free_spans {edge reach} {
     global block dbu halo core_lx core_ly core_ux core_uy
-    if {$edge eq "south"} {
+    if {$edge in {north south}} {
         set spans [list [list $core_lx $core_ux]]
     } else {
         set spans [list [list $core_ly $core_uy]]
@@ -309,6 +382,7 @@ proc free_spans {edge reach} {
             west  { set near [expr {[$box xMin] - $core_lx < $reach}]; set lo [$box yMin]; set hi [$box yMax] }
             east  { set near [expr {$core_ux - [$box xMax] < $reach}]; set lo [$box yMin]; set hi [$box yMax] }
             south { set near [expr {[$box yMin] - $core_ly < $reach}]; set lo [$box xMin]; set hi [$box xMax] }
+            north { set near [expr {$core_uy - [$box yMax] < $reach}]; set lo [$box xMin]; set hi [$box xMax] }
         }
         if {!$near} { continue }
         set lo [expr {$lo - 2 * $halo}]
@@ -327,7 +401,7 @@ proc free_spans {edge reach} {
 
 # Spread pins evenly over one span
 proc spread_pins {names edge span layer} {
-    global dbu die_lx die_ly die_ux
+    global dbu die_lx die_ly die_ux die_uy
     lassign $span lo hi
     set step [expr {($hi - $lo) / double([llength $names] + 1)}]
     set position [expr {$lo + $step}]
@@ -337,28 +411,36 @@ proc spread_pins {names edge span layer} {
             west  { set location [list [expr {$die_lx / double($dbu)}] $along] }
             east  { set location [list [expr {$die_ux / double($dbu)}] $along] }
             south { set location [list $along [expr {$die_ly / double($dbu)}]] }
+            north { set location [list $along [expr {$die_uy / double($dbu)}]] }
         }
         place_pin -pin_name $name -layer $layer -location $location -force_to_die_boundary
         set position [expr {$position + $step}]
     }
 }
 
-# Walk pins along the free spans from a start point, one pitch apart, west or east
-proc walk_pins {names spans start direction pitch layer} {
-    global dbu die_lx die_ly die_ux
+# Walk pins along the free spans of the south or west edge from a start point,
+# one pitch apart, toward higher (1) or lower (-1) coordinates
+proc walk_pins {names edge spans start direction pitch layer} {
+    global dbu die_lx die_ly die_ux die_uy
     set position $start
+    set low_end [expr {$edge eq "south" ? $die_lx : $die_ly}]
+    set high_end [expr {$edge eq "south" ? $die_ux : $die_uy}]
     foreach name $names {
         set inside 0
         while {!$inside} {
             set position [expr {$position + $direction * $pitch}]
-            if {$position < $die_lx || $position > $die_ux} { error "no room on the south edge for pin $name" }
+            if {$position < $low_end || $position > $high_end} { error "no room on the $edge edge for pin $name" }
             foreach span $spans {
                 lassign $span low high
                 if {$position >= $low + $pitch && $position <= $high - $pitch} { set inside 1 }
             }
         }
-        place_pin -pin_name $name -layer $layer \
-            -location [list [expr {$position / double($dbu)}] [expr {$die_ly / double($dbu)}]] -force_to_die_boundary
+        if {$edge eq "south"} {
+            set location [list [expr {$position / double($dbu)}] [expr {$die_ly / double($dbu)}]]
+        } else {
+            set location [list [expr {$die_lx / double($dbu)}] [expr {$position / double($dbu)}]]
+        }
+        place_pin -pin_name $name -layer $layer -location $location -force_to_die_boundary
     }
 }
 
@@ -366,39 +448,71 @@ set die [$block getDieArea]
 set die_lx [$die xMin]
 set die_ly [$die yMin]
 set die_ux [$die xMax]
+set die_uy [$die yMax]
 set reach [expr {round(20 * $dbu)}]
+set edge_layers [dict create west $pin_layer_ew east $pin_layer_ew south $pin_layer_ns north $pin_layer_ns]
 
-# Place the tile port on the west edge
-set west_spans [free_spans west $reach]
-if {[llength $west_spans] != 1} { error "west edge spans: $west_spans" }
+# Spans of an edge long enough for a port
+# A pair's pin channel that meets an edge leaves a short span between its two
+# macros, which takes none of the wide ports.
+proc port_spans {edge reach} {
+    set spans {}
+    foreach span [free_spans $edge $reach] {
+        lassign $span low high
+        if {$high - $low >= $reach} { lappend spans $span }
+    }
+    return $spans
+}
+
+# Place the tile port on its edge
+set tile_spans [port_spans $tile_edge $reach]
+if {[llength $tile_spans] != 1} { error "$tile_edge edge spans: $tile_spans" }
 set tile_pins [concat [bus_sorted tile_valid] [bus_sorted tile_ready] [bus_sorted tile_last] \
     [bus_sorted {tile_addr*}] [bus_sorted {tile_data*}]]
-spread_pins $tile_pins west [lindex $west_spans 0] $pin_layer_ew
+spread_pins $tile_pins $tile_edge [lindex $tile_spans 0] [dict get $edge_layers $tile_edge]
 
-# Place the line port on the east edge
-set east_spans [free_spans east $reach]
-if {[llength $east_spans] != 1} { error "east edge spans: $east_spans" }
+# Place the line port on its edge
+set line_spans [port_spans $line_edge $reach]
+if {[llength $line_spans] != 1} { error "$line_edge edge spans: $line_spans" }
 set line_pins [concat [bus_sorted line_valid] [bus_sorted line_ready] [bus_sorted line_last] \
     [bus_sorted {line_addr*}] [bus_sorted {line_data*}]]
-spread_pins $line_pins east [lindex $east_spans 0] $pin_layer_ew
+spread_pins $line_pins $line_edge [lindex $line_spans 0] [dict get $edge_layers $line_edge]
 
-# Place the clock at the middle of the south edge, the register port west of it, scan and resets east
-set south_spans [free_spans south $reach]
-set middle [expr {($core_lx + $core_ux) / 2}]
-set pitch [expr {round($pin_pitch_south * $dbu)}]
-set clock_x ""
-foreach span $south_spans {
-    lassign $span low high
-    if {$middle >= $low && $middle <= $high} { set clock_x $middle }
+# Place the clock at the middle of its edge and the register port, scan and resets beside it
+set control_spans [free_spans $control_edge $reach]
+set control_layer [dict get $edge_layers $control_edge]
+set pitch [expr {round($control_pin_pitch * $dbu)}]
+if {$control_edge eq "south"} {
+    set middle [expr {($core_lx + $core_ux) / 2}]
+} else {
+    set middle [expr {($core_ly + $core_uy) / 2}]
 }
-if {$clock_x eq ""} { error "the middle of the south edge is under a macro" }
-walk_pins [bus_sorted clk] $south_spans [expr {$clock_x + $pitch}] -1 $pitch $pin_layer_south
-set cfg_pins [concat [bus_sorted cfg_clk] [bus_sorted cfg_rst_n] [bus_sorted cfg_req] [bus_sorted cfg_ack] \
-    [bus_sorted cfg_write] [bus_sorted {cfg_addr*}] [bus_sorted {cfg_wdata*}] [bus_sorted {cfg_rdata*}]]
-walk_pins $cfg_pins $south_spans [expr {$clock_x - 2 * $pitch}] -1 $pitch $pin_layer_south
-set scan_pins [concat [bus_sorted rst_n] [bus_sorted scan_en] [bus_sorted scan_mode] \
-    [bus_sorted {scan_in*}] [bus_sorted {scan_out*}]]
-walk_pins $scan_pins $south_spans [expr {$clock_x + 2 * $pitch}] 1 $pitch $pin_layer_south
+set clock_at ""
+foreach span $control_spans {
+    lassign $span low high
+    if {$middle >= $low && $middle <= $high} { set clock_at $middle }
+}
+if {$clock_at eq ""} { error "the middle of the $control_edge edge is under a macro" }
+walk_pins [bus_sorted clk] $control_edge $control_spans [expr {$clock_at + $pitch}] -1 $pitch $control_layer
+if {$control_edge eq "south"} {
+    # Register port west of the clock, scan and resets east
+    set cfg_pins [concat [bus_sorted cfg_clk] [bus_sorted cfg_rst_n] [bus_sorted cfg_req] [bus_sorted cfg_ack] \
+        [bus_sorted cfg_write] [bus_sorted {cfg_addr*}] [bus_sorted {cfg_wdata*}] [bus_sorted {cfg_rdata*}]]
+    walk_pins $cfg_pins south $control_spans [expr {$clock_at - 2 * $pitch}] -1 $pitch $control_layer
+    set scan_pins [concat [bus_sorted rst_n] [bus_sorted scan_en] [bus_sorted scan_mode] \
+        [bus_sorted {scan_in*}] [bus_sorted {scan_out*}]]
+    walk_pins $scan_pins south $control_spans [expr {$clock_at + 2 * $pitch}] 1 $pitch $control_layer
+} else {
+    # The register port's request side, the core reset and the scan controls north
+    # of the clock, the read data and the chains south, so that the clock sits at
+    # the middle of the group (46 pins north, 50 south)
+    set north_pins [concat [bus_sorted cfg_clk] [bus_sorted cfg_rst_n] [bus_sorted cfg_req] [bus_sorted cfg_ack] \
+        [bus_sorted cfg_write] [bus_sorted {cfg_addr*}] [bus_sorted {cfg_wdata*}] \
+        [bus_sorted rst_n] [bus_sorted scan_en] [bus_sorted scan_mode]]
+    walk_pins $north_pins west $control_spans [expr {$clock_at + 2 * $pitch}] 1 $pitch $control_layer
+    set south_pins [concat [bus_sorted {cfg_rdata*}] [bus_sorted {scan_in*}] [bus_sorted {scan_out*}]]
+    walk_pins $south_pins west $control_spans [expr {$clock_at - 2 * $pitch}] -1 $pitch $control_layer
+}
 
 # Check that every port has a place
 set unplaced {}

@@ -7,7 +7,8 @@ import subprocess
 import sys
 from collections import defaultdict
 
-SETTINGS = ["utilization", "aspect", "macro_halo", "pin_channel", "pin_layer_ew", "pin_layer_south",
+SETTINGS = ["floorplan_style", "utilization", "aspect", "macro_halo", "pin_channel", "pair_gap_min",
+            "pin_layer_ew", "pin_layer_ns", "tile_edge", "line_edge", "control_edge",
             "signal_layers", "clock_layers", "supply_layers", "supply_pin_layer", "scan_chains",
             "scan_clk_chains", "scan_enable", "scan_sync_pattern", "tech_lef", "cell_lefs", "macro_lefs"]
 
@@ -220,6 +221,9 @@ def check_macros(design, sizes, settings, core, count):
 
     keys = {macro_key(name): name for name in boxes}
     check(None not in keys, "every macro has a known role")
+    if settings["floorplan_style"] == "columns":
+        check_columns(design, settings, core, macros, boxes, keys)
+        return
     flush = 0.05 * dbu
     channel = float(settings["pin_channel"]) * dbu
     # Pins lie on the west edge in R0 (N); MY (FN) and R180 (S) put them on the east edge
@@ -256,16 +260,76 @@ def check_macros(design, sizes, settings, core, count):
               f"facing a {settings['pin_channel']} um channel under a soft blockage {problems[:4]}")
 
 
-def port_groups(pins):
-    groups = {"west": [], "east": [], "south": []}
+def check_columns(design, settings, core, macros, boxes, keys):
+    """Pairs of each column north to south, each flush with its core edge."""
+    dbu = design["dbu"]
+    flush = 0.05 * dbu
+    channel = float(settings["pin_channel"]) * dbu
+    gap_min = float(settings["pair_gap_min"]) * dbu
+    # Pins lie on the west edge in R0 (N) and MX (FS); MY (FN) and R180 (S) put them on the east edge.
+    # The read data lies at the low end in R0 and MY, and at the high end in MX and R180.
+    pin_east = {"N": False, "FS": False, "FN": True, "S": True}
+    for row, pairs in planned_rows([key for key in keys if key]).items():
+        column = "east" if row == "north" else "west"
+        problems = []
+        spans = []
+        for index, pair in enumerate(pairs):
+            north_half = 2 * index < len(pairs)
+            orients = ("FN", "N") if north_half else ("S", "FS")
+            members = [keys.get(key) for key in pair]
+            if not all(members):
+                problems.append(f"{pair} missing")
+                continue
+            # A lone macro stands at its column's core edge
+            places = ["west", "east"] if len(members) == 2 else ["west" if column == "west" else "east"]
+            boxes_pair = [boxes[m] for m in members]
+            for member, box, place in zip(members, boxes_pair, places):
+                orient = orients[0] if place == "west" else orients[1]
+                if macros[member]["orient"] != orient:
+                    problems.append(f"{member} is {macros[member]['orient']}, not {orient}")
+                pin_x = box[2] if pin_east.get(macros[member]["orient"]) else box[0]
+                if pin_x in (core[0], core[2]):
+                    problems.append(f"{member} has its pin edge on the core edge")
+            edge_box = boxes_pair[0] if column == "west" else boxes_pair[-1]
+            if (edge_box[0] - core[0] if column == "west" else core[2] - edge_box[2]) > flush:
+                problems.append(f"{pair} is not flush with the {column} core edge")
+            if index == 0 and any(core[3] - box[3] > flush for box in boxes_pair):
+                problems.append(f"{pair} is not flush with the north core edge")
+            if index == len(pairs) - 1 and any(box[1] - core[1] > flush for box in boxes_pair):
+                problems.append(f"{pair} is not flush with the south core edge")
+            if len(members) == 2:
+                gap = boxes_pair[1][0] - boxes_pair[0][2]
+                if abs(gap - channel) > 0.5 * dbu:
+                    problems.append(f"{pair} pin channel is {gap / dbu:.2f} um")
+            low = min(box[1] for box in boxes_pair)
+            high = max(box[3] for box in boxes_pair)
+            inner = boxes_pair[0][2] if len(members) == 2 or column == "west" else boxes_pair[0][0]
+            if not any(b[0] <= inner + 1 and b[2] >= inner - 1 and b[1] <= low + flush and b[3] >= high - flush
+                       for b in design["blockages"]):
+                problems.append(f"{pair} channel has no soft blockage")
+            spans.append((high, low))
+        for (high_a, low_a), (high_b, low_b) in zip(spans, spans[1:]):
+            if low_a - high_b < gap_min:
+                problems.append(f"a gap of {(low_a - high_b) / dbu:.2f} um between pairs")
+        if [high for high, _ in spans] != sorted((high for high, _ in spans), reverse=True):
+            problems.append("pairs out of plan order")
+        plan = ", ".join("(" + ", ".join(pair) + ")" for pair in pairs)
+        check(not problems, f"{column} column {plan} north to south, flush with the {column} edge and the end pairs "
+              f"with the north and south edges, FN/N pairs in the north half and S/FS in the south, facing a "
+              f"{settings['pin_channel']} um channel under a soft blockage, gaps of at least "
+              f"{settings['pair_gap_min']} um {problems[:4]}")
+
+
+def port_groups(pins, settings):
+    groups = {"west": [], "east": [], "south": [], "north": []}
     for name in pins:
         base = name.split("[")[0]
         if base.startswith("tile_"):
-            groups["west"].append(name)
+            groups[settings["tile_edge"]].append(name)
         elif base.startswith("line_"):
-            groups["east"].append(name)
+            groups[settings["line_edge"]].append(name)
         elif base.startswith(("cfg_", "scan_")) or base in ("clk", "rst_n"):
-            groups["south"].append(name)
+            groups[settings["control_edge"]].append(name)
     return groups
 
 
@@ -275,32 +339,53 @@ def check_pins(design, settings, core):
     pins = {name: pin for name, pin in design["pins"].items() if not pin["special"]}
     unplaced = [name for name, pin in pins.items() if pin["location"] is None]
     check(not unplaced, f"every port is placed {unplaced[:5]}")
-    groups = port_groups(pins)
+    groups = port_groups(pins, settings)
     other = set(pins) - set(sum(groups.values(), []))
     check(not other, f"every port belongs to an edge group {sorted(other)[:5]}")
-    layers = {"west": settings["pin_layer_ew"], "east": settings["pin_layer_ew"], "south": settings["pin_layer_south"]}
+    layers = {"west": settings["pin_layer_ew"], "east": settings["pin_layer_ew"],
+              "south": settings["pin_layer_ns"], "north": settings["pin_layer_ns"]}
     for edge, names in groups.items():
         wrong = []
         for name in names:
             x, y = pins[name]["location"]
             rect = pins[name]["rect"] or (0, 0, 0, 0)
-            on_edge = {"west": x + rect[0] == die[0], "east": x + rect[2] == die[2], "south": y + rect[1] == die[1]}[edge]
+            on_edge = {"west": x + rect[0] == die[0], "east": x + rect[2] == die[2],
+                       "south": y + rect[1] == die[1], "north": y + rect[3] == die[3]}[edge]
             if not on_edge or pins[name]["layer"] != layers[edge]:
                 wrong.append(name)
         check(not wrong, f"{len(names)} ports on the {edge} edge on {layers[edge]} {wrong[:5]}")
+
+    # Tile and line buses run from low to high bits toward the north on a west or
+    # east edge and toward the east on a north or south edge; the other buses
+    # may run either way
+    def along_edge(edge, location):
+        return location[1] if edge in ("west", "east") else location[0]
+
     buses = defaultdict(list)
     for name, pin in pins.items():
         match = re.match(r"^(\w+)\[(\d+)\]$", name)
         if match and pin["location"]:
             buses[match.group(1)].append((int(match.group(2)), pin["location"]))
     for bus, bits in sorted(buses.items()):
-        along = [loc[1] if bus.startswith(("tile_", "line_")) else loc[0] for _, loc in sorted(bits)]
-        ordered = along == sorted(along) or along == sorted(along, reverse=True)
+        edge = settings["tile_edge"] if bus.startswith("tile_") else \
+            settings["line_edge"] if bus.startswith("line_") else settings["control_edge"]
+        along = [along_edge(edge, loc) for _, loc in sorted(bits)]
+        if bus.startswith(("tile_", "line_")):
+            ordered = along == sorted(along)
+        else:
+            ordered = along == sorted(along) or along == sorted(along, reverse=True)
         check(ordered, f"{bus} pins in bus order")
+    edge = settings["control_edge"]
     if "clk" in pins and pins["clk"]["location"]:
-        middle = (core[0] + core[2]) / 2
-        offset = abs(pins["clk"]["location"][0] - middle) / design["dbu"]
-        check(offset <= 0.05 * (core[2] - core[0]) / design["dbu"], f"clk {offset:.1f} um from the middle of the south edge")
+        low, high = (core[0], core[2]) if edge in ("south", "north") else (core[1], core[3])
+        clock = along_edge(edge, pins["clk"]["location"])
+        offset = abs(clock - (low + high) / 2) / design["dbu"]
+        check(offset <= 0.05 * (high - low) / design["dbu"], f"clk {offset:.1f} um from the middle of the {edge} edge")
+        if edge == "west":
+            group = [along_edge(edge, pins[name]["location"]) for name in groups[edge] if pins[name]["location"]]
+            north = sum(1 for position in group if position > clock)
+            south = sum(1 for position in group if position < clock)
+            check(abs(north - south) <= 0.05 * len(group), f"clk at the middle of its group ({north} pins north, {south} south)")
     else:
         check(False, "clk pin placed")
 

@@ -2,6 +2,7 @@
 """Hand-off view check."""
 
 import argparse
+import fnmatch
 import gzip
 import re
 import sys
@@ -502,6 +503,8 @@ def main():
     parser.add_argument("--liberty", action="append", required=True, metavar="CORNER=FILE")
     parser.add_argument("--sdc", action="append", required=True)
     parser.add_argument("--gds", help="layout whose one top cell must be --top")
+    parser.add_argument("--edge", action="append", default=[], metavar="PATTERN=EDGE",
+                        help="signal pins matching PATTERN must reach the outline on EDGE (west, east, south, north) alone")
     args = parser.parse_args()
 
     try:
@@ -569,6 +572,35 @@ def main():
             misses.append(f"LEF: {name} does not reach the outline ({describe(shapes, units)})")
     print(f"views: LEF edge pins: {sum(1 for name in lef if name not in supplies)} signal pins, "
           f"{len(inside)} inside the outline: {'ok' if not inside else 'MISS'}")
+    # Check that each signal pin reaches its own edge of the outline and no other
+    if args.edge:
+        rules = [item.partition("=")[::2] for item in args.edge]
+        edges_seen = {}
+        wrong = []
+        for name in sorted(lef):
+            if name in supplies:
+                continue
+            wanted = [edge for pattern, edge in rules if fnmatch.fnmatchcase(name, pattern)]
+            if len(wanted) != 1:
+                misses.append(f"LEF: {name} matches {len(wanted)} of the --edge patterns, not one")
+                continue
+            reached = set()
+            for layer, x1, y1, x2, y2 in lef[name][2]:
+                if x1 == outline[0]:
+                    reached.add("west")
+                if x2 == outline[2]:
+                    reached.add("east")
+                if y1 == outline[1]:
+                    reached.add("south")
+                if y2 == outline[3]:
+                    reached.add("north")
+            if reached != {wanted[0]}:
+                wrong.append(name)
+                misses.append(f"LEF: {name} reaches the {', '.join(sorted(reached)) or 'no'} edge, not the {wanted[0]} edge")
+            edges_seen[wanted[0]] = edges_seen.get(wanted[0], 0) + 1
+        counts = ", ".join(f"{count} {edge}" for edge, count in sorted(edges_seen.items()))
+        print(f"views: LEF pin edges: {counts}; {len(wrong)} on another edge: {'ok' if not wrong else 'MISS'}")
+
     compare("LEF directions", {name: ports[name][0] for name in ports},
             {name: lef[name][0] for name in lef}, misses)
     compare("LEF uses", {name: ports[name][1] for name in ports},

@@ -46,6 +46,8 @@ proc registers_named {pattern} {
     return $found
 }
 set trial_macros [macros_named {g_trial[*].u_trial.g_macro.u_macro}]
+set l0_macro [macros_named {g_lmem[0].u_lmem.g_macro.u_macro}]
+set l0_lanes [concat [registers_named {g_lane[0].*}] [registers_named {g_lane[1].*}]]
 set l1_macro [macros_named {g_lmem[1].u_lmem.g_macro.u_macro}]
 set l1_lanes [registers_named {g_lane[2].*}]
 set l1_name "L1 read to lane 2"
@@ -60,6 +62,7 @@ foreach inst [get_fanin -to [get_ports {line_valid line_last line_data[*] line_a
 if {![llength $line_registers]} { error "no register drives the line outputs" }
 set risks [list \
     "trial read to the packer" [list -from $trial_macros -to [registers_named u_packer.*]] \
+    "L0 read to lanes 0 and 1" [list -from $l0_macro -to $l0_lanes] \
     $l1_name [list -from $l1_macro -to $l1_lanes] \
     "lane totals into mode select" [list -to [registers_named u_select.*]] \
     "lane counter into the sums" [list -from [registers_named {g_lane[*].u_lane.count*}]] \
@@ -67,6 +70,8 @@ set risks [list \
     "refit products" [list -to [registers_named {u_refine*.u_solver.product_*}]] \
     "line_ready to its registers" [list -from [get_ports line_ready]] \
     "line_ready to the line outputs" [list -from [get_ports line_ready] -to $line_registers] \
+    "register port inputs" [list -from [get_ports {cfg_req cfg_write cfg_addr[*] cfg_wdata[*]}]] \
+    "register port outputs" [list -to [get_ports {cfg_ack cfg_rdata[*]}]] \
     "design" {}]
 
 # Report the worst path of each risk at the slow corner
@@ -95,8 +100,13 @@ set ready_clock [get_pins -of_objects $ready_register -filter "is_clock == 1"]
 set ready_arrival [get_property $ready arrival]
 set ready_required [get_property $ready required]
 set ready_clock_arrival [get_property $ready_clock arrival_max_rise]
-set ready_driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $ready_clock] -filter "direction == output"]]
-say [format "line_ready: data arrives at %.1f ps, required %.1f ps, capture clock at %.1f ps, at %s behind %s (%s)" \
-    $ready_arrival $ready_required $ready_clock_arrival [get_full_name $ready_end] [get_full_name $ready_driver] \
-    [get_property $ready_driver ref_name]]
+# Name the cell that drives the register's clock, or the clock port before the tree
+set ready_driver [get_cells -quiet -of_objects [get_pins -quiet -of_objects [get_nets -of_objects $ready_clock] -filter "direction == output"]]
+if {[llength $ready_driver]} {
+    set driver_name "[get_full_name $ready_driver] ([get_property $ready_driver ref_name])"
+} else {
+    set driver_name "the port [get_full_name [get_ports -of_objects [get_nets -of_objects $ready_clock]]]"
+}
+say [format "line_ready: data arrives at %.1f ps, required %.1f ps, capture clock at %.1f ps, at %s behind %s" \
+    $ready_arrival $ready_required $ready_clock_arrival [get_full_name $ready_end] $driver_name]
 close $report

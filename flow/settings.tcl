@@ -45,20 +45,42 @@ lappend fast_libs {*}$macro_libs
 
 # Outline
 # The floorplan sizes the core for the starting utilization at this aspect, from
-# the synthesized cells with scan flops, the taps and the macros.
+# the synthesized cells with scan flops, the taps and the macros. The released
+# databases put the register files in rows on a wide core; the tall outline
+# (FLOORPLAN_STYLE=columns) puts the same pairs in columns on a core 1:1.5 wide
+# to tall, with the ports turned a quarter clockwise.
+set floorplan_style rows
+if {[info exists ::env(FLOORPLAN_STYLE)]} {
+    set floorplan_style $::env(FLOORPLAN_STYLE)
+}
+if {$floorplan_style ni {rows columns}} {
+    error "FLOORPLAN_STYLE is $floorplan_style, not rows or columns"
+}
 set core_margin 2.0
 set utilization 0.54
-set aspect 1.5
+set aspect [expr {$floorplan_style eq "rows" ? 1.5 : 1 / 1.5}]
 
 # Macros
 set macro_masters {fakeregfile_128x64 fakeregfile_64x64}
 set macro_halo 2.0
 set pin_channel 10.0
+set pair_gap_min 10.0
 
 # Pins
+# Pins on the west and east edges are on M4 and those on the north and south
+# edges on M5, the layers that run across each edge.
 set pin_layer_ew M4
-set pin_layer_south M5
-set pin_pitch_south 0.192
+set pin_layer_ns M5
+set control_pin_pitch 0.192
+if {$floorplan_style eq "rows"} {
+    set tile_edge west
+    set line_edge east
+    set control_edge south
+} else {
+    set tile_edge north
+    set line_edge south
+    set control_edge west
+}
 
 # Taps
 set tap_master TAPCELL_ASAP7_75t_L

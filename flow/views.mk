@@ -122,8 +122,10 @@ $(VIEWS_WORK)/model_%.sums: flow/7_views.tcl $(SETTINGS) $(VIEWS_WORK)/model.sdc
 $(VIEWS)/$(VIEW_CELL)_%.lib: $(VIEWS_WORK)/model_%.sums
 	$(call run_views,$*,$@)
 
-# Pins of the layout against every view
+# Pins of the layout against every view, each pin on its own edge
+VIEW_PIN_EDGES ?= tile_*=west line_*=east cfg_*=south scan_*=south clk=south rst_n=south
 check-views: views
 	python3 flow/check_views.py --top $(VIEW_CELL) --def $(VIEWS_FLOW)/6_final.def --lef $(VIEWS)/$(VIEW_CELL).lef \
+	  $(foreach rule,$(VIEW_PIN_EDGES),--edge '$(rule)') \
 	  --netlist $(VIEWS)/$(VIEW_CELL).v $(foreach corner,$(VIEW_CORNERS),--liberty $(corner)=$(VIEWS)/$(VIEW_CELL)_$(corner).lib) \
 	  --sdc $(VIEWS)/$(VIEW_CELL).func.sdc --sdc $(VIEWS)/$(VIEW_CELL).shift.sdc --gds $(VIEWS)/$(VIEW_CELL).gds

@@ -107,6 +107,13 @@ max = 16.0
 figure = "bench_latency_cycles"
 max = 136
 
+# Outline: cells, taps and macros at 54% utilization at the start of
+# placement, 1.5:1, as the floorplan derived it (236.790 x 159.570 um,
+# 37,785 um2)
+[[goal]]
+figure = "die_area_um2"
+max = 37800
+
 # Standard-cell power on the workload at 1.2 GHz: flops, clock tree and logic,
 # without the register files. Release 2.0's cap of 48.0 mW at 1.1 GHz, scaled
 # by the clock.

@@ -1,0 +1,89 @@
+include = "signoff/nautical_cc_tall.limits.toml"
+design = "design_tall.json"
+
+# Tall outline: rtl/ with the error weights patch at LANES = 3, built by make
+# tall-gds in a folder of its own with the register files in columns
+[files]
+synth = "build/tall/synth/nautical_cc.v"
+def = "build/tall/flow/6_final.def"
+gds = "build/tall/flow/6_final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/nautical_cc_tall.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/nautical_cc_tall.shift.sdc"]
+
+# Register files
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.v"]
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are inserted after placement; scan_out is tied to 0 in the RTL"
+
+# Unread inputs
+[[allow]]
+what = "unread_input"
+names = ["cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
+reason = "no register defines these write data bits (Nautical-CC interface, section Registers: writes to undefined bits are ignored)"
+
+[[allow]]
+what = "unread_input"
+names = ["scan_mode"]
+reason = "scan_mode is held at 1 in shift and 0 in functional mode and selects nothing: scan_en alone switches the scan flops and the clock gates' test enables"
+
+# Crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "cfg_rst_n"]
+modes = ["func"]
+reason = "reset pins, each sampled by plain 2-flop synchronizers in the domains that use it"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "cfg_rst_n"]
+modes = ["shift"]
+reason = "the reset synchronizers stay off the scan chains, so shift leaves them as in functional mode"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_port.req_level"]
+reason = "request level from cfg_clk into u_req_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.req_seen"]
+reason = "acknowledge level from clk into u_ack_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_port.req_write", "u_cfg_port.req_addr", "u_cfg_port.req_wdata"]
+reason = "request fields held stable while the synchronized request is high; the access starts on its rising edge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.rdata_hold"]
+reason = "read data held while the acknowledge is high; cfg_rdata loads it when the synchronized acknowledge rises"
+
+# Hand-off views: the committed abstract and timing models against the ones
+# that make tall-views writes from this database, under the cell name
+# nautical_cc_tall
+[[rebuilt]]
+committed = "views/tall/nautical_cc_tall.lef"
+built = "build/tall/views/nautical_cc_tall.lef"
+
+[[rebuilt]]
+committed = "views/tall/nautical_cc_tall_*.lib"
+built = "build/tall/views/nautical_cc_tall_*.lib"
