@@ -519,3 +519,60 @@ all four databases in *signoff-07*.
        RTL exactly. The routed netlist is proved equal to that RTL, and the
        twelve bench runs, the reset runs among them, pass on the grade's RTL
        and netlists (*grade-01*).
+
+
+Release 2.3
+===========
+
+The tall outline of release 2.3 was reviewed the same way, in one reading of
+the statement of work, the whole plan, the derivative's limits and the
+released floorplan, power and pin documents. The reading recomputed the
+outline, the pin spans, the columns, the band, the clock's reach and the
+straps in the pair channels, and found them sound. Rows T1 and T2 are its
+findings. It could not check congestion in the pair gaps and over the inner
+macros, whether a core M5 strap falls on a macro pin edge in the east column,
+or hold at FF and IR drop on a real placement, which the first placement and
+global route answer. The first placement and global route are in the run
+record *tall-01*, the layout and sign-off in *tall-02*.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - T1
+     - The plan let read data leave a pair channel on M5 to M7 over the
+       inner macro. M5 and M7 run north to south, along the channel, and
+       never reach the band. Only M6 crosses the inner macro from east to
+       west.
+     - minor
+     - The escape is through the gap at the pair's end on M4 or over the
+       inner macro on M6, and the specification states M6's capacity over
+       each macro.
+     - Global route of the first placement: one track of overflow against
+       the derated capacity on 10 gcell edges, on M6 over raw 3, trial 0 and
+       queue 3 and at trial 0's pin edge, each with free tracks, and none in
+       the pair gaps. On the routed database the inner macros carry signals
+       on up to 241 of 525 M6 tracks and the gaps on up to 189 of 782 M4
+       tracks (``flow/report_escape.py``), with no router violation
+       (*tall-01*).
+   * - T2
+     - The plan said every target of the statement of work holds, but the
+       statement fixes a 1.5:1 outline with the tile port west, the line port
+       east and the register port south. The tall outline breaks both by
+       design, so a floorplan check with the statement's settings fails on
+       all 427 signal pins and on the aspect.
+     - minor
+     - The slot's outline and edges replace the statement's for this
+       database alone. Release 2.0 keeps the statement's outline and edges,
+       and every other target holds.
+     - The floorplan check of each database with its own aspect and pin
+       edges: the tall outline passes at 1:1.5 with its pins north, south and
+       west, and failed on a pin moved to the east edge and on a macro turned
+       (exit 1). At the 2.3 commit the 2.0, 2.1 and 2.2 netlists and routed
+       DEFs equal their release sums, and their floorplan checks pass
+       unchanged (*tall-02*).

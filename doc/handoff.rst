@@ -1429,6 +1429,403 @@ the comparison fails if that list no longer matches. Time scan shift at the
 chip from the shift SDC view with the netlist and SPEF, not from the models.
 
 
+Tall outline
+============
+
+The tall outline is the function of the 2.0 ECO database, synthesized from
+the weights RTL at ``LANES`` = 3 for a 909 ps ``clk`` and laid out anew on an
+outline of 1:1.5, width to height. It has the 15 register files of the 2.0
+block, which stand in two columns flush with the west and east core edges as
+specified in *Nautical-CC plan*, section Tall outline. Its first placement is
+recorded in the run record *tall-01: first placement of the tall outline*,
+and its layout and sign-off in *tall-02: the tall outline's layout and
+sign-off*.
+
+Views of the tall outline
+-------------------------
+
+Every ``make tall-TARGET`` runs ``TARGET`` of the same flow in ``build/tall``
+with ``FLOORPLAN_STYLE=columns``, the tall outline's constraints
+(``constraints/nautical_cc_tall.func.sdc`` and ``.shift.sdc``) and
+``VIEW_CELL=nautical_cc_tall``. The constraints are release 2.0's in content,
+and only the comments that name an edge differ. You build and check the views
+as for the derivative: ``make tall-gds``, ``make tall-views THREADS=4``,
+``make tall-check-views``, and ``make tall-update-views`` to copy a changed
+abstract or model to ``views/tall``. Sign-off's ``rebuilt`` check holds the
+committed files to the ones just written. The cell name is set in each file as
+described under Four-lane derivative, with ``nautical_cc_tall`` in place of
+``nautical_cc_lanes4``. Hand off the GDS from ``build/tall/views``, never
+``build/tall/flow/6_final.gds``.
+
+The view check also holds every signal pin of the LEF to its own edge, and
+fails on a pin that reaches another edge or none. For the tall outline
+``flow/tall.mk`` gives it the edges through ``VIEW_PIN_EDGES``: ``tile_*``
+north, ``line_*`` south, and ``cfg_*``, ``scan_*``, ``clk`` and ``rst_n``
+west. On the tall outline's views it passed with 0 misses (165 pins north, 165
+south and 97 west). On a copy of the LEF with ``tile_data[5]`` moved to the east edge the
+check failed with exit 1::
+
+  views: LEF pin edges: 165 north, 165 south, 97 west; 1 on another edge: MISS
+  views: MISS LEF: tile_data[5] reaches the east edge, not the north edge
+  views: FAIL
+
+The shape check, which holds each pin to its place in the DEF, failed on the
+same pin.
+
+Abstract and pins
+-----------------
+
+The die of the tall outline's routed database (``make tall-gds``) runs from
+(0, 0) to (157.572, 234.630) um. The abstract written by ``make tall-views``
+has ``SIZE 157.572 BY 234.630``, ``ORIGIN 0.000 0.000`` and ``FOREIGN
+nautical_cc_tall 0.000 0.000``. M1 to M9 are obstructed over the whole die,
+and ``VDD`` and ``VSS`` are on M9, with 14 straps each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 7 7 46 16 16
+
+   * - edge
+     - layer
+     - pins
+     - order
+     - pin centers (um)
+     - pitch (um)
+   * - north
+     - M5
+     - 165
+     - west to east: ``tile_valid``, ``tile_ready``, ``tile_last``,
+       ``tile_addr[0]`` to ``[33]``, ``tile_data[0]`` to ``[127]``
+     - x = 33.324 to 124.236
+     - 0.528 or 0.576 (0.554 mean)
+   * - south
+     - M5
+     - 165
+     - west to east: ``line_valid``, ``line_ready``, ``line_last``,
+       ``line_addr[0]`` to ``[33]``, ``line_data[0]`` to ``[127]``
+     - x = 33.324 to 124.236
+     - 0.528 or 0.576 (0.554 mean)
+   * - west
+     - M4
+     - 97
+     - south to north: ``scan_out[8]`` to ``[0]``, ``scan_in[8]`` to
+       ``[0]``, ``cfg_rdata[31]`` to ``[0]``, ``clk``, ``cfg_clk``,
+       ``cfg_rst_n``, ``cfg_req``, ``cfg_ack``, ``cfg_write``,
+       ``cfg_addr[0]`` to ``[5]``, ``cfg_wdata[0]`` to ``[31]``,
+       ``rst_n``, ``scan_en``, ``scan_mode``
+     - y = 107.340 to 126.540, ``clk`` at 117.324
+     - 0.192, and 0.576 on each side of ``clk``
+   * - east
+     -
+     - 0
+     -
+     -
+     -
+
+The east edge has no pins. The tile and line ports keep release 2.0's bit
+order, which now reads from west to east, and their pins stand on M5, the
+layer that crosses the north and south edges. The west pins form one row.
+``clk`` lies 9 nm north of the edge's midpoint (117.315 um), with
+``cfg_rdata[0]`` 0.576 um to its south at 116.748 um and ``cfg_clk`` 0.576 um
+to its north at 117.900 um. The order on the west edge is not that of the 2.0
+south edge, because ``cfg_rdata``, ``scan_in`` and ``scan_out`` (50 pins) lie
+south of ``clk`` and the other 46 pins north of it.
+
+The tall outline is not a drop-in replacement for the 2.0 block, the
+derivative or the grade. Its outline is 75.708 um narrower and 77.490 um
+taller than 233.280 x 157.140 um, the tile and line ports moved from the west
+and east edges to the north and south, and the register port from the south
+edge to the west. A chip must place and route to the tall outline's abstract
+as to a new block, as *Nautical-CC integration notes*, section Tall outline,
+describes.
+
+Clock insertion, tall outline
+-----------------------------
+
+All figures below come from ``make tall-clock-report`` on the tall outline's
+routed database, built by ``make tall-gds``, with its extracted parasitics
+(run record *tall-02*). Insertion, skew and their limits are defined as under
+Clock insertion, frozen database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - register file
+     - master
+     - column
+     - ``rclk`` SS (ps)
+     - ``wclk`` SS (ps)
+     - ``rclk`` FF (ps)
+     - ``wclk`` FF (ps)
+   * - ``g_lmem[0].u_lmem.g_macro.u_macro``
+     - 64x64
+     - east
+     - 248.4
+     - 249.1
+     - 161.1
+     - 161.7
+   * - ``g_lmem[1].u_lmem.g_macro.u_macro``
+     - 64x64
+     - west
+     - 254.2
+     - 255.0
+     - 165.2
+     - 165.9
+   * - ``g_trial[0].u_trial.g_macro.u_macro``
+     - 64x64
+     - east
+     - 251.1
+     - 250.3
+     - 164.5
+     - 163.8
+   * - ``g_trial[1].u_trial.g_macro.u_macro``
+     - 64x64
+     - east
+     - 251.0
+     - 253.2
+     - 164.5
+     - 166.0
+   * - ``g_trial[2].u_trial.g_macro.u_macro``
+     - 64x64
+     - west
+     - 261.2
+     - 261.6
+     - 173.3
+     - 173.7
+   * - ``u_queue0.g_macro.u_macro``
+     - 64x64
+     - east
+     - 253.5
+     - 253.6
+     - 167.1
+     - 167.2
+   * - ``u_queue1.g_macro.u_macro``
+     - 64x64
+     - east
+     - 253.2
+     - 253.2
+     - 167.1
+     - 167.1
+   * - ``u_queue2.g_macro.u_macro``
+     - 64x64
+     - west
+     - 254.0
+     - 255.7
+     - 165.6
+     - 167.3
+   * - ``u_queue3.g_macro.u_macro``
+     - 64x64
+     - west
+     - 252.9
+     - 252.6
+     - 164.5
+     - 164.1
+   * - ``u_r1.g_macro.u_macro``
+     - 64x64
+     - east
+     - 248.3
+     - 249.9
+     - 160.8
+     - 161.4
+   * - ``u_r2.g_macro.u_macro``
+     - 64x64
+     - west
+     - 267.9
+     - 267.8
+     - 173.4
+     - 173.4
+   * - ``u_raw0.g_macro.u_macro``
+     - 128x64
+     - east
+     - 265.4
+     - 265.5
+     - 171.0
+     - 171.1
+   * - ``u_raw1.g_macro.u_macro``
+     - 128x64
+     - east
+     - 265.3
+     - 264.6
+     - 171.0
+     - 170.4
+   * - ``u_raw2.g_macro.u_macro``
+     - 128x64
+     - west
+     - 251.1
+     - 252.4
+     - 163.2
+     - 164.4
+   * - ``u_raw3.g_macro.u_macro``
+     - 128x64
+     - west
+     - 250.9
+     - 250.1
+     - 162.9
+     - 162.2
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - corner
+     - flops
+     - insertion min (ps)
+     - insertion max (ps)
+     - skew (ps)
+   * - ``clk``
+     - SS
+     - 20,428
+     - 250.2
+     - 275.7
+     - 21.3
+   * - ``clk``
+     - FF
+     - 20,428
+     - 156.6
+     - 176.4
+     - 19.3
+   * - ``cfg_clk``
+     - SS
+     - 74
+     - 86.6
+     - 89.3
+     - 2.9
+   * - ``cfg_clk``
+     - FF
+     - 74
+     - 52.8
+     - 58.1
+     - 5.5
+
+The four corner macros are raw 1 (``u_raw1``, north-east), raw 2
+(``u_raw2``, north-west), queue 1 (``u_queue1``, south-east) and queue 2
+(``u_queue2``, south-west). Their clock pins reach at most 265.3, 252.4,
+253.2 and 255.7 ps at SS, and 171.0, 164.4, 167.1 and 167.3 ps at FF. The
+latest register file pins are not at a corner but in the west column's
+middle pairs, at R2 (267.9 ps at SS) and trial 2 (173.7 ps at FF).
+
+At FF every register file pin lies within the flops' insertion range. At SS
+five lie below its lower end by at most 1.9 ps: both pins of L0 and of R1,
+and the ``wclk`` of raw 3. Against the mean arrival at the registers, the
+register file pins arrive from 9.2 ps early to 9.5 ps late at SS, and from
+3.4 ps early to 8.7 ps late at FF. Taken over all 20,458 clock pins of
+``clk``, the 30 register file pins included, insertion is at most 275.7 ps at
+SS and 176.4 ps at FF, the skew is 21.4 ps and 19.3 ps, and the report passes
+both limits.
+
+Timing models of the tall outline
+---------------------------------
+
+``make tall-compare-models`` compares the tall outline's models with its
+routed block as described under Timing models against the block, and writes
+its table to ``build/tall/models-compare/tall/table.txt``. It compares the
+SS, TT and FF models, in the functional mode and in scan shift, each with the
+full, bare and slew constraint sets, and it passed in all eighteen (exit 0).
+The table gives the worst figure over each group's ports in the
+functional full set, the block's first and then the model's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - figure
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+   * - tile inputs
+     - hold
+     - 157.0 / 158.0
+     - 128.9 / 130.1
+     - 115.1 / 116.3
+   * - tile inputs
+     - setup
+     - 114.2 / 113.4
+     - 58.0 / 57.1
+     - 27.7 / 26.8
+   * - ``tile_ready``
+     - clock to output, max
+     - 434.4 / 435.6
+     - 329.1 / 330.6
+     - 272.3 / 273.8
+   * - ``tile_ready``
+     - clock to output, min
+     - 331.7 / 332.5
+     - 248.4 / 249.3
+     - 201.9 / 202.7
+   * - line outputs
+     - clock to output, max
+     - 516.8 / 518.4
+     - 389.1 / 390.6
+     - 320.5 / 321.9
+   * - line outputs
+     - clock to output, min
+     - 326.3 / 326.9
+     - 243.8 / 244.6
+     - 198.0 / 198.9
+   * - ``line_ready``
+     - hold
+     - 146.9 / 147.9
+     - 121.9 / 123.1
+     - 110.6 / 111.8
+   * - ``line_ready``
+     - setup
+     - 87.6 / 86.8
+     - 52.1 / 51.2
+     - 33.3 / 32.4
+   * - register inputs
+     - hold
+     - 14.2 / 14.4
+     - 15.8 / 15.9
+     - 21.7 / 21.8
+   * - register inputs
+     - setup
+     - 42.2 / 42.1
+     - 22.1 / 22.0
+     - 13.2 / 13.1
+   * - register outputs
+     - clock to output, max
+     - 328.1 / 328.5
+     - 235.4 / 235.7
+     - 183.4 / 183.6
+   * - register outputs
+     - clock to output, min
+     - 189.9 / 190.1
+     - 138.2 / 138.3
+     - 107.9 / 107.9
+   * - resets
+     - setup, ``cfg_clk`` flops
+     - 35.5 / -37.2
+     - 23.7 / -32.9
+     - 18.2 / -30.3
+   * - resets
+     - setup, ``clk`` flops
+     - 32.1 / -178.8
+     - 22.3 / -141.5
+     - 16.1 / -122.5
+
+Only two of the three differences that release 2.0 lists in
+``flow/models.mk`` appear, and both lie within its bounds. The reset inputs'
+checks read up to 212.3 ps lower in the models on ``clk`` flops, against
+230 ps, and up to 78.0 ps lower on ``cfg_clk`` flops, against 90 ps. With the
+driving cell on ``clk`` the line outputs and ``tile_ready`` move by up to
+1.6 ps, against 3 ps, and at TT and FF the hold of the tile inputs and of
+``line_ready`` by 1.2 ps. Without drivers every other group agrees within
+0.7 ps, and at a 40 ps transition on every input it agrees within 0.7 ps as
+well. The slew bound at ``tile_addr`` was therefore not needed at any corner.
+The TT figures lie between those of SS and FF.
+
+In scan shift every figure of a functional port equals its functional figure
+within 0.002 ps. The models are written from the functional constraints,
+which hold ``scan_en`` and ``scan_in`` at 0, so they have no arc at
+``scan_in`` and no timing group at ``scan_out``. The 72 figures of the scan
+ports in each shift set are therefore listed as left out of the models, and
+the comparison fails if that list no longer matches. Time scan shift at the
+chip from the shift SDC view with the netlist and SPEF, not from the models.
+Arcs and checks through the register files are estimates in these models as
+in every other, because the register files' typical view serves every
+corner.
+
+
 Open points
 ===========
 

@@ -8,9 +8,9 @@ on the east edge, and the register port, the scan ports, both clocks and both
 resets are on the south edge. The port behaviour is specified in *Nautical-CC
 interface*, and the block's own floorplan in *Nautical-CC plan*, section
 Floorplan. This document gives what the chip must provide and what it
-receives. It covers the release 2.0 block and, in Four-lane derivative and
-1,200 MHz speed grade, what differs for the chip in the two blocks built from
-the same RTL.
+receives. It covers the release 2.0 block and, in Four-lane derivative,
+1,200 MHz speed grade and Tall outline, what differs for the chip in the three
+blocks built from the same RTL.
 
 Release 2.0 is not a drop-in replacement for release 1.0.1 in a chip layout.
 Its clock gates removed about a thousand square microns of cells, so the die
@@ -337,3 +337,69 @@ checked by ``make 1200-check-views``, and the abstract and the three timing
 models are committed in ``views/1200``. ``make signoff-1200`` signs the grade
 off and runs its own checks. Its two SDC files set ``current_design
 nautical_cc_1200``.
+
+
+Tall outline
+============
+
+The tall outline is the 2.0 ECO block's function, three lanes with the error
+weights, hardened for a slot between the GPU L2 to the north and the
+system-cache slice to the south. For the chip it is a cell of its own,
+``nautical_cc_tall``, and every hand-off view carries that name.
+
+It is not a drop-in replacement for any earlier block, whether the 2.0 block,
+the four-lane derivative or the 1,200 MHz grade. Its die is 157.572 x 234.630
+um from the origin, 1:1.5 width to height, against 233.280 x 157.140 um, and
+its ports stand on other edges.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - layer
+     - ports
+     - pins
+   * - north
+     - M5
+     - tile port, facing the GPU L2
+     - 165
+   * - south
+     - M5
+     - line port, facing the slice
+     - 165
+   * - west
+     - M4
+     - register port, scan, ``rst_n``, ``cfg_rst_n``, ``clk`` and
+       ``cfg_clk``
+     - 97
+   * - east
+     -
+     - none
+     - 0
+
+``clk`` is at the middle of the west edge, with ``cfg_clk`` beside it to the
+north. Place and route the chip to the tall outline's abstract as to a new
+block. The pin places are given in *Nautical-CC hand-off*, section Tall
+outline.
+
+``clk`` runs at 909 ps, as for the 2.0 block, and the port budgets are the
+2.0 block's (tile input 360 ps, ``tile_ready`` 400 ps, line output 450 ps,
+``line_ready`` 500 ps, register port 4 ns), each counted from the mean clock
+arrival at the block's registers. ``cfg_clk``, scan shift, the resets, the
+supply pins and the 9 scan chains are as for the 2.0 block, and the
+insertion bound is 350 ps. The register map, the reset values and the latency
+(133 cycles) are those of the 2.0 ECO database, so ``ID`` reads 0x0000_0103
+and ``WEIGHTS`` sits at address 5. A driver cannot tell the tall outline from
+the 2.0 ECO block or the grade by its registers.
+
+The routed database is built by ``make tall-gds``, and the views by ``make
+tall-views THREADS=4`` into ``build/tall/views``. ``make tall-check-views``
+checks them and also holds every LEF pin to its own edge. The abstract and
+the three timing models are committed in ``views/tall``, and ``make
+tall-update-views`` copies a changed LEF or Liberty model there.
+``make tall-clock-report`` reports the clock insertion of the routed database,
+and ``make tall-compare-models`` compares the models with it. ``make
+signoff-tall`` signs the tall outline off and runs its own checks. The
+constraints ``constraints/nautical_cc_tall.func.sdc`` and ``.shift.sdc`` are
+release 2.0's in content, and the two SDC views set ``current_design
+nautical_cc_tall``.

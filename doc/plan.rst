@@ -1280,3 +1280,252 @@ may draw at most 52.4 mW on the workload, release 2.0's 48.0 mW scaled by the
 clock. The 20,492 scan flops stand on 9 chains, chains 0 to 7 on clk with
 2,553 flops each and chain 8 on cfg_clk with 68, and the shift test runs through every chain with
 the resets held and released.
+
+
+Tall outline
+============
+
+Release 2.3 hardens the shipping function, the three-lane block with the
+error weights, on a tall outline as a fifth database, ``nautical_cc_tall``.
+The next application processor places the block in a slot between the GPU L2
+to its north and the system-cache slice to its south. The slot is 1:1.5,
+width to height. The tile port must face north and the line port south, and
+the register port, scan, resets and clocks come from the west. Function,
+registers, latency (133 cycles), interval (16 cycles), clocks and port budgets
+are those of the 2.0 ECO database. Releases 2.0, 2.1 and 2.2 stay as they are.
+
+Outline and edges
+-----------------
+
+The statement of work fixes a 1.5:1 outline with the tile port west, the line
+port east and the register port south. The slot's outline and pin edges
+replace those for this database alone, as the grade's clock replaced 1.1 GHz
+for its own. Release 2.0 keeps the statement's outline and edges, and every
+other target holds unchanged. The floorplan check holds each database to its
+own aspect and pin edges. Without that, the tall outline would fail on its
+aspect and on all 427 signal pins.
+
+The source is ``rtl/`` (ce10e80) with the weights patch at ``LANES`` = 3,
+copied by make into ``build/tall/rtl`` with no timing patch, and the testbench
+``tb/`` with the weights testbench patch. ``make check-tall-source`` holds the
+copy to exactly that. The constraints ``constraints/nautical_cc_tall.func.sdc``
+and ``.shift.sdc`` are release 2.0's in content, with ``clk`` at 909 ps and the
+900 ps crossing and reset bound. Only the comments that name an edge differ.
+
+The same scripts build both outlines. ``FLOORPLAN_STYLE=columns`` in the
+settings turns the aspect to 1:1.5, the pin edges a quarter clockwise and the
+macro rows into columns. Every other setting, query and check is shared.
+
+Pins
+----
+
+.. list-table:: Pins of the tall outline
+   :header-rows: 1
+
+   * - edge
+     - layer
+     - ports
+     - span from the die's corner
+     - pitch
+   * - north
+     - M5
+     - tile port, 165 pins
+     - x = 33.324 to 124.236 um
+     - 0.528 to 0.576 um
+   * - south
+     - M5
+     - line port, 165 pins
+     - x = 33.324 to 124.236 um
+     - 0.528 to 0.576 um
+   * - west
+     - M4
+     - register port, scan, resets and clocks, 97 pins
+     - y = 107.340 to 126.540 um
+     - 0.192 um, with a gap of three pitches on each side of ``clk``
+   * - east
+     - none
+     -
+     -
+     -
+
+Each bus keeps release 2.0's bit order read from west to east: ``*_valid``,
+``*_ready``, ``*_last``, the address bits and then the data bits, lowest bit
+first. On a north or south edge the pins stand on M5, the layer that runs
+across the edge, and on the west edge on M4. ``clk`` sits at the middle of the
+west edge (y = 117.324 um). North of it walk ``cfg_clk``, ``cfg_rst_n``,
+``cfg_req``, ``cfg_ack``, ``cfg_write``, ``cfg_addr``, ``cfg_wdata``,
+``rst_n``, ``scan_en`` and ``scan_mode`` (46 pins). South of it walk
+``cfg_rdata``, ``scan_in`` and ``scan_out`` (50 pins), so the clock stands at
+the middle of its group.
+
+Outline derivation
+------------------
+
+The floorplan script derives the outline from the derivative's own netlist
+(103,394 cells). Every cell with each flop at its scan twin's size, the 15
+macros and the 9 gates that end the chains give 18,852.2 um2, and the taps
+number about 7,700. At 54% and 1:1.5::
+
+   core area = (18,852.2 + 7,677 x 0.0146) / 0.54 = 35,119 um2
+   width     = sqrt(35,119 / 1.5)                  = 153.0 um
+
+Rounded to whole sites and rows, the core is 2,842 sites by 853 rows,
+153.468 x 230.310 um (aspect 0.666, 35,345.2 um2), inside a die of
+157.572 x 234.630 um (36,971 um2) from the origin. Placement starts at
+53.77%.
+
+Register file columns
+---------------------
+
+The register files cannot turn by 90 degrees, since every pin lies on the
+macro's west edge on M4. The pairs of release 2.0 therefore keep their form,
+two macros side by side across one pin channel of 10 um, and stand in two
+columns flush with the west and east core edges. The north row's pairs form
+the east column and the south row's the west column, each in data-flow order
+from north to south. The raw pairs touch the north core edge beside the tile
+pins, and the queue pairs the south core edge beside the line pins. The two
+middle pairs of a column are spaced evenly, which gives gaps of 37.57 um.
+
+A channel now opens to the north and south. A pin edge faces the channel,
+never a core edge, and each pair turns its read data end toward the gap on the
+column's middle side. Pairs in the north half are therefore MY and R0, with the
+read data at their south end, and pairs in the south half R180 and MX, with it
+at their north end. A lone macro takes the place at its column's core edge.
+
+.. list-table:: Register files of the tall outline, lower left corner in um
+   :header-rows: 1
+
+   * - column
+     - pair 1 (north)
+     - pair 2
+     - pair 3
+     - pair 4 (south)
+   * - west
+     - raw 2 MY (2.056, 198.864), raw 3 R0 (20.424, 198.864)
+     - R2 MY (2.056, 133.296), L1 R0 (20.424, 133.296)
+     - trial 2 R180 (2.056, 67.736)
+     - queue 2 R180 (2.056, 2.168), queue 3 MX (20.424, 2.168)
+   * - east
+     - raw 0 MY (128.776, 198.864), raw 1 R0 (147.144, 198.864)
+     - R1 MY (128.776, 133.296), L0 R0 (147.144, 133.296)
+     - trial 0 R180 (128.776, 67.736), trial 1 MX (147.144, 67.736)
+     - queue 0 R180 (128.776, 2.168), queue 1 MX (147.144, 2.168)
+
+Each pin edge lies 12 nm beside an M5 track and each macro's first read data
+pin on an M4 track, as in the rows. The east column is built from the east
+core edge inward, so its outer macros stand within one M5 pitch of that edge.
+Halos (2 um) and the soft blockages over the pin channels are those of
+release 2.0. The west pins use the gap between R2 and trial 2, the middle gap
+of the west column.
+
+Logic band
+----------
+
+The band between the columns is 100.0 um wide. Placement is free inside it
+and settles the units by their connections. At the first placement the
+registers of each unit center as follows (x, y in um):
+
+.. list-table:: Register centroids at placement
+   :header-rows: 1
+
+   * - unit
+     - centroid
+     - unit
+     - centroid
+   * - clustering
+     - (99.1, 207.0)
+     - lane 0
+     - (119.5, 89.1)
+   * - seeding
+     - (81.7, 187.3)
+     - lane 1
+     - (86.4, 50.6)
+   * - refinement pass 1
+     - (56.1, 167.2)
+     - lane 2
+     - (47.5, 76.5)
+   * - refinement pass 2
+     - (94.7, 144.6)
+     - packer
+     - (130.4, 85.2)
+   * - ingest
+     - (32.8, 126.9)
+     - output queue
+     - (81.2, 17.8)
+   * - registers
+     - (8.0, 122.0)
+     -
+     -
+
+Clustering and seeding sit at the north end, the lanes in the south half
+with lanes 0 and 1 east and lane 2 west, the packer beside the east trial
+pair and the output logic at the south edge, as planned. Pass 1, which reads
+R1 in the east column and writes R2 in the west column, came to rest west of
+the center, and pass 2 east of it, the reverse of the plan. Ingest came to
+rest west of the center at mid-height rather than at the north end. Both met
+timing with the rest (run record *tall-01*), so no region holds them.
+
+Escape routes
+-------------
+
+M5 and M7 run north to south, along the pair channels, and never reach the
+band. Read data leaves a channel through the gap at the pair's end on M4, or
+over the inner macro on M6, the one layer that runs east to west across it.
+Over a 128x64 macro M6 has 525 tracks and over a 64x64 437, of which the
+straps take about 65 and 52. On the routed database the busiest inner macros carry
+signals on 241 tracks (raw 3) and 201 (trial 0), and the busiest gap 189 of its
+782 M4 tracks (east column, between R1 and trial 0). Global routing left one
+track of overflow against the derated capacity on 10 gcell edges, on M6 over
+raw 3, trial 0 and queue 3 and at trial 0's pin edge, all with free tracks, and
+detailed routing left no violation (*tall-01*).
+
+Clock tree
+----------
+
+``clk`` enters at the middle of the west edge and is driven to the core
+center, then buffered out to the clock gates as in `Clocking`_. The farthest
+register file clock pins lie at the die's corners, about 190 um from the
+center by Manhattan distance, as in release 2.0. On the routed, extracted
+database (``make tall-clock-report``, run record *tall-02*):
+
+.. list-table:: clk on the tall outline's routed database
+   :header-rows: 1
+
+   * - figure
+     - SS
+     - FF
+     - bound
+   * - clock pins (30 of register files)
+     - 20,458
+     - 20,458
+     -
+   * - insertion, latest late edge
+     - 275.7 ps
+     - 176.4 ps
+     - 350 ps
+   * - skew, spread of the mean arrival
+     - 21.4 ps
+     - 19.3 ps
+     - 80 ps
+   * - register file clock pins, insertion
+     - 248.3 to 267.9 ps
+     - 160.8 to 173.7 ps
+     -
+
+The corner macros raw 1 (north-east), raw 2 (north-west), queue 1
+(south-east) and queue 2 (south-west) reach 265.3, 252.4, 253.2 and 255.7 ps
+at SS. ``cfg_clk`` reaches its 74 registers within 89.3 ps at SS with 2.9 ps
+of skew. Clock gates are inferred as in release 2.0: 569 gates in front of
+12,822 flops, with 222 enable bits left on muxes.
+
+Power and test
+--------------
+
+The grid is release 2.0's, with M5 and M6 straps at 5.4 um, M7 to M9 at
+10.8 um, and M5 straps over every register file's M4 supply pins. The M7
+straps run north to south along the pair channels. Sign-off adds 2.5 mW to
+each 128x64 register file and 2.0 mW to each 64x64 for the static drop, and
+the standard cells may draw at most 48.0 mW on the workload. The 20,492 scan
+flops stand on 9 chains, chains 0 to 7 on clk with 2,553 flops each and chain 8
+on cfg_clk with 68. The shift test runs through every chain with the resets
+held and released.
