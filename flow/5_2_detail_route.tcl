@@ -94,7 +94,7 @@ set worst_hold 1.0
 foreach scene [sta::scenes] {
     set worst_hold [expr {min($worst_hold, [sta::worst_slack_scene $scene min])}]
 }
-if {$worst_hold < 0} {
+if {$worst_hold < $route_hold_floor * 1e-12} {
     unset_dont_use $hold_cells
     global_route -start_incremental
     repair_timing -hold -hold_margin $hold_margin

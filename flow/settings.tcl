@@ -118,6 +118,12 @@ set m8_width 1.6
 set m8_pitch 10.8
 set m9_width 1.6
 set m9_pitch 10.8
+# Offset of the first M7 and M9 straps from the core's west edge. In the columns
+# the first whole sign-off run read its worst drop (2.32% on VSS) at L0, an outer
+# macro of the east column, whose nearest VSS straps on M7 and M9 stood 0.7 um
+# west of it. At 5 um the first and last VDD and VSS straps of both layers lie
+# over the outer macros of both columns.
+set vertical_strap_offset [expr {$floorplan_style eq "rows" ? 4.0 : 5.0}]
 set macro_m5_width 0.12
 set macro_m5_pitch 2.4
 set macro_grid_halo 1.0
@@ -144,6 +150,12 @@ set hold_margin 5
 # Extraction read hold up to 9 ps below the global route's estimate at the scan inputs,
 # so the repair on the global routes keeps a wider margin.
 set route_hold_margin 10
+# Hold repair on the extracted routes runs when hold falls below this floor (ps).
+# The released databases keep 0, so that they rebuild exactly. The tall
+# outline's route left 1.1 ps at FF into raw 3's write data, and flat timing
+# at the chip can take 4 to 6 ps from hold inside a block, so it repairs up to
+# the hold margin.
+set route_hold_floor [expr {$floorplan_style eq "rows" ? 0 : $hold_margin}]
 set setup_margin 0
 
 # Routing

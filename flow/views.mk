@@ -123,7 +123,11 @@ $(VIEWS)/$(VIEW_CELL)_%.lib: $(VIEWS_WORK)/model_%.sums
 	$(call run_views,$*,$@)
 
 # Pins of the layout against every view, each pin on its own edge
+ifeq ($(FLOORPLAN_STYLE),columns)
+VIEW_PIN_EDGES ?= tile_*=north line_*=south cfg_*=west scan_*=west clk=west rst_n=west
+else
 VIEW_PIN_EDGES ?= tile_*=west line_*=east cfg_*=south scan_*=south clk=south rst_n=south
+endif
 check-views: views
 	python3 flow/check_views.py --top $(VIEW_CELL) --def $(VIEWS_FLOW)/6_final.def --lef $(VIEWS)/$(VIEW_CELL).lef \
 	  $(foreach rule,$(VIEW_PIN_EDGES),--edge '$(rule)') \
