@@ -556,10 +556,10 @@ record *tall-01*, the layout and sign-off in *tall-02*.
      - Global route of the first placement: one track of overflow against
        the derated capacity on 10 gcell edges, on M6 over raw 3, trial 0 and
        queue 3 and at trial 0's pin edge, each with free tracks, and none in
-       the pair gaps. On the routed database the inner macros carry signals
-       on up to 241 of 525 M6 tracks and the gaps on up to 189 of 782 M4
-       tracks (``flow/report_escape.py``), with no router violation
-       (*tall-01*).
+       the pair gaps, and no router violation (*tall-01*). On the signed-off
+       routed database the inner macros carry signals on up to 242 of 525 M6
+       tracks and the gaps on up to 196 of 782 M4 tracks
+       (``flow/report_escape.py``, *tall-02*).
    * - T2
      - The plan said every target of the statement of work holds, but the
        statement fixes a 1.5:1 outline with the tile port west, the line port

@@ -1560,108 +1560,108 @@ Clock insertion, frozen database.
    * - ``g_lmem[0].u_lmem.g_macro.u_macro``
      - 64x64
      - east
-     - 248.4
-     - 249.1
-     - 161.1
-     - 161.7
+     - 247.5
+     - 248.1
+     - 160.3
+     - 160.9
    * - ``g_lmem[1].u_lmem.g_macro.u_macro``
      - 64x64
      - west
-     - 254.2
-     - 255.0
-     - 165.2
-     - 165.9
+     - 253.5
+     - 254.3
+     - 164.6
+     - 165.3
    * - ``g_trial[0].u_trial.g_macro.u_macro``
      - 64x64
      - east
      - 251.1
-     - 250.3
-     - 164.5
-     - 163.8
+     - 250.4
+     - 164.8
+     - 164.2
    * - ``g_trial[1].u_trial.g_macro.u_macro``
      - 64x64
      - east
-     - 251.0
-     - 253.2
-     - 164.5
-     - 166.0
+     - 251.1
+     - 252.2
+     - 164.9
+     - 165.1
    * - ``g_trial[2].u_trial.g_macro.u_macro``
      - 64x64
      - west
-     - 261.2
-     - 261.6
-     - 173.3
-     - 173.7
+     - 261.3
+     - 261.7
+     - 173.8
+     - 174.2
    * - ``u_queue0.g_macro.u_macro``
      - 64x64
      - east
-     - 253.5
-     - 253.6
-     - 167.1
-     - 167.2
+     - 253.7
+     - 253.7
+     - 167.6
+     - 167.7
    * - ``u_queue1.g_macro.u_macro``
      - 64x64
      - east
-     - 253.2
-     - 253.2
-     - 167.1
-     - 167.1
+     - 253.3
+     - 253.3
+     - 167.6
+     - 167.6
    * - ``u_queue2.g_macro.u_macro``
      - 64x64
      - west
-     - 254.0
-     - 255.7
-     - 165.6
-     - 167.3
+     - 254.2
+     - 255.8
+     - 166.1
+     - 167.8
    * - ``u_queue3.g_macro.u_macro``
      - 64x64
      - west
-     - 252.9
-     - 252.6
-     - 164.5
-     - 164.1
+     - 253.0
+     - 252.7
+     - 164.9
+     - 164.6
    * - ``u_r1.g_macro.u_macro``
      - 64x64
      - east
-     - 248.3
-     - 249.9
-     - 160.8
-     - 161.4
+     - 247.4
+     - 249.1
+     - 160.1
+     - 160.7
    * - ``u_r2.g_macro.u_macro``
      - 64x64
      - west
-     - 267.9
-     - 267.8
-     - 173.4
-     - 173.4
+     - 267.0
+     - 266.8
+     - 172.8
+     - 172.7
    * - ``u_raw0.g_macro.u_macro``
      - 128x64
      - east
-     - 265.4
-     - 265.5
-     - 171.0
-     - 171.1
+     - 264.5
+     - 264.6
+     - 170.3
+     - 170.4
    * - ``u_raw1.g_macro.u_macro``
      - 128x64
      - east
-     - 265.3
-     - 264.6
-     - 171.0
-     - 170.4
+     - 264.4
+     - 263.7
+     - 170.3
+     - 169.7
    * - ``u_raw2.g_macro.u_macro``
      - 128x64
      - west
-     - 251.1
-     - 252.4
-     - 163.2
-     - 164.4
+     - 250.0
+     - 251.3
+     - 162.4
+     - 163.6
    * - ``u_raw3.g_macro.u_macro``
      - 128x64
      - west
-     - 250.9
-     - 250.1
-     - 162.9
-     - 162.2
+     - 249.7
+     - 248.9
+     - 162.1
+     - 161.4
 
 .. list-table::
    :header-rows: 1
@@ -1675,43 +1675,43 @@ Clock insertion, frozen database.
    * - ``clk``
      - SS
      - 20,428
-     - 250.2
+     - 250.9
      - 275.7
-     - 21.3
+     - 21.1
    * - ``clk``
      - FF
      - 20,428
-     - 156.6
-     - 176.4
-     - 19.3
+     - 157.2
+     - 175.9
+     - 18.3
    * - ``cfg_clk``
      - SS
      - 74
      - 86.6
      - 89.3
-     - 2.9
+     - 3.1
    * - ``cfg_clk``
      - FF
      - 74
      - 52.8
-     - 58.1
-     - 5.5
+     - 58.2
+     - 5.6
 
 The four corner macros are raw 1 (``u_raw1``, north-east), raw 2
 (``u_raw2``, north-west), queue 1 (``u_queue1``, south-east) and queue 2
-(``u_queue2``, south-west). Their clock pins reach at most 265.3, 252.4,
-253.2 and 255.7 ps at SS, and 171.0, 164.4, 167.1 and 167.3 ps at FF. The
+(``u_queue2``, south-west). Their clock pins reach at most 264.4, 251.3,
+253.3 and 255.8 ps at SS, and 170.3, 163.6, 167.6 and 167.8 ps at FF. The
 latest register file pins are not at a corner but in the west column's
-middle pairs, at R2 (267.9 ps at SS) and trial 2 (173.7 ps at FF).
+middle pairs, at R2 (267.0 ps at SS) and trial 2 (174.2 ps at FF).
 
 At FF every register file pin lies within the flops' insertion range. At SS
-five lie below its lower end by at most 1.9 ps: both pins of L0 and of R1,
-and the ``wclk`` of raw 3. Against the mean arrival at the registers, the
-register file pins arrive from 9.2 ps early to 9.5 ps late at SS, and from
-3.4 ps early to 8.7 ps late at FF. Taken over all 20,458 clock pins of
-``clk``, the 30 register file pins included, insertion is at most 275.7 ps at
-SS and 176.4 ps at FF, the skew is 21.4 ps and 19.3 ps, and the report passes
-both limits.
+eight lie below its lower end by at most 3.5 ps: both pins of L0, of R1 and
+of raw 3, the ``rclk`` of raw 2 and the ``wclk`` of trial 0. Against the mean
+arrival at the registers, the register file pins arrive from 9.9 ps early to
+8.8 ps late at SS, and from 4.1 ps early to 8.5 ps late at FF. Taken over all
+20,458 clock pins of ``clk``, the 30 register file pins included, insertion
+is at most 275.7 ps at SS and 175.9 ps at FF, the skew is 22.3 ps and
+18.3 ps, and the report passes both limits.
 
 Timing models of the tall outline
 ---------------------------------
@@ -1734,85 +1734,85 @@ functional full set, the block's first and then the model's.
      - FF (ps)
    * - tile inputs
      - hold
-     - 157.0 / 158.0
-     - 128.9 / 130.1
-     - 115.1 / 116.3
+     - 154.6 / 155.6
+     - 127.2 / 128.4
+     - 113.6 / 114.8
    * - tile inputs
      - setup
-     - 114.2 / 113.4
-     - 58.0 / 57.1
-     - 27.7 / 26.8
+     - 115.9 / 115.2
+     - 59.5 / 58.6
+     - 29.0 / 28.1
    * - ``tile_ready``
      - clock to output, max
-     - 434.4 / 435.6
-     - 329.1 / 330.6
-     - 272.3 / 273.8
+     - 436.2 / 437.4
+     - 330.4 / 331.8
+     - 273.2 / 274.6
    * - ``tile_ready``
      - clock to output, min
-     - 331.7 / 332.5
-     - 248.4 / 249.3
-     - 201.9 / 202.7
+     - 330.5 / 331.3
+     - 247.4 / 248.3
+     - 201.1 / 201.9
    * - line outputs
      - clock to output, max
-     - 516.8 / 518.4
-     - 389.1 / 390.6
-     - 320.5 / 321.9
+     - 531.3 / 532.9
+     - 397.3 / 398.8
+     - 325.6 / 327.1
    * - line outputs
      - clock to output, min
-     - 326.3 / 326.9
-     - 243.8 / 244.6
-     - 198.0 / 198.9
+     - 326.7 / 327.3
+     - 244.3 / 245.1
+     - 198.6 / 199.4
    * - ``line_ready``
      - hold
-     - 146.9 / 147.9
-     - 121.9 / 123.1
-     - 110.6 / 111.8
+     - 148.0 / 149.0
+     - 123.0 / 124.1
+     - 111.8 / 113.0
    * - ``line_ready``
      - setup
-     - 87.6 / 86.8
-     - 52.1 / 51.2
-     - 33.3 / 32.4
+     - 90.0 / 89.2
+     - 48.7 / 47.8
+     - 30.9 / 30.0
    * - register inputs
      - hold
-     - 14.2 / 14.4
-     - 15.8 / 15.9
-     - 21.7 / 21.8
+     - 14.3 / 14.5
+     - 15.9 / 16.0
+     - 21.8 / 21.9
    * - register inputs
      - setup
-     - 42.2 / 42.1
-     - 22.1 / 22.0
-     - 13.2 / 13.1
+     - 44.3 / 44.2
+     - 23.6 / 23.5
+     - 14.2 / 14.1
    * - register outputs
      - clock to output, max
-     - 328.1 / 328.5
-     - 235.4 / 235.7
-     - 183.4 / 183.6
+     - 328.7 / 329.1
+     - 235.5 / 235.7
+     - 183.0 / 183.2
    * - register outputs
      - clock to output, min
-     - 189.9 / 190.1
-     - 138.2 / 138.3
-     - 107.9 / 107.9
+     - 189.7 / 189.9
+     - 138.1 / 138.1
+     - 107.7 / 107.7
    * - resets
      - setup, ``cfg_clk`` flops
      - 35.5 / -37.2
-     - 23.7 / -32.9
-     - 18.2 / -30.3
+     - 23.7 / -33.0
+     - 18.2 / -30.4
    * - resets
      - setup, ``clk`` flops
-     - 32.1 / -178.8
-     - 22.3 / -141.5
-     - 16.1 / -122.5
+     - 32.1 / -177.9
+     - 22.3 / -140.8
+     - 16.1 / -122.1
 
 Only two of the three differences that release 2.0 lists in
 ``flow/models.mk`` appear, and both lie within its bounds. The reset inputs'
-checks read up to 212.3 ps lower in the models on ``clk`` flops, against
-230 ps, and up to 78.0 ps lower on ``cfg_clk`` flops, against 90 ps. With the
+checks read up to 211.5 ps lower in the models on ``clk`` flops, against
+230 ps, and up to 78.1 ps lower on ``cfg_clk`` flops, against 90 ps. With the
 driving cell on ``clk`` the line outputs and ``tile_ready`` move by up to
-1.6 ps, against 3 ps, and at TT and FF the hold of the tile inputs and of
-``line_ready`` by 1.2 ps. Without drivers every other group agrees within
-0.7 ps, and at a 40 ps transition on every input it agrees within 0.7 ps as
-well. The slew bound at ``tile_addr`` was therefore not needed at any corner.
-The TT figures lie between those of SS and FF.
+1.6 ps, against 3 ps, and the hold of the tile inputs and of ``line_ready``
+by 1.2 ps. Without drivers every other group agrees within 0.7 ps, and at a
+40 ps transition on every input it agrees within 0.7 ps as well. The slew
+bound at ``tile_addr`` was therefore not needed at any corner. The TT figures
+lie between those of SS and FF.
 
 In scan shift every figure of a functional port equals its functional figure
 within 0.002 ps. The models are written from the functional constraints,

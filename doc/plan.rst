@@ -1472,12 +1472,13 @@ M5 and M7 run north to south, along the pair channels, and never reach the
 band. Read data leaves a channel through the gap at the pair's end on M4, or
 over the inner macro on M6, the one layer that runs east to west across it.
 Over a 128x64 macro M6 has 525 tracks and over a 64x64 437, of which the
-straps take about 65 and 52. On the routed database the busiest inner macros carry
-signals on 241 tracks (raw 3) and 201 (trial 0), and the busiest gap 189 of its
-782 M4 tracks (east column, between R1 and trial 0). Global routing left one
-track of overflow against the derated capacity on 10 gcell edges, on M6 over
-raw 3, trial 0 and queue 3 and at trial 0's pin edge, all with free tracks, and
-detailed routing left no violation (*tall-01*).
+straps take about 65 and 52. On the routed database the busiest inner macros
+carry signals on 242 tracks (raw 3) and 199 (trial 0), and the busiest gap
+196 of its 782 M4 tracks (east column, between R1 and trial 0), counted by
+``flow/report_escape.py`` (*tall-02*). At the first global route one track
+of overflow against the derated capacity stood on 10 gcell edges, on M6 over
+raw 3, trial 0 and queue 3 and at trial 0's pin edge, all with free tracks,
+and detailed routing left no violation (*tall-01*).
 
 Clock tree
 ----------
@@ -1501,21 +1502,23 @@ database (``make tall-clock-report``, run record *tall-02*):
      -
    * - insertion, latest late edge
      - 275.7 ps
-     - 176.4 ps
+     - 175.9 ps
      - 350 ps
    * - skew, spread of the mean arrival
-     - 21.4 ps
-     - 19.3 ps
+     - 22.3 ps
+     - 18.3 ps
      - 80 ps
    * - register file clock pins, insertion
-     - 248.3 to 267.9 ps
-     - 160.8 to 173.7 ps
+     - 247.4 to 267.0 ps
+     - 160.1 to 174.2 ps
      -
 
 The corner macros raw 1 (north-east), raw 2 (north-west), queue 1
-(south-east) and queue 2 (south-west) reach 265.3, 252.4, 253.2 and 255.7 ps
-at SS. ``cfg_clk`` reaches its 74 registers within 89.3 ps at SS with 2.9 ps
-of skew. Clock gates are inferred as in release 2.0: 569 gates in front of
+(south-east) and queue 2 (south-west) reach 264.4, 251.3, 253.3 and 255.8 ps
+at SS. ``cfg_clk`` reaches its 74 registers within 89.3 ps at SS with 3.1 ps
+of skew. Hold is repaired once more on the extracted routes, up to the 5 ps
+hold margin, because the first route left 1.1 ps at FF into raw 3's write data
+and flat timing at the chip can take 4 to 6 ps from hold inside a block. Clock gates are inferred as in release 2.0: 569 gates in front of
 12,822 flops, with 222 enable bits left on muxes.
 
 Power and test
@@ -1523,7 +1526,12 @@ Power and test
 
 The grid is release 2.0's, with M5 and M6 straps at 5.4 um, M7 to M9 at
 10.8 um, and M5 straps over every register file's M4 supply pins. The M7
-straps run north to south along the pair channels. Sign-off adds 2.5 mW to
+straps run north to south along the pair channels. Their first strap stands
+5 um from the core's west edge, not 4 um as in the rows, so that the first and
+last M7 and M9 straps of both nets lie over the outer register files of both
+columns. With 4 um the last VSS straps stood west of the east column, and the
+static drop reached 2.32% at L0. With 5 um sign-off reads 1.83% on VSS and
+1.70% on VDD, still worst at L0, against the 3% limit (*tall-02*). Sign-off adds 2.5 mW to
 each 128x64 register file and 2.0 mW to each 64x64 for the static drop, and
 the standard cells may draw at most 48.0 mW on the workload. The 20,492 scan
 flops stand on 9 chains, chains 0 to 7 on clk with 2,553 flops each and chain 8

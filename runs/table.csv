@@ -43,3 +43,8 @@ signoff-07 release grade,2026-12-23,4c1c31f,whole sign-off with release bars (cl
 signoff-07 release frozen,2026-12-23,4c1c31f,whole sign-off with release bars (clean clone),0.033,0.000,0.005,1,0,16493
 signoff-07 release ECO,2026-12-24,4c1c31f,whole sign-off with release bars (clean clone),0.021,0.000,0.005,,0,16735
 signoff-07 release derivative,2026-12-24,4c1c31f,whole sign-off with release bars (clean clone),0.030,0.000,0.002,0,0,19521
+tall-01 placement,2026-12-24,eefd634,detailed placement,0.045,0.000,0.009,,,16809
+tall-01 global route,2026-12-24,eefd634,global route (repaired),0.011,0.000,0.010,10,,16809
+tall-01 first layout sign-off,2026-12-24,eefd634,whole sign-off with --record,0.017,0.000,0.006,10,0,16809
+tall-02 second layout,2026-12-24,d984d41,sign-off ir and slack,0.025,0.000,0.001,8,,16809
+tall-02 sign-off,2026-12-24,d984d41,whole sign-off with --record (rebuilt failed),0.026,0.000,0.009,8,0,16938
