@@ -306,3 +306,10 @@ RELEASE_2_2_SUMS := runs/release-2.2.sha256
 .PHONY: check-release-2.2
 check-release-2.2:
 	@grep -v '^#' $(RELEASE_2_2_SUMS) | sha256sum -c -
+
+# Release 2.3's tall outline netlists and routed DEF against the ones built
+# here. The list was taken from a build of the release 2.3 commit (9159b33).
+RELEASE_2_3_SUMS := runs/release-2.3.sha256
+.PHONY: check-release-2.3
+check-release-2.3:
+	@grep -v '^#' $(RELEASE_2_3_SUMS) | sha256sum -c -

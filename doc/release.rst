@@ -2,6 +2,116 @@
 Nautical-CC release notes
 ===========================
 
+Release 2.3
+===========
+
+Release 2.3 is commit 9159b33. It adds a fifth database, the tall outline
+``nautical_cc_tall``: the three-lane block with the error weights at 909 ps,
+hardened on a 1:1.5 outline (157.572 x 234.630 um from the origin) for a slot
+between the GPU L2 and the system-cache slice. The tile port is on the north
+edge, the line port on the south edge, and the register port, scan, resets
+and clocks on the west edge. The register files stand in two columns. Its
+hand-off views carry the cell name ``nautical_cc_tall``, and it is not a
+drop-in replacement for any earlier block (*Nautical-CC integration notes*,
+section Tall outline). The 2.0, 2.1 and 2.2 databases are unchanged, and
+2.0's stay the acceptance deliverables.
+
+What was added
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - item
+     - change
+   * - tall outline sources
+     - ``make tall-source`` writes ``rtl/`` with ``eco/rtl.patch`` and
+       ``tb/`` with ``eco/tb.patch`` into ``build/tall``, and ``make
+       check-tall-source`` holds the copy to exactly that.
+   * - constraints
+     - ``constraints/nautical_cc_tall.func.sdc`` and ``.shift.sdc``, release
+       2.0's in content with their edge comments. The released SDC files are
+       unchanged.
+   * - floorplan
+     - ``FLOORPLAN_STYLE=columns`` builds the pairs in columns from the same
+       queries and settings as the rows, with the aspect 1:1.5 and the pins
+       turned a quarter clockwise. The first M7 and M9 straps stand 5 um from
+       the core edge in the columns and 4 um in the rows.
+   * - hold repair on the routes
+     - In the columns the flow repairs hold on the extracted routes up to the
+       5 ps margin. The rows keep their trigger at 0 ps.
+   * - checks
+     - The floorplan check holds each database to its own aspect, pin edges
+       and rows or columns, and the view check holds every LEF pin to its
+       edge. ``make check-release-2.2`` holds the grade's netlists and routed
+       DEF to the sums of a build of 4c1c31f.
+   * - reports
+     - The risk report adds the L0 read bus and the register port.
+       ``flow/report_escape.py`` counts the tracks that leave each register
+       file toward the logic on a routed DEF.
+   * - sign-off
+     - ``signoff/nautical_cc_tall.toml`` with the locked limits and ``make
+       signoff-tall`` with the own checks of the grade. The grade's limits
+       now hold its die goal (37,800 um2).
+   * - views
+     - ``views/tall`` holds the tall outline's abstract and SS, TT and FF
+       models.
+   * - CI
+     - ``.ci/run`` also runs the tall outline's source check, design and
+       bench, its placement with its checks, the equivalence of its placed
+       netlist and its early sign-off.
+
+What was run
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - result
+   * - ``make signoff-tall SIGNOFF_ARGS=--record`` in the working checkout,
+       first layout
+     - SIGNOFF PASS, 29 checks, static drop 2.32%, which the grid change
+       then lowered
+   * - the same on the final layout
+     - SIGNOFF FAIL on ``rebuilt`` alone (stale committed views), 28 checks
+       passed, own checks pass; ``--only rebuilt`` passed after the views
+       were replaced
+   * - ``make signoff-tall`` with ``--release`` from a clean clone of
+       9159b33 with an empty build folder
+     - SIGNOFF PASS, 30 checks, own checks pass, exit 0, 2,830 s
+   * - ``make signoff`` with ``--release`` from a clean clone of 9159b33
+     - SIGNOFF PASS, 30 checks, own checks pass, exit 0, 2,534 s
+   * - ``make signoff-eco`` with ``--release`` from a clean clone of 9159b33
+     - SIGNOFF PASS, 31 checks, own checks pass, exit 0, 2,949 s
+   * - ``make signoff-lanes4`` with ``--release`` from a clean clone of
+       9159b33
+     - SIGNOFF PASS, 30 checks, own checks pass, exit 0, 2,854 s
+   * - ``make signoff-1200`` with ``--release`` from a clean clone of
+       9159b33
+     - SIGNOFF PASS, 30 checks (die goal included), own checks pass, exit 0,
+       2,502 s
+   * - ``make check-release-2.0`` in the ECO clone, ``make
+       check-release-2.1`` in the derivative's clone, ``make
+       check-release-2.2`` in the grade's clone
+     - the 2.0, 2.1 and 2.2 netlists and DEFs equal their releases', exit 0
+   * - ``.ci/run`` in a clean clone of 9159b33 with an empty home folder
+     - 21 passed, 0 failed, exit 0, 942 s
+
+The tall outline's first placement is recorded in ``runs/tall-01.rst``, its
+layout and sign-off in ``runs/tall-02.rst``, the release runs in
+``runs/signoff-08.rst`` and the DRC draws in ``runs/drc-05.rst``.
+
+What stays open
+---------------
+
+The tall outline's limits have no die goal yet. Its static drop (1.83%) is
+higher than the rows', worst at an outer register file of the east column.
+The DRC windows that no draw has checked, the functional-mode models, the
+typical-only register files and the mutant survivors stay open as in
+release 2.2 (README, section What is open).
+
 Release 2.2
 ===========
 

@@ -48,3 +48,8 @@ tall-01 global route,2026-12-24,eefd634,global route (repaired),0.011,0.000,0.01
 tall-01 first layout sign-off,2026-12-24,eefd634,whole sign-off with --record,0.017,0.000,0.006,10,0,16809
 tall-02 second layout,2026-12-24,d984d41,sign-off ir and slack,0.025,0.000,0.001,8,,16809
 tall-02 sign-off,2026-12-24,d984d41,whole sign-off with --record (rebuilt failed),0.026,0.000,0.009,8,0,16938
+signoff-08 release tall,2026-12-24,9159b33,whole sign-off with release bars (clean clone),0.026,0.000,0.009,8,0,16938
+signoff-08 release frozen,2026-12-24,9159b33,whole sign-off with release bars (clean clone),0.033,0.000,0.005,1,0,16493
+signoff-08 release ECO,2026-12-24,9159b33,whole sign-off with release bars (clean clone),0.021,0.000,0.005,,0,16735
+signoff-08 release derivative,2026-12-24,9159b33,whole sign-off with release bars (clean clone),0.030,0.000,0.002,0,0,19521
+signoff-08 release grade,2026-12-24,9159b33,whole sign-off with release bars (clean clone),0.012,0.000,0.004,0,0,17238

@@ -7,11 +7,13 @@ beats, one tile every 16 cycles at 1.1 GHz. Each pixel's samples are folded
 into at most two colors, the tile is split into up to four partitions, two
 least-squares passes fit the endpoints, and three error lanes try three bit
 splits of the line and the best one is sent. It is one flat ASAP7 block with
-15 register-file macros at `LANES` = 3. Two more products come from the same
+15 register-file macros at `LANES` = 3. Three more products come from the same
 RTL: the four-lane block `nautical_cc_lanes4`, which has the error weights
-built in, tries four bit splits a tile and holds 16 register files, and the
+built in, tries four bit splits a tile and holds 16 register files, the
 1,200 MHz speed grade `nautical_cc_1200`, the three-lane block with the
-weights hardened for an 833 ps clock.
+weights hardened for an 833 ps clock, and the tall outline
+`nautical_cc_tall`, the same block on a 1:1.5 outline with its ports on the
+north, south and west edges.
 
 ![Routed and filled layout, release 2.0 frozen database, register files named (make picture at 6f4992c)](doc/layout_routed.png)
 
@@ -23,6 +25,25 @@ test or run that covers each finding are in `doc/design_review.rst`. The
 release notes are in `doc/release.rst`.
 
 ## Status
+
+Release 2.3 is commit 9159b33. It adds the tall outline `nautical_cc_tall`
+as a fifth database, for a slot between the GPU L2 to the north and the
+system-cache slice to the south. It is `rtl/` with the error weights patch at
+`LANES` = 3, built by the same flow in `build/tall` (`make tall-gds`) with
+the register files in two columns flush with the west and east core edges,
+on an outline of 157.572 x 234.630 um, with the tile port on the north edge,
+the line port on the south edge and the register port, scan, resets and
+clocks on the west edge. The same floorplan script builds rows or columns
+from the same queries (`FLOORPLAN_STYLE`). It is **signed off**: from a clean
+clone of 9159b33, `make signoff-tall SIGNOFF_ARGS=--release` gave SIGNOFF
+PASS and every own check passed (`runs/signoff-08.rst`); its layout runs are
+in `runs/tall-01.rst` and `runs/tall-02.rst`. Releases 2.0, 2.1 and 2.2 are
+unchanged: their netlists and routed DEFs equal their release sums
+(`make check-release-2.0`, `check-release-2.1`, `check-release-2.2`), and
+from clean clones of 9159b33 their sign-off runs with `--release` passed
+(`runs/signoff-08.rst`). `.ci/run` passed its 21 steps in 942 s from a
+clean clone of 9159b33 with an empty home folder. The tall outline is not a
+drop-in replacement for any earlier block (`doc/integration.rst`).
 
 Release 2.2 is commit 4c1c31f. It adds the 1,200 MHz speed grade
 `nautical_cc_1200` as a fourth database, for half of an LPDDR5X-9600 x64
@@ -97,34 +118,33 @@ The outline, the pins and the register file places are unchanged, and every
 target of the frozen design still holds. The ECO's cell changes and the clock
 insertion at every register file of both databases are in `doc/handoff.rst`.
 
-| target | limit | frozen | ECO | four-lane derivative | 1,200 MHz grade | run |
-|---|---|---|---|---|---|---|
-| clock `clk`, functional, extracted | 909 ps (grade 833 ps) | setup +32.8 ps (SS), hold +4.9 ps (FF) | setup +20.9 ps (SS), hold +5.0 ps (FF) | setup +29.9 ps (SS), hold +2.4 ps (FF) | setup +11.7 ps (SS), hold +4.5 ps (FF) at 833 ps | sign-off, signoff-05, lanes4-01, grade-01 |
-| scan shift mode | 10 ns | setup +494.1 ps (SS) | setup +274.9 ps (SS) | setup +397.3 ps (SS) | setup +357.9 ps (SS) | sign-off, signoff-05, lanes4-01, grade-01 |
-| tile interval | 16 cycles | 16.00 | 16.00 (weighted) | 16.00 (weighted) | 16.00 (weighted) | bench `+test=workload`, signoff-05, lanes4-01, grade-01 |
-| latency, first beat to last line beat | 136 cycles | 133 | 133 (weighted) | 133 (weighted) | 133 (weighted) | bench `+test=workload`, signoff-05, lanes4-01, grade-01 |
-| standard-cell power on the workload (flops, clock tree, logic) | 48.0 mW (derivative 57.0 mW, grade 52.4 mW) | 44.0 mW (18.6, 10.4, 15.0) | 43.0 mW (18.1, 10.1, 14.8) | 50.7 mW (21.4, 11.6, 17.7) | 47.7 mW (19.5, 11.3, 16.9) | sign-off goal, signoff-05, `runs/power-01.rst`, lanes4-01, grade-01 |
-| cells | about 50,000 planned; sign-off accepts synthesized cells up to 1.5 times the `cells` setting of 100,000 | 102,500 synthesized, 119,202 placed | 103,379 synthesized, 121,277 placed | 122,031 synthesized, 141,252 placed | 108,851 synthesized, 126,887 placed | sign-off size and placement checks, signoff-05, lanes4-01, grade-01 |
-| clock gates | full clock gating | 41 in the RTL and 565 inferred, 12,744 of 20,408 flops behind an inferred gate | the same | 44 in the RTL and 629 inferred, 14,282 of 23,703 flops behind an inferred gate | 41 in the RTL and 569 inferred, 12,822 of 20,502 flops behind an inferred gate | synthesis, `runs/gating-01.rst`, lanes4-01, grade-01 |
-| ECO cells added, removed or moved | under 5% of 102,500 (5,124) | | 3,729 (2,902 added, 827 removed, 0 moved) | not an ECO | not an ECO | sign-off frozen check and goal, signoff-05 |
-| outline | 1.5:1, 54% at the start of placement (2.0: die at most 38,300 um2; derivative 42,450 um2) | 233.280 x 157.140 um from the origin, 36,658 um2, 53.89% | unchanged | 250.992 x 169.020 um from the origin, 42,423 um2, 53.87% | 236.790 x 159.570 um from the origin, 37,785 um2, 53.85% | sign-off goals, `make check-floorplan`, signoff-05, lanes4-01, grade-01 |
-| clock insertion, skew (flops and register files) | 350 ps, 80 ps | 275.0 ps, 28.5 ps (SS) | 280.2 ps, 32.9 ps (SS) | 292.5 ps, 28.3 ps (SS) | 284.3 ps, 25.3 ps (SS) | `make clock-report`, `make eco-clock-report`, `make lanes4-clock-report`, `doc/handoff.rst`, `make 1200-clock-report` |
-| SLVT share | 32% | 22.9% | 24.0% | 24.8% | 19.3% | `flow/check_slvt.py`, signoff-05, lanes4-01, grade-01 |
-| static IR drop | 3% | 1.56% (10.9 mV) | 1.52% (10.7 mV) | 1.57% (11.0 mV) | 1.49% (10.4 mV) | sign-off, signoff-05, lanes4-01 (estimate: register file power from the specification), grade-01 |
-| power in all | none set | 118.7 mW | 116.2 mW | 127.4 mW | 127.1 mW | sign-off, signoff-05, lanes4-01 (estimate), grade-01 |
-| router violations, DRC, LVS | 0, clean, clean | 0, clean (304 of 384 windows over 12 draws), clean | 0, clean (291 of 384 windows over 10 draws), clean | 0, clean (296 of 442 windows over 6 draws), clean | 0, clean (268 of 384 windows over 7 draws), clean | sign-off, `runs/drc-03.rst`, `runs/drc-04.rst` |
-| mutants caught, all and control logic | 26 of 30, 14 of 20 | 27 of 30, 17 of 20 | 27 of 30, 17 of 20 | 28 of 30, 18 of 20 | 27 of 30, 17 of 20 | sign-off; survivors in `runs/mutants-02.rst` and `runs/lanes4-01.rst`, `runs/grade-01.rst` |
-| coverage, lines and branches | 90%, 90% | 100%, 99.7% | 100%, 99.7% | 100%, 99.7% | 100%, 99.7% | sign-off, signoff-05, lanes4-01, grade-01 |
+| target | limit | frozen | ECO | four-lane derivative | 1,200 MHz grade | tall outline | run |
+|---|---|---|---|---|---|---|---|
+| clock `clk`, functional, extracted | 909 ps (grade 833 ps) | setup +32.8 ps (SS), hold +4.9 ps (FF) | setup +20.9 ps (SS), hold +5.0 ps (FF) | setup +29.9 ps (SS), hold +2.4 ps (FF) | setup +11.7 ps (SS), hold +4.5 ps (FF) at 833 ps | setup +26.1 ps (SS), hold +9.0 ps (FF) | sign-off, signoff-05, lanes4-01, grade-01, tall-02 |
+| scan shift mode | 10 ns | setup +494.1 ps (SS) | setup +274.9 ps (SS) | setup +397.3 ps (SS) | setup +357.9 ps (SS) | setup +470.3 ps (SS) | sign-off, signoff-05, lanes4-01, grade-01, tall-02 |
+| tile interval | 16 cycles | 16.00 | 16.00 (weighted) | 16.00 (weighted) | 16.00 (weighted) | 16.00 (weighted) | bench `+test=workload`, signoff-05, lanes4-01, grade-01, tall-02 |
+| latency, first beat to last line beat | 136 cycles | 133 | 133 (weighted) | 133 (weighted) | 133 (weighted) | 133 (weighted) | bench `+test=workload`, signoff-05, lanes4-01, grade-01, tall-02 |
+| standard-cell power on the workload (flops, clock tree, logic) | 48.0 mW (derivative 57.0 mW, grade 52.4 mW) | 44.0 mW (18.6, 10.4, 15.0) | 43.0 mW (18.1, 10.1, 14.8) | 50.7 mW (21.4, 11.6, 17.7) | 47.7 mW (19.5, 11.3, 16.9) | 43.9 mW (18.0, 10.7, 15.2) | sign-off goal, signoff-05, `runs/power-01.rst`, lanes4-01, grade-01, tall-02 |
+| cells | about 50,000 planned; sign-off accepts synthesized cells up to 1.5 times the `cells` setting of 100,000 | 102,500 synthesized, 119,202 placed | 103,379 synthesized, 121,277 placed | 122,031 synthesized, 141,252 placed | 108,851 synthesized, 126,887 placed | 103,379 synthesized, 124,173 placed | sign-off size and placement checks, signoff-05, lanes4-01, grade-01, tall-02 |
+| clock gates | full clock gating | 41 in the RTL and 565 inferred, 12,744 of 20,408 flops behind an inferred gate | the same | 44 in the RTL and 629 inferred, 14,282 of 23,703 flops behind an inferred gate | 41 in the RTL and 569 inferred, 12,822 of 20,502 flops behind an inferred gate | 41 in the RTL and 569 inferred, 12,822 of 20,502 flops behind an inferred gate | synthesis, `runs/gating-01.rst`, lanes4-01, grade-01, tall-02 |
+| ECO cells added, removed or moved | under 5% of 102,500 (5,124) | | 3,729 (2,902 added, 827 removed, 0 moved) | not an ECO | not an ECO | not an ECO | sign-off frozen check and goal, signoff-05 |
+| outline | 1.5:1 (tall outline 1:1.5), 54% at the start of placement (2.0: die at most 38,300 um2; derivative 42,450 um2; grade 37,800 um2) | 233.280 x 157.140 um from the origin, 36,658 um2, 53.89% | unchanged | 250.992 x 169.020 um from the origin, 42,423 um2, 53.87% | 236.790 x 159.570 um from the origin, 37,785 um2, 53.85% | 157.572 x 234.630 um from the origin (1:1.5), 36,971 um2, 53.77% | sign-off goals, `make check-floorplan`, signoff-05, lanes4-01, grade-01, tall-02 |
+| clock insertion, skew (flops and register files) | 350 ps, 80 ps | 275.0 ps, 28.5 ps (SS) | 280.2 ps, 32.9 ps (SS) | 292.5 ps, 28.3 ps (SS) | 284.3 ps, 25.3 ps (SS) | 275.7 ps, 22.3 ps (SS) | `make clock-report`, `make eco-clock-report`, `make lanes4-clock-report`, `doc/handoff.rst`, `make 1200-clock-report`, `make tall-clock-report` |
+| SLVT share | 32% | 22.9% | 24.0% | 24.8% | 19.3% | 22.7% | `flow/check_slvt.py`, signoff-05, lanes4-01, grade-01, tall-02 |
+| static IR drop | 3% | 1.56% (10.9 mV) | 1.52% (10.7 mV) | 1.57% (11.0 mV) | 1.49% (10.4 mV) | 1.83% (12.8 mV) | sign-off, signoff-05, lanes4-01 (estimate: register file power from the specification), grade-01, tall-02 |
+| power in all | none set | 118.7 mW | 116.2 mW | 127.4 mW | 127.1 mW | 117.3 mW | sign-off, signoff-05, lanes4-01 (estimate), grade-01, tall-02 |
+| router violations, DRC, LVS | 0, clean, clean | 0, clean (324 of 384 windows over 15 draws), clean | 0, clean (291 of 384 windows over 10 draws), clean | 0, clean (296 of 442 windows over 6 draws), clean | 0, clean (268 of 384 windows over 7 draws), clean | 0, clean (284 of 384 windows over 9 draws), clean | sign-off, `runs/drc-03.rst`, `runs/drc-04.rst`, `runs/drc-05.rst` |
+| mutants caught, all and control logic | 26 of 30, 14 of 20 | 27 of 30, 17 of 20 | 27 of 30, 17 of 20 | 28 of 30, 18 of 20 | 27 of 30, 17 of 20 | 27 of 30, 17 of 20 | sign-off; survivors in `runs/mutants-02.rst` and `runs/lanes4-01.rst`, `runs/grade-01.rst`, `runs/tall-02.rst` |
+| coverage, lines and branches | 90%, 90% | 100%, 99.7% | 100%, 99.7% | 100%, 99.7% | 100%, 99.7% | 100%, 99.7% | sign-off, signoff-05, lanes4-01, grade-01, tall-02 |
 
 ## What is open
 
 - DRC: the deck checks 77 of a 2.0-size die's 384 windows a run, and 89 of
-  the derivative's 442, drawn by seed. Clean draws have checked 268 windows
-  of the grade's GDS (7 draws, `runs/drc-04.rst`). For the released GDS the
-  earlier draws checked 304 (frozen, 12 draws), 291 (ECO, 10) and 296
-  (derivative, 6) (`runs/drc-03.rst`), but their window lists were lost with
-  a machine, and the new committed lists hold 214, 258 and 233 windows. The
-  other windows are unchecked.
+  the derivative's 442, drawn by seed. Clean draws with committed window
+  lists have checked 324 windows of the frozen GDS (15 draws), 284 of the tall
+  outline's (9 draws, `runs/drc-05.rst`), 268 of the grade's, 258 of the
+  ECO's and 233 of the derivative's (`runs/drc-04.rst`). The other windows are
+  unchecked.
 - The timing models differ from the routed block by more than 1 ps in places
   that are traced and listed in `doc/handoff.rst`: the reset inputs' checks
   (the block's `-ignore_clock_latency` bound, up to 224 ps), the `clk` driving
@@ -133,9 +153,10 @@ insertion at every register file of both databases are in `doc/handoff.rst`.
   3.8 ps on the derivative), and the derivative's chain head at
   `tile_data[48]` in shift mode. The models are functional-mode models, so
   they carry no timing at the scan ports (`runs/models-02.rst`).
-- Mutants: six survivors of the frozen draw, four of the derivative's and six
-  of the grade's stay with written reasons (`runs/mutants-02.rst`,
-  `runs/lanes4-01.rst`, `runs/grade-01.rst`), among them a lane's clock gate
+- Mutants: six survivors of the frozen draw, four of the derivative's, six
+  of the grade's and the same six of the tall outline's stay with written
+  reasons (`runs/mutants-02.rst`, `runs/lanes4-01.rst`, `runs/grade-01.rst`,
+  `runs/tall-02.rst`), among them a lane's clock gate
   held open, which no port shows: the bench may not look inside the design,
   so no simulation checks that a gated clock stops. The inferred gates have
   no mutants of their own, since mutants change the RTL.
@@ -156,8 +177,15 @@ insertion at every register file of both databases are in `doc/handoff.rst`.
 - The cell count is twice the plan's estimate of 50,000 (`LANES` = 3 is the
   value nearest it, `runs/lanes.rst`); the sign-off size check accepts it,
   the derivative's 122,031 and the grade's 108,851 as well.
-- The grade's limits have no die goal yet; the floorplan check holds its
-  derived outline.
+- The tall outline's limits have no die goal yet; the floorplan check holds
+  its derived outline (36,971 um2). The grade's die goal (37,800 um2) is now
+  in its limits.
+- The tall outline's static drop is 1.83%, above the rows' 1.5%, worst at
+  L0, an outer register file of the east column, and its wire 7% longer than
+  the 2.0 ECO database's (`runs/tall-02.rst`).
+- The tall outline's floorplan puts refinement pass 1 west and pass 2 east of
+  the center and ingest at mid-height, where the plan put them east, west and
+  north. Placement is free in the band and timing met, so no region holds them.
 
 ## Building
 
@@ -168,8 +196,8 @@ Make `build/` a link to a scratch folder if you want the results outside the
 checkout.
 
 | command | what it does |
-|---|---|---|---|---|---|---|
-| `bash .ci/run` | the test command: the function sign-off checks of the frozen design, the ECO, the derivative and the grade, and for the frozen design, the derivative and the grade the flow through placement with its checks, equivalence of the placed netlist and the early sign-off |
+|---|---|
+| `bash .ci/run` | the test command: the function sign-off checks of the frozen design, the ECO, the derivative, the grade and the tall outline, and for the frozen design, the derivative, the grade and the tall outline the flow through placement with its checks, equivalence of the placed netlist and the early sign-off |
 | `bash tests/run_bench.sh` | the twelve testbench runs in Verilator and the workload in the four-state simulator |
 | `bash tests/run_xcheck.sh [NETLIST]` | the four-state reset check, on the RTL or on a netlist |
 | `make synth` | synthesis at `LANES` = 3 |
@@ -200,7 +228,13 @@ checkout.
 | `make 1200-source check-1200-source` | the 1,200 MHz grade's RTL and testbench, patched into `build/1200`, and their check |
 | `make 1200-TARGET` | any flow target above on the grade in `build/1200` with its 833 ps constraints (`1200-gds`, `1200-views`, `1200-clock-report`, `1200-compare-models`, `1200-enable-report`, `1200-picture`) |
 | `make signoff-1200` | the grade's GDS, then its whole sign-off and its own checks |
-| `make drc-draw DRC_SEED=N` | one further draw of the DRC deck (`DRC_CONFIG=nautical_cc_eco`, `nautical_cc_lanes4` or `nautical_cc_1200` for the other GDS), with its window list kept in `runs/drc-windows` and the coverage of all listed draws |
+| `make check-release-2.2` | release 2.2's grade netlists and routed DEF against their checksums (`runs/release-2.2.sha256`) |
+| `make tall-source check-tall-source` | the tall outline's RTL and testbench, patched into `build/tall`, and their check |
+| `make tall-TARGET` | any flow target above on the tall outline in `build/tall`, with the register files in columns (`FLOORPLAN_STYLE=columns`) and its own constraints (`tall-gds`, `tall-views`, `tall-clock-report`, `tall-compare-models`, `tall-risk-report`, `tall-picture`) |
+| `make signoff-tall` | the tall outline's GDS, then its whole sign-off and its own checks |
+| `make check-release-2.3` | release 2.3's tall outline netlists and routed DEF against their checksums (`runs/release-2.3.sha256`) |
+| `python3 flow/report_escape.py DEF` | the M4 and M6 tracks that carry signals out of each register file pair toward the logic, on a routed DEF |
+| `make drc-draw DRC_SEED=N` | one further draw of the DRC deck (`DRC_CONFIG=nautical_cc_eco`, `nautical_cc_lanes4`, `nautical_cc_1200` or `nautical_cc_tall` for the other GDS), with its window list kept in `runs/drc-windows` and the coverage of all listed draws |
 
 `SIGNOFF_ARGS=--record` or `SIGNOFF_ARGS=--release` passes that option to the
 sign-off command. The reference model writes the test cases:
@@ -209,4 +243,4 @@ sign-off command. The reference model writes the test cases:
 for the ECO.
 
 Run records are in `runs/`, with one line a run in `runs/table.csv`, and the
-sign-off figures of all four databases in `runs/signoff.csv`.
+sign-off figures of all five databases in `runs/signoff.csv`.
