@@ -109,26 +109,26 @@ source check (20 RTL and 3 testbench files, 0 differences) and the view check
 (0 misses, 165 pins north, 165 south, 97 west). The whole signed-off run is
 the release run from a clean clone (*signoff-08*).
 
-=========================================  ================  ================
-figure                                     value             limit
-=========================================  ================  ================
+=========================================  ==================  ================
+figure                                     value               limit
+=========================================  ==================  ================
 setup at SS, functional (909 ps)           +26.1 ps
 hold at FF, functional                     +9.0 ps
 setup at SS, shift                         +470.3 ps
-clk insertion, skew at SS (all pins)       275.7 ps, 22.3 ps  350 ps, 80 ps
+clk insertion, skew at SS (all pins)       275.7 ps, 22.3 ps   350 ps, 80 ps
 port registers against the mean arrival    8.1 ps
-standard-cell power                        43.9 mW           48.0 mW
-flops, clock tree, logic                   18.0, 10.7, 15.2 mW
+standard-cell power                        43.9 mW             48.0 mW
+flops, clock tree, logic (mW)              18.0, 10.7, 15.2
 power in all (estimate)                    117.3 mW
-static IR drop (estimate)                  1.83% (12.8 mV)   3%
-SLVT share                                 22.7%             32%
-synthesized cells (sign-off count)         103,379           150,000
+static IR drop (estimate)                  1.83% (12.8 mV)     3%
+SLVT share                                 22.7%               32%
+synthesized cells (sign-off count)         103,379             150,000
 placed cells                               124,173
 standard-cell area                         16,938 um2
 die                                        36,971 um2
 wire length                                719,280 um
-router violations, DRC                     0, clean          77 of 384 windows
-=========================================  ================  ================
+router violations, DRC                     0, clean            77 of 384 windows
+=========================================  ==================  ================
 
 The worst setup path runs inside refinement pass 2, from
 ``u_refine2.square_q[17]`` to ``length_table[52]``. ``make tall-risk-report
