@@ -112,3 +112,10 @@ max = 136
 figure = "cell_power_mw"
 value = "sequential_power_mw + clock_power_mw + combinational_power_mw"
 max = 48.0
+
+# Outline: cells, taps and macros at 54% utilization at the start of
+# placement, 1:1.5, as the floorplan derived it (157.572 x 234.630 um,
+# 36,971 um2)
+[[goal]]
+figure = "die_area_um2"
+max = 37000
