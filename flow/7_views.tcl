@@ -12,10 +12,18 @@ set cell $::env(VIEW_CELL)
 set cell_libs(ss) [lrange $slow_libs 0 end-[llength $macro_libs]]
 set cell_libs(ff) [lrange $fast_libs 0 end-[llength $macro_libs]]
 set cell_libs(tt) [lmap lib $cell_libs(ss) { string map {_SS_ _TT_} $lib }]
+# A timing model is written for each mode, functional (VIEW ss, tt or ff) and scan
+# shift (VIEW shift_ss, shift_tt or shift_ff).
 switch $view {
-    ss - tt - ff { set libs [concat $cell_libs($view) $macro_libs] }
-    abstract { set libs [concat $cell_libs(ss) $macro_libs $cell_libs(ff)] }
-    default { error "VIEW is abstract, ss, tt or ff, not '$view'" }
+    ss - tt - ff { set mode func; set corner $view }
+    shift_ss - shift_tt - shift_ff { set mode shift; set corner [string range $view 6 end] }
+    abstract { set mode {}; set corner {} }
+    default { error "VIEW is abstract, ss, tt, ff, shift_ss, shift_tt or shift_ff, not '$view'" }
+}
+if {$view eq "abstract"} {
+    set libs [concat $cell_libs(ss) $macro_libs $cell_libs(ff)]
+} else {
+    set libs [concat $cell_libs($corner) $macro_libs]
 }
 foreach lib $libs {
     if {![file exists $lib]} { error "no library $lib" }
@@ -124,26 +132,43 @@ if {$view eq "abstract"} {
         puts "Views: wrote $sdc"
     }
 } else {
-    # Time the functional mode on the corner's parasitics
-    # The constraints are the hand-off functional SDC without set_driving_cell,
+    # Time the mode on the corner's parasitics
+    # The constraints are the mode's hand-off SDC without set_driving_cell,
     # because the model would count the clock port's driver into every arc.
-    read_spef $views/${cell}_$view.spef
-    read_sdc $::env(MODEL_SDC)
+    # The shift SDC holds scan_en and scan_mode at 1, so that model has the
+    # arcs at scan_in and the clock-to-output at scan_out that shift takes,
+    # and none at scan_en or scan_mode.
+    if {$mode eq "func"} {
+        set model_sdc $::env(MODEL_SDC)
+        set library ${cell}_$corner
+        set described "the functional constraints"
+    } else {
+        set model_sdc $::env(MODEL_SHIFT_SDC)
+        set library ${cell}_shift_$corner
+        set described "the scan shift constraints"
+    }
+    read_spef $views/${cell}_$corner.spef
+    read_sdc $model_sdc
     set_propagated_clock [all_clocks]
-    puts [format "Views: %s corner, setup WNS %.1f ps, hold WNS %.1f ps" $view \
+    puts [format "Views: %s mode, %s corner, setup WNS %.1f ps, hold WNS %.1f ps" $mode $corner \
         [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 
-    # Write the timing model of the corner
-    set model $views/${cell}_$view.lib
-    write_timing_model -library_name ${cell}_$view -cell_name $cell $model
+    # Write the timing model of the mode and corner
+    set model $views/$library.lib
+    write_timing_model -library_name $library -cell_name $cell $model
 
-    # Note the register files' view in the model's header
+    # Note the mode and the register files' view in the model's header
     set handle [open $model]
     set text [read $handle]
     close $handle
     set handle [open $model w]
-    puts $handle "/* Nautical-CC timing model, corner [string toupper $view], written by flow/7_views.tcl"
-    puts $handle "   from the routed database, its extracted parasitics and the functional constraints"
+    # The functional models keep the header of their release
+    if {$mode eq "func"} {
+        puts $handle "/* Nautical-CC timing model, corner [string toupper $corner], written by flow/7_views.tcl"
+    } else {
+        puts $handle "/* Nautical-CC timing model, scan shift mode, corner [string toupper $corner], written by flow/7_views.tcl"
+    }
+    puts $handle "   from the routed database, its extracted parasitics and $described"
     puts $handle "   without driving cells. The register files (fakeregfile_128x64, fakeregfile_64x64)"
     puts $handle "   have a typical view only, which serves every corner, so arcs and checks through"
     puts $handle "   them are estimates. */"

@@ -327,6 +327,7 @@ def read_liberty(path, top):
     pins = {}
     supplies = set()
     arcs = {}
+    timed = set()
     for group in cell.groups:
         if group.kind == "pg_pin":
             supplies.add(group.args[0])
@@ -334,6 +335,8 @@ def read_liberty(path, top):
             for name in group.args:
                 pins[plain(name)] = group.attributes.get("direction")
                 arcs[plain(name)] = edge_delays(group)
+                if any(timing.kind == "timing" for timing in group.groups):
+                    timed.add(plain(name))
         elif group.kind == "bus":
             bus = group.args[0]
             members = [member for member in group.groups if member.kind == "pin"]
@@ -341,6 +344,8 @@ def read_liberty(path, top):
                 for name in member.args:
                     pins[plain(name)] = member.attributes.get("direction", group.attributes.get("direction"))
                     arcs[plain(name)] = edge_delays(member)
+                    if any(timing.kind == "timing" for timing in member.groups):
+                        timed.add(plain(name))
             if not members:
                 kind = types.get(group.attributes.get("bus_type"))
                 if kind is None:
@@ -350,7 +355,7 @@ def read_liberty(path, top):
     missing = sorted(name for name, direction in pins.items() if not direction)
     if missing:
         raise Unreadable(f"{path}: pins without a direction: {', '.join(missing[:5])}")
-    return pins, supplies, arcs, voltage
+    return pins, supplies, arcs, voltage, timed
 
 
 def edge_delays(pin):
@@ -633,32 +638,53 @@ def main():
     print(f"views: netlist: {widths} of {len(buses)} ports of the DEF's width and bits")
 
     # Hold each Liberty view to the DEF
-    for corner, (pins, pg_pins, arcs, voltage) in libraries.items():
+    for corner, (pins, pg_pins, arcs, voltage, timed) in libraries.items():
         compare(f"Liberty {corner}", signals, pins, misses)
         if pg_pins != supplies:
             misses.append(f"Liberty {corner}: supply pins {', '.join(sorted(pg_pins)) or 'none'}, "
                           f"the DEF has {', '.join(sorted(supplies))}")
         print(f"views: Liberty {corner}: nominal {voltage:.2f} V, supply pins {', '.join(sorted(pg_pins)) or 'none'}")
 
-    # Check that each corner has its own clock-to-output, slowest at SS
-    # With several corners in one session the fast view took the slow arcs, which hides hold at the top.
-    order = [corner for corner in ("ss", "tt", "ff") if corner in libraries]
-    for slower, faster in zip(order, order[1:]):
-        slow_arcs = libraries[slower][2]
-        fast_arcs = libraries[faster][2]
-        outputs = sorted(name for name in slow_arcs if slow_arcs[name] is not None and fast_arcs.get(name) is not None)
-        behind = [name for name in outputs if fast_arcs[name] >= slow_arcs[name]]
-        for name in behind:
-            misses.append(f"Liberty {faster}: {name} clock-to-output {fast_arcs[name]:.1f} is not below "
-                          f"{slower} {slow_arcs[name]:.1f}")
-        if not outputs:
-            misses.append(f"Liberty: no output has a clock-to-output arc at both {slower} and {faster}")
+    # Check that each scan shift model has a check at every scan input and a
+    # clock-to-output at every scan output; the functional models have neither
+    # (a CORNER of shift_ss, shift_tt or shift_ff names a shift model)
+    for corner, (pins, pg_pins, arcs, voltage, timed) in libraries.items():
+        if not corner.startswith("shift_"):
             continue
-        ratio = max(fast_arcs[name] / slow_arcs[name] for name in outputs)
-        print(f"views: clock-to-output at {len(outputs)} outputs, {faster} over {slower} at most {ratio:.2f}: "
-              f"{'ok' if not behind else 'MISS'}")
-        if libraries[faster][3] <= libraries[slower][3]:
-            misses.append(f"Liberty {faster}: nominal voltage {libraries[faster][3]} is not above {slower}'s")
+        scan_in = sorted(name for name in signals if base_name(name)[0] == "scan_in")
+        scan_out = sorted(name for name in signals if base_name(name)[0] == "scan_out")
+        if not scan_in or not scan_out:
+            misses.append(f"Liberty {corner}: the DEF has no scan_in or scan_out port to check")
+        untimed = [name for name in scan_in if name not in timed]
+        unlaunched = [name for name in scan_out if arcs.get(name) is None]
+        for name in untimed:
+            misses.append(f"Liberty {corner}: {name} has no timing group")
+        for name in unlaunched:
+            misses.append(f"Liberty {corner}: {name} has no clock-to-output arc")
+        print(f"views: Liberty {corner}: {len(scan_in) - len(untimed)} of {len(scan_in)} scan inputs timed, "
+              f"{len(scan_out) - len(unlaunched)} of {len(scan_out)} scan outputs with a clock-to-output: "
+              f"{'ok' if scan_in and scan_out and not untimed and not unlaunched else 'MISS'}")
+
+    # Check that each corner has its own clock-to-output, slowest at SS, in each mode
+    # With several corners in one session the fast view took the slow arcs, which hides hold at the top.
+    for prefix in ("", "shift_"):
+        order = [prefix + corner for corner in ("ss", "tt", "ff") if prefix + corner in libraries]
+        for slower, faster in zip(order, order[1:]):
+            slow_arcs = libraries[slower][2]
+            fast_arcs = libraries[faster][2]
+            outputs = sorted(name for name in slow_arcs if slow_arcs[name] is not None and fast_arcs.get(name) is not None)
+            behind = [name for name in outputs if fast_arcs[name] >= slow_arcs[name]]
+            for name in behind:
+                misses.append(f"Liberty {faster}: {name} clock-to-output {fast_arcs[name]:.1f} is not below "
+                              f"{slower} {slow_arcs[name]:.1f}")
+            if not outputs:
+                misses.append(f"Liberty: no output has a clock-to-output arc at both {slower} and {faster}")
+                continue
+            ratio = max(fast_arcs[name] / slow_arcs[name] for name in outputs)
+            print(f"views: clock-to-output at {len(outputs)} outputs, {faster} over {slower} at most {ratio:.2f}: "
+                  f"{'ok' if not behind else 'MISS'}")
+            if libraries[faster][3] <= libraries[slower][3]:
+                misses.append(f"Liberty {faster}: nominal voltage {libraries[faster][3]} is not above {slower}'s")
 
     # Check that the constraints name only ports of the DEF
     for path, (names, commands, designs) in constraints.items():

@@ -8,6 +8,13 @@ set views $::env(COMPARE_VIEWS)
 set sdc $::env(COMPARE_SDC)
 set figures $::env(COMPARE_FIGURES)
 set cell $::env(COMPARE_CELL)
+# The model of the mode: functional (CELL_CORNER.lib) or scan shift (CELL_shift_CORNER.lib)
+set mode $::env(COMPARE_MODE)
+switch $mode {
+    func { set library ${cell}_$corner }
+    shift { set library ${cell}_shift_$corner }
+    default { error "COMPARE_MODE is func or shift, not '$mode'" }
+}
 
 # Pick the files of the session
 # The block session loads its corner's cell libraries alone, like the session that
@@ -23,7 +30,7 @@ switch $side {
         set inputs [concat $cell_libs($corner) $macro_libs [list $database/6_final.odb $views/${cell}_$corner.spef]]
     }
     model {
-        set inputs [concat $cell_libs($corner) [list $views/$cell.lef $views/${cell}_$corner.lib $::env(COMPARE_TOP)]]
+        set inputs [concat $cell_libs($corner) [list $views/$cell.lef $views/$library.lib $::env(COMPARE_TOP)]]
     }
     default { error "COMPARE_SIDE is block or model, not '$side'" }
 }
@@ -49,10 +56,10 @@ if {$side eq "block"} {
 if {$side eq "model"} {
     foreach lib $cell_libs($corner) { read_liberty $lib }
     read_lef $views/$cell.lef
-    read_liberty $views/${cell}_$corner.lib
+    read_liberty $views/$library.lib
     read_verilog $::env(COMPARE_TOP)
     link_design nautical_cc_top
-    set source $views/${cell}_$corner.lib
+    set source $views/$library.lib
 }
 
 # Read the constraints of the mode, functional or scan shift

@@ -49,12 +49,16 @@ MODEL_CHAIN_HEAD_PS := 5
 MODEL_CHAIN_HEAD_FULL_PS := 7
 MODEL_CHAIN_HEAD := tile_data[48]:setup:clk:$(MODEL_CHAIN_HEAD_PS) tile_data[48]:hold:clk:$(MODEL_CHAIN_HEAD_PS)
 MODEL_CHAIN_HEAD_FULL := tile_data[48]:setup:clk:$(MODEL_CHAIN_HEAD_FULL_PS)
+MODEL_LINE_READY_SHIFT := line_ready:hold:clk:8
+MODEL_LINE_READY_SHIFT_FULL := line_ready:hold:clk:10.5
 else
 MODEL_DRIVER_PS := 3
 MODEL_ADDRESS_SLEW_PS := 3
 MODEL_ADDRESS_FULL :=
 MODEL_CHAIN_HEAD :=
 MODEL_CHAIN_HEAD_FULL :=
+MODEL_LINE_READY_SHIFT :=
+MODEL_LINE_READY_SHIFT_FULL :=
 endif
 MODEL_RESETS := reset_inputs:setup:max_delay/clk:230 reset_inputs:setup:max_delay/cfg_clk:90
 MODEL_CLOCK_DRIVER := $(foreach item,tile_inputs:setup tile_inputs:hold tile_ready:co_max tile_ready:co_min \
@@ -70,32 +74,59 @@ MODEL_LISTED_slew = $(MODEL_RESETS) tile_addr[*]:setup:clk:$(MODEL_ADDRESS_SLEW_
 # clk_inputs and clk_outputs, so the shift lists name the clock driver's ports by
 # pattern, every figure on clk of a tile_* or line_* port, where the functional
 # lists name their groups. The reset group and its bound are the functional
-# mode's, and so are the reset entries. Every other figure of a functional port
-# was within 0.002 ps of the functional mode's in both sessions, but for the
-# derivative's chain head above, which comes before the clock driver so that
-# its own bound applies.
-# The models are written from the functional constraints, which hold scan_en
-# and scan_in at 0, so they have no arc at scan_in and no timing group at
-# scan_out, and the block's 72 figures of the scan ports (setup and hold at
-# scan_in[8:0], both clock-to-outputs at scan_out[8:0], each edge) have no
-# partner. The shift sets list those ports as left out of the models, so that
-# every other figure is still compared; a pattern that no longer matches fails.
-# Scan timing at the chip comes from the shift SDC view with the netlist.
+# mode's, and so are the reset entries. Until release 2.3 the shift sets
+# compared the functional models, and every figure of a functional port was then
+# within 0.002 ps of the functional mode's in both sessions, but for the
+# derivative's chain head above.
+# Each mode has its own models. The functional models are written from the
+# functional constraints, which hold scan_en and scan_in at 0, so they have no
+# arc at scan_in and no timing group at scan_out; the scan shift models
+# (CELL_shift_CORNER.lib) are written from the shift constraints, which hold
+# scan_en and scan_mode at 1, and have both. The functional sets compare the
+# functional models, the shift sets the shift models, every port of each.
+# The shift models hold the derivative's chain head to the check that the block
+# takes with scan_en at 1, so its entries above serve the functional sets only.
+# Three differences of the shift models go beyond 1 ps, all first seen in the
+# first comparison of the shift models of the five databases, on the views of
+# their releases (run record *models-03: scan shift timing models*):
+# - Setup at scan_in in the slew set, up to 4.0 ps, the model the more
+#   optimistic. Each scan input's first cell is a hold buffer near its chain's
+#   first flop, up to 15 fF of wire from the pin, where every other input has
+#   its buffer at the pin, and the miss follows that wire: 3.7 ps at scan_in[6]
+#   (14.7 fF), 3.0 ps at scan_in[2] (12.3 fF), within 1 ps below 3 fF in the
+#   frozen database. The bound is the derivative's for the same cause at
+#   tile_addr, 4.5 ps.
+# - Setup and hold at scan_in and both clock-to-outputs at scan_out on clk in
+#   the full set, where the clock driver's miss adds to the one above: up to
+#   4.2 ps at scan_in and 3.0 ps at scan_out, in the derivative at FF. The bound
+#   is 5 ps at scan_in, the derivative's full-set bound at tile_addr, and the
+#   clock driver's at scan_out.
+# - In the derivative, hold at line_ready rising, the model the more
+#   pessimistic: up to 7.4 ps in the bare and slew sets and 9.9 ps in the full
+#   set, at SS. The block's worst rising hold end from line_ready in shift mode
+#   is u_outq.line_valid D at 113.3 ps (SS, bare set), and the shift model's
+#   table gives 120.7 ps where the functional model's gives 114.5 ps; the
+#   falling edge agrees (118.3 ps). Leaving out the case analysis on scan_en and
+#   scan_mode does not change the block's figure, and the end that the model's
+#   120.7 ps stands for was not found. The bounds are 8 ps and 10.5 ps.
+MODEL_SCAN_SHIFT_SLEW := scan_in[*]:setup:clk:4.5
+MODEL_SCAN_SHIFT_FULL := scan_in[*]:setup:clk:5 scan_in[*]:hold:clk:5 \
+  scan_out[*]:co_max:clk:$(MODEL_DRIVER_PS) scan_out[*]:co_min:clk:$(MODEL_DRIVER_PS)
 MODEL_CLOCK_DRIVER_SHIFT := $(foreach port,tile_* line_*,$(foreach kind,setup hold co_max co_min,$(port):$(kind):clk:$(MODEL_DRIVER_PS)))
-MODEL_LISTED_shift_full = $(MODEL_RESETS) $(MODEL_ADDRESS_FULL) $(MODEL_CHAIN_HEAD_FULL) $(MODEL_CLOCK_DRIVER_SHIFT)
-MODEL_LISTED_shift_bare = $(MODEL_RESETS) $(MODEL_CHAIN_HEAD)
-MODEL_LISTED_shift_slew = $(MODEL_RESETS) $(MODEL_CHAIN_HEAD) tile_addr[*]:setup:clk:$(MODEL_ADDRESS_SLEW_PS)
-MODEL_UNMODELLED_shift := scan_in[*] scan_out[*]
-
+MODEL_LISTED_shift_full = $(MODEL_RESETS) $(MODEL_ADDRESS_FULL) $(MODEL_LINE_READY_SHIFT_FULL) $(MODEL_SCAN_SHIFT_FULL) $(MODEL_CLOCK_DRIVER_SHIFT)
+MODEL_LISTED_shift_bare = $(MODEL_RESETS) $(MODEL_LINE_READY_SHIFT)
+MODEL_LISTED_shift_slew = $(MODEL_RESETS) $(MODEL_LINE_READY_SHIFT) $(MODEL_SCAN_SHIFT_SLEW) tile_addr[*]:setup:clk:$(MODEL_ADDRESS_SLEW_PS)
+# No port is left out of the shift models; the list stays for a later model
+MODEL_UNMODELLED_shift :=
 .PHONY: compare-models compare-models-eco
 # Each block session reads the whole routed design, so they run one at a time.
 .NOTPARALLEL: compare-models compare-models-eco
 
 # Run one session of the comparison script, with its own log
-# $(1) side, $(2) corner, $(3) constraint set, $(4) database, $(5) views, $(6) work folder
+# $(1) side, $(2) corner, $(3) constraint set, $(4) database, $(5) views, $(6) work folder, $(7) mode
 define compare_session
 	start=$$(date +%s); \
-	COMPARE_SIDE=$(1) COMPARE_CORNER=$(2) COMPARE_FLOW=$(abspath $(4)) COMPARE_VIEWS=$(abspath $(5)) COMPARE_CELL=$(VIEW_CELL) \
+	COMPARE_SIDE=$(1) COMPARE_CORNER=$(2) COMPARE_MODE=$(7) COMPARE_FLOW=$(abspath $(4)) COMPARE_VIEWS=$(abspath $(5)) COMPARE_CELL=$(VIEW_CELL) \
 	  COMPARE_SDC=$$sdc COMPARE_TOP=$(abspath $(6))/top.v COMPARE_FIGURES=$(abspath $(6))/$(1)_$(3)_$(2).txt \
 	  $(PNR_RUN) flow/compare_models.tcl > $(6)/logs/$(1)_$(3)_$(2).log 2>&1 \
 	  || { tail -n 20 $(6)/logs/$(1)_$(3)_$(2).log; echo "compare-models: $(1) $(3) $(2) failed"; exit 1; }; \
@@ -113,7 +144,7 @@ endef
 # $(1) name, $(2) database, $(3) views, $(4) work folder
 define compare_models
 	@for file in $(addprefix $(2)/6_final,.odb) $(addprefix $(3)/$(VIEW_CELL),.v .lef) \
-	    $(foreach corner,$(COMPARE_CORNERS),$(3)/$(VIEW_CELL)_$(corner).lib $(3)/$(VIEW_CELL)_$(corner).spef) \
+	    $(foreach corner,$(COMPARE_CORNERS),$(3)/$(VIEW_CELL)_$(corner).lib $(3)/$(VIEW_CELL)_shift_$(corner).lib $(3)/$(VIEW_CELL)_$(corner).spef) \
 	    $(SDC_FUNC) $(SDC_SHIFT); do \
 	  test -s $$file || { echo "compare-models: $$file is missing"; exit 1; }; \
 	done
@@ -144,8 +175,8 @@ define compare_models
 	        shift_slew) sdc=$(abspath $(4))/shift_slew.sdc; listed="$(MODEL_LISTED_shift_slew)"; unmodelled="$(MODEL_UNMODELLED_shift)";; \
 	        *) echo "compare-models: no constraint set $$set"; exit 1;; \
 	      esac; \
-	      $(call compare_session,block,$${corner},$${set},$(2),$(3),$(4)); \
-	      $(call compare_session,model,$${corner},$${set},$(2),$(3),$(4)); \
+	      $(call compare_session,block,$${corner},$${set},$(2),$(3),$(4),$${mode}); \
+	      $(call compare_session,model,$${corner},$${set},$(2),$(3),$(4),$${mode}); \
 	      python3 flow/compare_models.py compare --sdc $$groups --constraints $$sdc --database $(1) --corner $$corner --set $$set \
 	        --block $(4)/block_$${set}_$$corner.txt --model $(4)/model_$${set}_$$corner.txt \
 	        --table $(4)/table_$${set}_$$corner.txt --listed $$listed --unmodelled $$unmodelled \
@@ -165,3 +196,33 @@ compare-models:
 
 compare-models-eco:
 	$(call compare_models,eco,$(COMPARE_ECO_FLOW),$(COMPARE_ECO_VIEWS),$(COMPARE_ECO_OUT))
+
+# The comparison against a faulty shift model, which must fail
+# A copy of the SS shift model loses one arc, the setup check of scan_in[3],
+# and the shift sets are compared at SS with it. The target passes only when
+# every set fails and names that port as a figure that the block alone has.
+MODEL_FAULT_PIN := scan_in[3]
+MODEL_FAULT_ARC := setup_rising
+MODEL_FAULT_OUT ?= $(BUILD)/models-fault/$(COMPARE_NAME)
+.PHONY: check-models-fault
+check-models-fault:
+	@mkdir -p $(MODEL_FAULT_OUT)/views
+	@rm -f $(MODEL_FAULT_OUT)/views/* $(MODEL_FAULT_OUT)/compare.log
+	@for file in $(VIEW_CELL).v $(VIEW_CELL).lef $(VIEW_CELL)_ss.spef $(VIEW_CELL)_ss.lib; do \
+	  test -s $(COMPARE_VIEWS)/$$file || { echo "models-fault: $(COMPARE_VIEWS)/$$file is missing"; exit 1; }; \
+	  ln -s $(abspath $(COMPARE_VIEWS))/$$file $(MODEL_FAULT_OUT)/views/$$file; \
+	done
+	@python3 flow/drop_model_arc.py $(COMPARE_VIEWS)/$(VIEW_CELL)_shift_ss.lib '$(MODEL_FAULT_PIN)' $(MODEL_FAULT_ARC) \
+	  $(MODEL_FAULT_OUT)/views/$(VIEW_CELL)_shift_ss.lib
+	@if $(MAKE) --no-print-directory compare-models COMPARE_VIEWS=$(MODEL_FAULT_OUT)/views COMPARE_OUT=$(MODEL_FAULT_OUT)/compare \
+	    COMPARE_MODES=shift COMPARE_CORNERS=ss > $(MODEL_FAULT_OUT)/compare.log 2>&1; then \
+	  echo "models-fault: the comparison passed on a model without the $(MODEL_FAULT_ARC) arc of $(MODEL_FAULT_PIN): FAIL"; exit 1; \
+	fi
+	@grep 'only the block has' $(MODEL_FAULT_OUT)/compare.log | grep -F ' $(MODEL_FAULT_PIN)' || true
+	@for set in shift_full shift_bare shift_slew; do \
+	  grep -q "compare-models: $(COMPARE_NAME) shift $$set ss FAILED" $(MODEL_FAULT_OUT)/compare.log \
+	    || { echo "models-fault: the $$set set did not fail: FAIL"; exit 1; }; \
+	done
+	@test "$$(grep 'only the block has' $(MODEL_FAULT_OUT)/compare.log | grep -cF ' $(MODEL_FAULT_PIN)')" = 3 \
+	  || { echo "models-fault: not every set names $(MODEL_FAULT_PIN) as a figure of the block alone: FAIL"; exit 1; }
+	@echo "models-fault: each shift set failed on the missing $(MODEL_FAULT_ARC) arc of $(MODEL_FAULT_PIN), log in $(MODEL_FAULT_OUT)/compare.log: pass"

@@ -12,10 +12,13 @@ VIEWS_WORK = $(VIEWS)/work
 VIEW_CORNERS := ss tt ff
 VIEW_DATABASE = $(addprefix $(VIEWS_FLOW)/6_final,.odb .def .v .spef .gds)
 VIEW_SPEFS = $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(VIEW_CELL)_$(corner).spef)
+# Timing models: functional (CELL_CORNER.lib, library CELL_CORNER) and scan
+# shift (CELL_shift_CORNER.lib, library CELL_shift_CORNER), one cell CELL
 VIEW_LIBS = $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(VIEW_CELL)_$(corner).lib)
-VIEW_FILES = $(addprefix $(VIEWS)/$(VIEW_CELL),.gds .lef .v .func.sdc .shift.sdc) $(VIEW_SPEFS) $(VIEW_LIBS)
+VIEW_SHIFT_LIBS = $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/$(VIEW_CELL)_shift_$(corner).lib)
+VIEW_FILES = $(addprefix $(VIEWS)/$(VIEW_CELL),.gds .lef .v .func.sdc .shift.sdc) $(VIEW_SPEFS) $(VIEW_LIBS) $(VIEW_SHIFT_LIBS)
 VIEW_SESSION = VIEWS_FLOW=$(abspath $(VIEWS_FLOW)) VIEWS_OUT=$(abspath $(VIEWS)) VIEW_CELL=$(VIEW_CELL) \
-	MODEL_SDC=$(abspath $(VIEWS_WORK))/model.sdc $(MODES)
+	MODEL_SDC=$(abspath $(VIEWS_WORK))/model.sdc MODEL_SHIFT_SDC=$(abspath $(VIEWS_WORK))/model_shift.sdc $(MODES)
 
 .PHONY: views check-views views-eco check-views-eco
 # Each session reads the whole routed design, so they run one at a time.
@@ -30,7 +33,7 @@ views-eco:
 # Copy the abstract and the timing models to views/, where sign-off compares
 # them with the ones built from each database
 COMMITTED_VIEWS ?= views/frozen
-COMMITTED_VIEW_FILES = $(VIEWS)/$(VIEW_CELL).lef $(VIEW_LIBS)
+COMMITTED_VIEW_FILES = $(VIEWS)/$(VIEW_CELL).lef $(VIEW_LIBS) $(VIEW_SHIFT_LIBS)
 
 .PHONY: update-views update-views-eco
 update-views: $(COMMITTED_VIEW_FILES)
@@ -105,22 +108,35 @@ $(VIEWS)/$(VIEW_CELL).lef: $(VIEWS_WORK)/abstract.sums
 	$(call run_views,abstract,$(addprefix $(VIEWS)/$(VIEW_CELL),.lef .func.sdc .shift.sdc))
 $(VIEWS)/$(VIEW_CELL).func.sdc $(VIEWS)/$(VIEW_CELL).shift.sdc: $(VIEWS)/$(VIEW_CELL).lef
 
-# Derive the timing models' constraints: the functional SDC without port drivers
+# Derive the timing models' constraints: each mode's SDC without port drivers
 # The model would count the clock port's driving cell into every arc. The SDC
 # writer breaks set_driving_cell over several lines, so lines are joined first.
-$(VIEWS_WORK)/model.sdc: $(VIEWS)/$(VIEW_CELL).func.sdc
+define model_sdc
 	@mkdir -p $(@D)
 	@perl -0777 -pe 's/\\\n\s*/ /g' $< | grep -v '^set_driving_cell' > $@
 	@if grep -q 'set_driving_cell' $@; then echo "views: set_driving_cell is still in $@"; rm -f $@; exit 1; fi
 	@echo "views: $@ has $$(grep -c '^set_driving_cell' $< || true) fewer set_driving_cell commands than $<"
+endef
+$(VIEWS_WORK)/model.sdc: $(VIEWS)/$(VIEW_CELL).func.sdc
+	$(model_sdc)
+$(VIEWS_WORK)/model_shift.sdc: $(VIEWS)/$(VIEW_CELL).shift.sdc
+	$(model_sdc)
 
-# Timing models, one session a corner
-.SECONDARY: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_WORK)/model_$(corner).sums)
+# Timing models, one session a mode and corner
+# A session loads its own corner alone: with several corners loaded, the fast
+# model takes the slow corner's delays. Make picks the shift rules for the
+# shift files, whose stem is the shorter.
+.SECONDARY: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_WORK)/model_$(corner).sums $(VIEWS_WORK)/model_shift_$(corner).sums)
 $(VIEWS_WORK)/model_%.sums: flow/7_views.tcl $(SETTINGS) $(VIEWS_WORK)/model.sdc $(VIEWS_WORK)/database.sums \
     $(VIEWS)/$(VIEW_CELL)_%.spef FORCE
 	$(checksums)
 $(VIEWS)/$(VIEW_CELL)_%.lib: $(VIEWS_WORK)/model_%.sums
 	$(call run_views,$*,$@)
+$(VIEWS_WORK)/model_shift_%.sums: flow/7_views.tcl $(SETTINGS) $(VIEWS_WORK)/model_shift.sdc $(VIEWS_WORK)/database.sums \
+    $(VIEWS)/$(VIEW_CELL)_%.spef FORCE
+	$(checksums)
+$(VIEWS)/$(VIEW_CELL)_shift_%.lib: $(VIEWS_WORK)/model_shift_%.sums
+	$(call run_views,shift_$*,$@)
 
 # Pins of the layout against every view, each pin on its own edge
 ifeq ($(FLOORPLAN_STYLE),columns)
@@ -132,4 +148,5 @@ check-views: views
 	python3 flow/check_views.py --top $(VIEW_CELL) --def $(VIEWS_FLOW)/6_final.def --lef $(VIEWS)/$(VIEW_CELL).lef \
 	  $(foreach rule,$(VIEW_PIN_EDGES),--edge '$(rule)') \
 	  --netlist $(VIEWS)/$(VIEW_CELL).v $(foreach corner,$(VIEW_CORNERS),--liberty $(corner)=$(VIEWS)/$(VIEW_CELL)_$(corner).lib) \
+	  $(foreach corner,$(VIEW_CORNERS),--liberty shift_$(corner)=$(VIEWS)/$(VIEW_CELL)_shift_$(corner).lib) \
 	  --sdc $(VIEWS)/$(VIEW_CELL).func.sdc --sdc $(VIEWS)/$(VIEW_CELL).shift.sdc --gds $(VIEWS)/$(VIEW_CELL).gds

@@ -81,6 +81,13 @@ reason = "read data held while the acknowledge is high; cfg_rdata loads it when 
 committed = "views/frozen/nautical_cc.lef"
 built = "build/views/nautical_cc.lef"
 
+# The timing models: functional (nautical_cc_CORNER.lib) and scan shift
+# (nautical_cc_shift_CORNER.lib) at SS, TT and FF
 [[rebuilt]]
 committed = "views/frozen/nautical_cc_*.lib"
 built = "build/views/nautical_cc_*.lib"
+
+# The scan shift models by name too, so that their absence on both sides fails
+[[rebuilt]]
+committed = "views/frozen/nautical_cc_shift_*.lib"
+built = "build/views/nautical_cc_shift_*.lib"

@@ -84,6 +84,13 @@ reason = "read data held while the acknowledge is high; cfg_rdata loads it when 
 committed = "views/1200/nautical_cc_1200.lef"
 built = "build/1200/views/nautical_cc_1200.lef"
 
+# The timing models: functional (nautical_cc_1200_CORNER.lib) and scan shift
+# (nautical_cc_1200_shift_CORNER.lib) at SS, TT and FF
 [[rebuilt]]
 committed = "views/1200/nautical_cc_1200_*.lib"
 built = "build/1200/views/nautical_cc_1200_*.lib"
+
+# The scan shift models by name too, so that their absence on both sides fails
+[[rebuilt]]
+committed = "views/1200/nautical_cc_1200_shift_*.lib"
+built = "build/1200/views/nautical_cc_1200_shift_*.lib"

@@ -84,6 +84,13 @@ reason = "read data held while the acknowledge is high; cfg_rdata loads it when 
 committed = "views/lanes4/nautical_cc_lanes4.lef"
 built = "build/lanes4/views/nautical_cc_lanes4.lef"
 
+# The timing models: functional (nautical_cc_lanes4_CORNER.lib) and scan shift
+# (nautical_cc_lanes4_shift_CORNER.lib) at SS, TT and FF
 [[rebuilt]]
 committed = "views/lanes4/nautical_cc_lanes4_*.lib"
 built = "build/lanes4/views/nautical_cc_lanes4_*.lib"
+
+# The scan shift models by name too, so that their absence on both sides fails
+[[rebuilt]]
+committed = "views/lanes4/nautical_cc_lanes4_shift_*.lib"
+built = "build/lanes4/views/nautical_cc_lanes4_shift_*.lib"

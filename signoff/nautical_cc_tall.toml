@@ -84,6 +84,13 @@ reason = "read data held while the acknowledge is high; cfg_rdata loads it when 
 committed = "views/tall/nautical_cc_tall.lef"
 built = "build/tall/views/nautical_cc_tall.lef"
 
+# The timing models: functional (nautical_cc_tall_CORNER.lib) and scan shift
+# (nautical_cc_tall_shift_CORNER.lib) at SS, TT and FF
 [[rebuilt]]
 committed = "views/tall/nautical_cc_tall_*.lib"
 built = "build/tall/views/nautical_cc_tall_*.lib"
+
+# The scan shift models by name too, so that their absence on both sides fails
+[[rebuilt]]
+committed = "views/tall/nautical_cc_tall_shift_*.lib"
+built = "build/tall/views/nautical_cc_tall_shift_*.lib"
