@@ -81,3 +81,10 @@ for folder in sys.argv[2:]:
         handle.write("".join(f"{column} {row}\n" for column, row in sorted(windows)))
     print(f"drc_windows: {folder}: {len(paths)} windows, listed in {listed}")
 print(f"drc_windows: {len(seen)} of {columns * rows} windows checked at least once")
+
+# Name the windows that no draw has checked, by column and row from the die's
+# lower left corner, a row of the die to a line
+unchecked = [(column, row) for row in range(rows) for column in range(columns) if (column, row) not in seen]
+for row in sorted({row for _, row in unchecked}):
+    print(f"drc_windows: unchecked in row {row}: columns {' '.join(str(column) for column, other in unchecked if other == row)}")
+print(f"drc_windows: {len(unchecked)} windows unchecked")
