@@ -90,12 +90,12 @@ MODEL_LISTED_slew = $(MODEL_RESETS) tile_addr[*]:setup:clk:$(MODEL_ADDRESS_SLEW_
 # first comparison of the shift models of the five databases, on the views of
 # their releases (run record *models-03: scan shift timing models*):
 # - Setup at scan_in in the slew set, up to 4.0 ps, the model the more
-#   optimistic. Each scan input's first cell is a hold buffer near its chain's
-#   first flop, up to 15 fF of wire from the pin, where every other input has
-#   its buffer at the pin, and the miss follows that wire: 3.7 ps at scan_in[6]
-#   (14.7 fF), 3.0 ps at scan_in[2] (12.3 fF), within 1 ps below 3 fF in the
-#   frozen database. The bound is the derivative's for the same cause at
-#   tile_addr, 4.5 ps.
+#   optimistic, and within 0.1 ps in the bare set. Each scan input drives a
+#   hold buffer over 2 to 15 fF of wire, where a tile_addr pin has about 0.25 fF
+#   to its input buffer, and the largest misses are at the longest wires: in
+#   the frozen database 3.7 ps at scan_in[6] (14.7 fF), 3.0 ps at scan_in[2]
+#   (12.3 fF), 1.5 to 2.3 ps at 7.3 to 7.7 fF and within 1 ps at 2.0 to 2.8 fF.
+#   The bound is the derivative's for the slew tables at tile_addr, 4.5 ps.
 # - Setup and hold at scan_in and both clock-to-outputs at scan_out on clk in
 #   the full set, where the clock driver's miss adds to the one above: up to
 #   4.2 ps at scan_in and 3.0 ps at scan_out, in the derivative at FF. The bound
