@@ -40,23 +40,20 @@ COMPARE_SLEW := 40
 # 0.5 and 0.0 ps at TT), and in the full set the clock driver's miss adds to
 # 6.5 ps. Shift selects SI, so no shifted bit passes that check. The figures
 # came from the first lanes4-compare-models with the shift mode, on the views of
-# the release 2.1 derivative.
+# the release 2.1 derivative. Since the shift sets read the shift models, which
+# are written with scan_en at 1 and take the block's check, the port agrees
+# within 0.1 ps in the bare and slew sets and within the clock driver's bound in
+# the full set (2.7 ps), and that entry (5 ps, 7 ps in the full set) is gone.
 ifeq ($(COMPARE_NAME),lanes4)
 MODEL_DRIVER_PS := 3.5
 MODEL_ADDRESS_SLEW_PS := 4.5
 MODEL_ADDRESS_FULL := tile_addr[*]:setup:clk:5 tile_addr[*]:hold:clk:5
-MODEL_CHAIN_HEAD_PS := 5
-MODEL_CHAIN_HEAD_FULL_PS := 7
-MODEL_CHAIN_HEAD := tile_data[48]:setup:clk:$(MODEL_CHAIN_HEAD_PS) tile_data[48]:hold:clk:$(MODEL_CHAIN_HEAD_PS)
-MODEL_CHAIN_HEAD_FULL := tile_data[48]:setup:clk:$(MODEL_CHAIN_HEAD_FULL_PS)
 MODEL_LINE_READY_SHIFT := line_ready:hold:clk:8
 MODEL_LINE_READY_SHIFT_FULL := line_ready:hold:clk:10.5
 else
 MODEL_DRIVER_PS := 3
 MODEL_ADDRESS_SLEW_PS := 3
 MODEL_ADDRESS_FULL :=
-MODEL_CHAIN_HEAD :=
-MODEL_CHAIN_HEAD_FULL :=
 MODEL_LINE_READY_SHIFT :=
 MODEL_LINE_READY_SHIFT_FULL :=
 endif
@@ -84,8 +81,6 @@ MODEL_LISTED_slew = $(MODEL_RESETS) tile_addr[*]:setup:clk:$(MODEL_ADDRESS_SLEW_
 # (CELL_shift_CORNER.lib) are written from the shift constraints, which hold
 # scan_en and scan_mode at 1, and have both. The functional sets compare the
 # functional models, the shift sets the shift models, every port of each.
-# The shift models hold the derivative's chain head to the check that the block
-# takes with scan_en at 1, so its entries above serve the functional sets only.
 # Three differences of the shift models go beyond 1 ps, all first seen in the
 # first comparison of the shift models of the five databases, on the views of
 # their releases (run record *models-03: scan shift timing models*):
