@@ -46,7 +46,14 @@ You build the views of the frozen database into ``build/views`` with
        (and so on), in ps and fF. Each is written by ``write_timing_model`` in
        a session that loads its own corner's cell libraries alone and reads
        that corner's SPEF. The constraints are ``nautical_cc.func.sdc``
-       without its ``set_driving_cell`` commands.
+       without its ``set_driving_cell`` commands. These are the functional
+       models.
+   * - ``nautical_cc_shift_ss.lib``, ``_shift_tt.lib``, ``_shift_ff.lib``
+     - The scan shift timing models, cell ``nautical_cc`` in library
+       ``nautical_cc_shift_ss`` (and so on), written in the same way from
+       ``nautical_cc.shift.sdc`` without its ``set_driving_cell`` commands.
+       They have a setup and a hold check at every ``scan_in`` and a
+       clock-to-output at every ``scan_out`` (see Scan shift timing models).
    * - ``nautical_cc.func.sdc``, ``nautical_cc.shift.sdc``
      - Each mode's constraints, written by ``write_sdc`` after both modes were
        timed at SS and FF on the extracted wires. Each port budget names its
@@ -62,7 +69,8 @@ one is missing. ``make views-eco`` and ``make check-views-eco`` run the same
 rules on ``build/eco/flow`` and write into ``build/views-eco``, so you build
 the ECO database first.
 
-The abstract and the three timing models of each database are also kept in
+The abstract and the six timing models (three corners in each of two modes)
+of each database are also kept in
 the repository, in ``views/frozen`` and ``views/eco``. Sign-off compares them
 with the ones that ``make views`` and ``make views-eco`` have just written
 (its ``rebuilt`` check), so a committed view never differs from its database.
@@ -155,8 +163,13 @@ missing or that it cannot read, and on any of the differences below.
   direction, and each bus has the same width and bits.
 * Every DEF signal port is a pin of each Liberty model with the same
   direction, and the supply pins are ``VDD`` and ``VSS``. The nominal
-  voltage rises from SS to TT to FF, and each faster corner has the shorter
-  clock-to-output at every output.
+  voltage rises from SS to TT to FF, and in each mode each faster corner has
+  the shorter clock-to-output at every output.
+* Each scan shift model (given as ``--liberty shift_ss=FILE`` and so on) has a
+  timing group at every ``scan_in`` pin and a clock-to-output arc at every
+  ``scan_out`` pin. On a shift model without the timing groups of
+  ``scan_in[3]`` the check exited 1 (``Liberty shift_ss: scan_in[3] has no
+  timing group``).
 * Each SDC names only ports of the DEF. It holds constraint commands and
   object queries alone, so a ``source`` command or a call to a procedure fails
   the check.
@@ -337,7 +350,7 @@ of the same block in ``build/eco/flow``, made by ``make eco-gds`` from the
 frozen routed database. Its views come from ``make views-eco`` into
 ``build/views-eco``, and ``make check-views-eco`` holds them to the ECO's DEF
 as above. At commit 039d2f2 the check passed on all 429 ports and 471 pin
-shapes, the netlist, the three Liberty models and both SDC files. The
+shapes, the netlist, the three functional Liberty models and both SDC files. The
 Liberty sessions read setup WNS 17.7 ps (SS), 149.7 ps (TT) and 196.2 ps (FF),
 and hold WNS 1.3 ps, 1.3 ps and 1.8 ps without port drivers.
 
@@ -551,12 +564,11 @@ and then the model's. The figures come from ``make compare-models`` and
 Since release 2.2 the same targets also compare the TT models and both modes,
 the scan shift mode under the committed shift constraints, and pass in all
 eighteen comparisons of each database (run record *models-02*). The TT
-differences lie between those of SS and FF. In shift mode the functional
-ports read as in the functional mode. The models have no timing at
-``scan_in`` and ``scan_out``, because they are written from the functional
-constraints, which hold the scan inputs at 0, so the comparison lists those
-ports as left out of the models. Time scan shift at the chip from the shift
-SDC view with the netlist and SPEF.
+differences lie between those of SS and FF. Until release 2.3 the shift sets
+compared the functional models, which have no timing at ``scan_in`` and
+``scan_out``, and listed those ports as left out. Since release 2.4 they
+compare the scan shift models, every port included (see Scan shift timing
+models).
 
 .. list-table::
    :header-rows: 1
@@ -676,6 +688,151 @@ the derate of the session that reads them, so apply the chip's on-chip
 derate to them as to any cell.
 
 
+Scan shift timing models
+========================
+
+Since release 2.4 each of the five databases has a second set of timing
+models, for the scan shift mode. They are written by ``flow/7_views.tcl`` as
+the functional models are, one session a corner that loads its own corner's
+cell libraries alone and reads that corner's SPEF, but from the database's
+shift constraints without their ``set_driving_cell`` commands. The shift
+constraints hold ``scan_en`` and ``scan_mode`` at 1, so every flop takes its
+scan input, and the models have a setup and a hold check at every
+``scan_in`` and a clock-to-output at every ``scan_out``. The cell name is the
+database's own, and the library name gives the mode and the corner. Read
+each model with the SDC view of its mode.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 32 32
+
+   * - database (cell)
+     - corner
+     - functional mode, with ``CELL.func.sdc``
+     - scan shift mode, with ``CELL.shift.sdc``
+   * - 2.0 frozen (``nautical_cc``), ``views/frozen``
+     - SS, TT, FF
+     - ``nautical_cc_ss.lib``, ``_tt.lib``, ``_ff.lib``
+     - ``nautical_cc_shift_ss.lib``, ``_shift_tt.lib``, ``_shift_ff.lib``
+   * - 2.0 ECO (``nautical_cc``), ``views/eco``
+     - SS, TT, FF
+     - ``nautical_cc_ss.lib``, ``_tt.lib``, ``_ff.lib``
+     - ``nautical_cc_shift_ss.lib``, ``_shift_tt.lib``, ``_shift_ff.lib``
+   * - 2.1 four-lane derivative (``nautical_cc_lanes4``), ``views/lanes4``
+     - SS, TT, FF
+     - ``nautical_cc_lanes4_ss.lib``, ``_tt.lib``, ``_ff.lib``
+     - ``nautical_cc_lanes4_shift_ss.lib``, ``_shift_tt.lib``,
+       ``_shift_ff.lib``
+   * - 2.2 1,200 MHz grade (``nautical_cc_1200``), ``views/1200``
+     - SS, TT, FF
+     - ``nautical_cc_1200_ss.lib``, ``_tt.lib``, ``_ff.lib``
+     - ``nautical_cc_1200_shift_ss.lib``, ``_shift_tt.lib``,
+       ``_shift_ff.lib``
+   * - 2.3 tall outline (``nautical_cc_tall``), ``views/tall``
+     - SS, TT, FF
+     - ``nautical_cc_tall_ss.lib``, ``_tt.lib``, ``_ff.lib``
+     - ``nautical_cc_tall_shift_ss.lib``, ``_shift_tt.lib``,
+       ``_shift_ff.lib``
+
+The SS models serve setup and the FF models hold, in each mode; the TT
+models serve typical timing. The library names are ``CELL_CORNER`` for the
+functional models and ``CELL_shift_CORNER`` for the shift models (for
+example ``nautical_cc_shift_ss``), so both modes can be loaded side by side
+in one chip session. ``scan_en`` and ``scan_mode`` are constants in each
+mode (0 in functional, 1 in shift), so neither model has an arc at them, as
+the block's own sign-off times them in neither mode. The register files'
+typical view serves every corner in these models too, so arcs and checks
+through them are estimates. The committed shift models are held to each
+database by sign-off's ``rebuilt`` check, and ``make check-views`` requires
+the scan arcs in them (see Checking the views).
+
+Shift models against the block
+------------------------------
+
+The shift sets of ``make compare-models`` (and of ``compare-models-eco``,
+``lanes4-compare-models``, ``1200-compare-models`` and
+``tall-compare-models``) compare each shift model with its routed block in
+shift mode, at SS, TT and FF, port by port, under the committed shift
+constraints (``shift_full``), without driving cells (``shift_bare``) and
+with a 40 ps transition on every input (``shift_slew``). No port is left out:
+each set compares all 72 figures of the scan ports (setup and hold at
+``scan_in[8:0]``, both clock-to-outputs at ``scan_out[8:0]``, each edge) as
+well as every functional port. On the views of releases 2.0 to 2.3, all
+eighteen comparisons of each database passed (run record *models-03*). The
+largest differences at the scan ports, over the three corners, were:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - database
+     - ``scan_in``, full set
+     - ``scan_out``, full set
+     - ``scan_in``, slew set
+     - bare set, both
+   * - 2.0 frozen
+     - 3.3 ps
+     - 2.7 ps
+     - 3.7 ps
+     - 0.9 ps
+   * - 2.0 ECO
+     - 3.3 ps
+     - 2.7 ps
+     - 3.7 ps
+     - 0.9 ps
+   * - 2.1 derivative
+     - 4.2 ps
+     - 3.1 ps
+     - 4.0 ps
+     - 0.8 ps
+   * - 2.2 grade
+     - 3.7 ps
+     - 2.2 ps
+     - 4.0 ps
+     - 0.4 ps
+   * - 2.3 tall outline
+     - 3.4 ps
+     - 1.7 ps
+     - 4.0 ps
+     - 0.8 ps
+
+The differences beyond 1 ps are listed in ``flow/models.mk`` with their
+bounds and causes:
+
+* **Scan input slew.** At a 40 ps transition the models read setup at
+  ``scan_in`` up to 4.0 ps low, where the bare set agrees within 0.1 ps.
+  Each scan input drives a hold buffer over 2 to 15 fF of wire, where a
+  ``tile_addr`` pin has about 0.25 fF to its input buffer, and the largest
+  misses are at the longest wires (in the frozen database 3.7 ps at
+  ``scan_in[6]`` with 14.7 fF and within 1 ps at 2.0 to 2.8 fF). Bound
+  4.5 ps, the derivative's bound for the same cause at ``tile_addr``.
+* **Clock driver.** With the driving cell on ``clk``, the clock port's
+  driver sees the model's pin as a lumped load, as in the functional
+  models, and adds to the slew miss: up to 4.2 ps at ``scan_in`` and 3.1 ps
+  at ``scan_out`` (the derivative at FF). Bounds 5 ps at ``scan_in`` and the
+  clock driver's bound at ``scan_out`` (3 ps, 3.5 ps in the derivative).
+* **Derivative, hold at ``line_ready`` rising.** The shift model asks up to
+  7.4 ps more hold than the block without drivers (9.9 ps in the full set,
+  at SS), so it is the more pessimistic. The block's worst rising hold end
+  from ``line_ready`` in shift mode is ``u_outq.line_valid`` D at 113.3 ps
+  (SS, bare set); the shift model's table gives 120.7 ps and the functional
+  model's 114.5 ps, and the falling edge agrees (118.3 ps). Leaving out the
+  case analysis on ``scan_en`` and ``scan_mode`` did not change the block's
+  figure, and the end that the model's 120.7 ps stands for was not found.
+  Bounds 8 ps and 10.5 ps.
+
+The shift mode's reset differences are those of the functional models.
+
+``make check-models-fault`` shows the comparison failing on a bad model: it
+removes the setup check of ``scan_in[3]`` from a copy of the SS shift model
+and compares the three shift sets at SS with it. Each set failed, naming
+``scan_in[3]`` as a port whose setup figures the block alone has, so the
+target passed (run record *models-03*).
+
+Time scan shift at the chip with the shift models and the shift SDC view.
+The netlist and SPEF still serve flat timing in either mode.
+
+
 Four-lane derivative
 ====================
 
@@ -712,7 +869,7 @@ build and check the views in four steps.
      - Copies a changed abstract or timing model to ``views/lanes4``, to be
        committed.
 
-Sign-off's ``rebuilt`` check holds the committed abstract and the three models
+Sign-off's ``rebuilt`` check holds the committed abstract and the six models
 in ``views/lanes4`` to the ones just written, as for the 2.0 databases.
 ``make signoff-lanes4`` signs off the derivative and then runs its own checks,
 the view check included.
@@ -1088,11 +1245,14 @@ sets at both corners.
      - up to 4.4 ps, at ``tile_addr[0]``
      - 5 ps
 
-In shift mode the derivative's ``tile_data[48]`` reads up to 4.4 ps lower in
-the model (6.5 ps in the full set), listed at 5 and 7 ps. Its flop is the
-first of chain 4, with ``scan_in[4]`` on its SI pin, and the functional
-constraints that write the model hold ``scan_in`` at 0, which selects the
-cell's check on D for SI low (run record *models-02*).
+In shift mode the derivative's functional model read ``tile_data[48]`` up to
+4.4 ps lower than the block (6.5 ps in the full set), listed at 5 and 7 ps
+until release 2.3. Its flop is the first of chain 4, with ``scan_in[4]`` on
+its SI pin, and the functional constraints that write the model hold
+``scan_in`` at 0, which selects the cell's check on D for SI low (run record
+*models-02*). The shift model, written with ``scan_en`` at 1, takes the
+block's check: within 0.1 ps without drivers and 2.7 ps in the full set
+(run record *models-03*), so the entry is gone.
 
 The reset difference is the clock latency at the reset synchronizers, which
 the block's ``set_max_delay -ignore_clock_latency`` leaves out and the
@@ -1423,10 +1583,10 @@ a 40 ps transition against 3 ps). The TT figures lie between those of SS and
 FF. In scan shift every figure of a functional port equals its functional
 figure within 0.002 ps. The models are written from the functional
 constraints, which hold ``scan_en`` and ``scan_in`` at 0, so they have no arc
-at ``scan_in`` and no timing group at ``scan_out``. The 72 figures of the scan
-ports in each shift set are therefore listed as left out of the models, and
-the comparison fails if that list no longer matches. Time scan shift at the
-chip from the shift SDC view with the netlist and SPEF, not from the models.
+at ``scan_in`` and no timing group at ``scan_out``. Until release 2.3 the 72
+figures of the scan ports in each shift set were therefore listed as left out
+of the models. Since release 2.4 the shift sets compare the scan shift
+models, which time those ports too (see Scan shift timing models).
 
 
 Tall outline
@@ -1817,10 +1977,10 @@ lie between those of SS and FF.
 In scan shift every figure of a functional port equals its functional figure
 within 0.002 ps. The models are written from the functional constraints,
 which hold ``scan_en`` and ``scan_in`` at 0, so they have no arc at
-``scan_in`` and no timing group at ``scan_out``. The 72 figures of the scan
-ports in each shift set are therefore listed as left out of the models, and
-the comparison fails if that list no longer matches. Time scan shift at the
-chip from the shift SDC view with the netlist and SPEF, not from the models.
+``scan_in`` and no timing group at ``scan_out``. Until release 2.3 the 72
+figures of the scan ports in each shift set were therefore listed as left out
+of the models. Since release 2.4 the shift sets compare the scan shift
+models, which time those ports too (see Scan shift timing models).
 Arcs and checks through the register files are estimates in these models as
 in every other, because the register files' typical view serves every
 corner.

@@ -203,7 +203,10 @@ given in *Nautical-CC hand-off*.
 
 The block is flat: it holds no hardened partition, so flat timing across a
 hierarchy of blocks does not apply to it. The chip times it through its
-Liberty models, or flat with its netlist and SPEF.
+Liberty models, the functional models in the functional mode and, since
+release 2.4, the scan shift models in scan shift, or flat with its netlist
+and SPEF. *Nautical-CC hand-off*, section Scan shift timing models, gives
+which model serves which mode and corner of each database.
 
 
 Error weights ECO
@@ -395,7 +398,7 @@ the 2.0 ECO block or the grade by its registers.
 The routed database is built by ``make tall-gds``, and the views by ``make
 tall-views THREADS=4`` into ``build/tall/views``. ``make tall-check-views``
 checks them and also holds every LEF pin to its own edge. The abstract and
-the three timing models are committed in ``views/tall``, and ``make
+the six timing models (functional and scan shift, SS, TT and FF) are committed in ``views/tall``, and ``make
 tall-update-views`` copies a changed LEF or Liberty model there.
 ``make tall-clock-report`` reports the clock insertion of the routed database,
 and ``make tall-compare-models`` compares the models with it. ``make
