@@ -50,7 +50,7 @@ define run_stage
 	@start=$$(date +%s); \
 	$(2) $(PNR_RUN) flow/$(1).tcl > $(FLOW_LOGS)/$(1).log 2>&1 \
 	  || { tail -n 30 $(FLOW_LOGS)/$(1).log; echo "flow: $(1) failed"; exit 1; }; \
-	grep -h -E '^(Floorplan|Scan|Power grid|Global placement|Detailed placement|Timing|Checks|Clock tree|Repair|Global route|Detailed route|Final|Clock report|Enables|Subtree|Risks)' $(FLOW_LOGS)/$(1).log || true; \
+	grep -h -E '^(Floorplan|Scan|Power grid|Global placement|Detailed placement|Timing|Checks|Clock tree|Repair|Global route|Detailed route|Final|Clock report|Enables|Subtree|Risks|Units)' $(FLOW_LOGS)/$(1).log || true; \
 	echo "flow: $(1) took $$(( $$(date +%s) - start )) s"
 endef
 
@@ -313,3 +313,9 @@ RELEASE_2_3_SUMS := runs/release-2.3.sha256
 .PHONY: check-release-2.3
 check-release-2.3:
 	@grep -v '^#' $(RELEASE_2_3_SUMS) | sha256sum -c -
+
+# Where placement put each unit's registers and their placed setup slack
+.PHONY: units-report
+units-report: $(FLOW)/3_place.odb
+	$(call run_stage,report_units,SDC_FUNC=$(abspath $(SDC_FUNC)) UNITS_STAGE=3_place)
+	@cat $(FLOW)/reports/units_3_place.rpt

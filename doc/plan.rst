@@ -1422,48 +1422,120 @@ Logic band
 ----------
 
 The band between the columns is 100.0 um wide. Placement is free inside it
-and settles the units by their connections. At the first placement the
-registers of each unit center as follows (x, y in um):
+and settles the units by their connections; no region holds any unit. The
+table gives where placement put each unit's registers in the release 2.3
+database, from ``make tall-units-report`` on its placed database
+(``build/tall/flow/3_place.odb``): the centroid, the middle 80% of their x
+and y, and the worst setup slack at their data pins in the functional mode
+at SS, with ideal clocks and placement wires. The die is 157.572 x 234.630 um
+from (0, 0), so the band's middle is at x = 78.8 um and the die's at
+y = 117.3 um.
 
-.. list-table:: Register centroids at placement
+.. list-table:: Unit registers at placement (um, ps)
    :header-rows: 1
+   :widths: 22 10 17 17 17 17
 
    * - unit
+     - flops
      - centroid
-     - unit
-     - centroid
+     - x, 10 to 90%
+     - y, 10 to 90%
+     - worst setup slack
    * - clustering
+     - 1,212
      - (99.1, 207.0)
-     - lane 0
-     - (119.5, 89.1)
+     - 50.9 to 123.4
+     - 189.0 to 224.6
+     - +54.8
    * - seeding
-     - (81.7, 187.3)
-     - lane 1
-     - (86.4, 50.6)
+     - 2,450
+     - (81.9, 187.2)
+     - 59.9 to 108.2
+     - 170.9 to 215.2
+     - +55.0
    * - refinement pass 1
-     - (56.1, 167.2)
-     - lane 2
-     - (47.5, 76.5)
+     - 2,334
+     - (56.1, 167.1)
+     - 12.4 to 97.1
+     - 149.6 to 194.1
+     - +48.9
    * - refinement pass 2
-     - (94.7, 144.6)
-     - packer
-     - (130.4, 85.2)
+     - 2,334
+     - (94.9, 144.6)
+     - 57.7 to 136.4
+     - 119.9 to 174.7
+     - +44.6
    * - ingest
+     - 1,921
      - (32.8, 126.9)
-     - output queue
-     - (81.2, 17.8)
+     - 12.3 to 48.6
+     - 101.8 to 220.3
+     - +142.6
+   * - lane 0
+     - 3,042
+     - (119.7, 89.1)
+     - 99.6 to 146.1
+     - 42.4 to 125.8
+     - +45.8
+   * - lane 1
+     - 3,111
+     - (86.6, 50.7)
+     - 66.6 to 105.8
+     - 12.2 to 87.2
+     - +52.8
+   * - lane 2
+     - 3,143
+     - (47.6, 76.4)
+     - 20.8 to 75.1
+     - 44.0 to 105.0
+     - +46.3
+   * - packer
+     - 297
+     - (130.4, 85.2)
+     - 118.0 to 144.0
+     - 63.7 to 100.2
+     - +363.9
+   * - output queue
+     - 452
+     - (81.3, 17.9)
+     - 39.9 to 120.5
+     - 3.0 to 25.4
+     - +136.2
    * - registers
+     - 117
      - (8.0, 122.0)
-     -
-     -
+     - 3.5 to 13.3
+     - 113.4 to 128.2
+     - +456.3
 
 Clustering and seeding sit at the north end, the lanes in the south half
 with lanes 0 and 1 east and lane 2 west, the packer beside the east trial
-pair and the output logic at the south edge, as planned. Pass 1, which reads
-R1 in the east column and writes R2 in the west column, came to rest west of
-the center, and pass 2 east of it, the reverse of the plan. Ingest came to
-rest west of the center at mid-height rather than at the north end. Both met
-timing with the rest (run record *tall-01*), so no region holds them.
+pair and the output logic at the south edge, as planned. Three units came to
+rest elsewhere than the plan put them:
+
+* **Refinement pass 1** was planned east of the center. Placement put it
+  west, centered at x = 56.1 um, 22.7 um west of the band's middle, and north
+  of the center (y = 167.1 um). It reads R1 at the inner edge of the east
+  column and writes R2 at the outer edge of the west column, both at
+  y = 133.3 um, and its registers spread from x = 12.4 to 97.1 um between
+  them.
+* **Refinement pass 2** was planned west of the center. Placement put it
+  east, centered at x = 94.9 um, 16.1 um east of the band's middle, and
+  spreading from x = 57.7 to 136.4 um. It reads R2 at the outer edge of the
+  west column and writes L0 at the outer edge of the east column and L1 at
+  the inner edge of the west column.
+* **Ingest** was planned north of the center. Placement put it at the west
+  edge of the band at mid-height, centered at (32.8, 126.9) um, 9.6 um north
+  of the die's middle, with its registers spread over most of the height
+  (y = 101.8 to 220.3 um), up to the raw pairs at the north edge.
+
+No region holds them, because each met timing where its connections put it:
+at placement the worst setup slack at their registers is +48.9 ps (pass 1),
++44.6 ps (pass 2, the block's worst) and +142.6 ps (ingest), and the routed
+block meets setup at SS by +26.1 ps and hold at FF by +9.0 ps (run record
+*tall-02*). A region at the planned places was not tried: placement put each
+unit where its connections to the register files and to the other units
+pull it, and the block has no slack to gain from moving it.
 
 Escape routes
 -------------

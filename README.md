@@ -183,9 +183,6 @@ insertion at every register file of both databases are in `doc/handoff.rst`.
 - The tall outline's static drop is 1.83%, above the rows' 1.5%, worst at
   L0, an outer register file of the east column, and its wire 7% longer than
   the 2.0 ECO database's (`runs/tall-02.rst`).
-- The tall outline's floorplan puts refinement pass 1 west and pass 2 east of
-  the center and ingest at mid-height, where the plan put them east, west and
-  north. Placement is free in the band and timing met, so no region holds them.
 
 ## Building
 
