@@ -2,6 +2,99 @@
 Nautical-CC release notes
 ===========================
 
+Release 2.4
+===========
+
+Release 2.4 is commit 75fcee8. It changes no database: the netlists and
+routed DEFs of all five databases equal their release sums. It adds scan
+shift timing models for every database, the tall outline's locked die goal,
+a placed-unit report that the specification's tall outline section now
+cites, and DRC draws toward every window of the released GDS.
+
+What was added
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - item
+     - change
+   * - scan shift timing models
+     - ``CELL_shift_ss.lib``, ``_shift_tt.lib`` and ``_shift_ff.lib``
+       (libraries ``CELL_shift_CORNER``) for the frozen, ECO, derivative,
+       grade and tall outline databases, written from each database's shift
+       SDC view, one session a corner, with checks at every ``scan_in`` and
+       clock-to-outputs at every ``scan_out``. Committed in ``views/`` beside
+       the functional models, which are unchanged, and held by ``rebuilt``.
+   * - model comparison
+     - The shift sets compare the shift models, every port included. Three
+       differences beyond 1 ps are traced and listed (*Nautical-CC
+       hand-off*, section Scan shift timing models). ``make
+       check-models-fault`` shows the comparison failing on a model without
+       one ``scan_in`` arc.
+   * - view check
+     - Each shift model must time every ``scan_in`` and ``scan_out``.
+   * - tall outline limits
+     - The locked limits hold its derived outline as a goal of at most
+       37,000 um2 (36,971 um2 measured).
+   * - specification
+     - The tall outline section gives where placement put each unit, from
+       ``make tall-units-report``, and why no region holds it.
+   * - DRC
+     - ``flow/drc_windows.py`` names the windows that no draw has checked.
+       The draws and their coverage are in ``runs/drc-06.rst``.
+   * - hand-off notes
+     - A table of which model serves which mode and corner of each
+       database, and the shift models in the views notes; the advice to time
+       scan shift from the netlist alone is gone.
+
+What was run
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - result
+   * - the five model comparisons in both modes at SS, TT and FF
+     - 18 of 18 passed in each database (``runs/models-03.rst``)
+   * - ``make check-models-fault``
+     - each shift set failed on the missing arc, so the target passed
+   * - ``make signoff`` with ``--release`` from a clean clone of 75fcee8
+     - SIGNOFF PASS, 30 checks, own checks pass, exit 0, 2,732 s
+   * - ``make signoff-eco`` with ``--release`` from a clean clone of 75fcee8
+     - SIGNOFF PASS, 31 checks, own checks pass, exit 0, 3,253 s
+   * - ``make signoff-lanes4`` with ``--release`` from a clean clone of
+       75fcee8
+     - SIGNOFF PASS, 30 checks, own checks pass, exit 0, 2,599 s
+   * - ``make signoff-1200`` with ``--release`` from a clean clone of
+       75fcee8
+     - SIGNOFF PASS, 30 checks, own checks pass, exit 0, 2,318 s
+   * - ``make signoff-tall`` with ``--release`` from a clean clone of
+       75fcee8
+     - started; its result is recorded in ``runs/signoff-09.rst``
+   * - ``make check-release-2.0`` in the ECO clone, ``check-release-2.1``
+       and ``check-release-2.2`` in their clones; all four on the working
+       build
+     - the netlists and DEFs equal their releases', exit 0
+   * - ``.ci/run`` in a clean clone of 75fcee8 with an empty home folder
+     - 21 passed, 0 failed, exit 0, 933 s
+   * - DRC draws (``runs/drc-06.rst``)
+     - 18 more on the frozen GDS (346 of 384 windows) and 32 more on the ECO
+       GDS (345 of 384), 2 on the derivative, none with a marker
+
+What stays open
+---------------
+
+DRC: 38 frozen, 39 ECO, 100 tall outline, 116 grade and 162 derivative
+windows have no clean draw yet, listed in ``runs/drc-06.rst``. The deck draws
+the register-file rows and the die's corners less often. The derivative's
+shift model asks up to 9.9 ps more hold at ``line_ready`` than the block, for
+a cause not found. The typical-only register files, the mutant survivors and
+the tall outline's higher static drop stay open as in release 2.3 (README,
+section What is open).
+
 Release 2.3
 ===========
 

@@ -54,3 +54,8 @@ signoff-08 release ECO,2026-12-24,9159b33,whole sign-off with release bars (clea
 signoff-08 release derivative,2026-12-24,9159b33,whole sign-off with release bars (clean clone),0.030,0.000,0.002,0,0,19521
 signoff-08 release grade,2026-12-24,9159b33,whole sign-off with release bars (clean clone),0.012,0.000,0.004,0,0,17238
 models-03,2026-12-24,fb1ccda,scan shift models compared with the five routed blocks (18 of 18 comparisons each),,,,,,
+signoff-09 release frozen,2026-12-24,75fcee8,whole sign-off with release bars (clean clone),0.033,0.000,0.005,1,0,16493
+signoff-09 release ECO,2026-12-24,75fcee8,whole sign-off with release bars (clean clone),0.021,0.000,0.005,,0,16735
+signoff-09 release derivative,2026-12-24,75fcee8,whole sign-off with release bars (clean clone),0.030,0.000,0.002,0,0,19521
+signoff-09 release grade,2026-12-24,75fcee8,whole sign-off with release bars (clean clone),0.012,0.000,0.004,0,0,17238
+drc-06,2026-12-24,75fcee8,DRC draws: frozen 346 and ECO 345 of 384 windows checked,,,,,0,

@@ -26,6 +26,25 @@ release notes are in `doc/release.rst`.
 
 ## Status
 
+Release 2.4 is commit 75fcee8. It changes no database: the netlists and
+routed DEFs of all five equal their release sums. It adds scan shift timing
+models (SS, TT and FF) for every database, committed in `views/` beside the
+functional models and compared with each routed block in shift mode, every
+scan port included (`runs/models-03.rst`); `doc/handoff.rst` gives which
+model serves which mode and corner. The tall outline's locked limits now hold
+its die goal (at most 37,000 um2, 36,971 um2 measured), and the
+specification's tall outline section gives where placement put each unit.
+More DRC draws checked 346 of the frozen GDS's 384 windows and 345 of the ECO
+GDS's, with no marker (`runs/drc-06.rst`); the rest stay open below. From
+clean clones of 75fcee8, `make signoff`, `make signoff-eco`, `make
+signoff-lanes4` and `make signoff-1200` with `SIGNOFF_ARGS=--release` gave
+SIGNOFF PASS with 30, 31, 30 and 30 checks, every own check passed and all
+exited 0, and `make check-release-2.0`, `check-release-2.1` and
+`check-release-2.2` exited 0 in their clones (`runs/signoff-09.rst`). The
+tall outline's release run from its clean clone is recorded there when it
+has finished. `.ci/run` passed its 21 steps in 933 s from a clean clone of
+75fcee8 with an empty home folder.
+
 Release 2.3 is commit 9159b33. It adds the tall outline `nautical_cc_tall`
 as a fifth database, for a slot between the GPU L2 to the north and the
 system-cache slice to the south. It is `rtl/` with the error weights patch at
@@ -133,26 +152,31 @@ insertion at every register file of both databases are in `doc/handoff.rst`.
 | SLVT share | 32% | 22.9% | 24.0% | 24.8% | 19.3% | 22.7% | `flow/check_slvt.py`, signoff-05, lanes4-01, grade-01, tall-02 |
 | static IR drop | 3% | 1.56% (10.9 mV) | 1.52% (10.7 mV) | 1.57% (11.0 mV) | 1.49% (10.4 mV) | 1.83% (12.8 mV) | sign-off, signoff-05, lanes4-01 (estimate: register file power from the specification), grade-01, tall-02 |
 | power in all | none set | 118.7 mW | 116.2 mW | 127.4 mW | 127.1 mW | 117.3 mW | sign-off, signoff-05, lanes4-01 (estimate), grade-01, tall-02 |
-| router violations, DRC, LVS | 0, clean, clean | 0, clean (324 of 384 windows over 15 draws), clean | 0, clean (291 of 384 windows over 10 draws), clean | 0, clean (296 of 442 windows over 6 draws), clean | 0, clean (268 of 384 windows over 7 draws), clean | 0, clean (284 of 384 windows over 9 draws), clean | sign-off, `runs/drc-03.rst`, `runs/drc-04.rst`, `runs/drc-05.rst` |
+| router violations, DRC, LVS | 0, clean, clean | 0, clean (346 of 384 windows over 33 draws), clean | 0, clean (345 of 384 windows over 38 draws), clean | 0, clean (280 of 442 windows over 6 draws), clean | 0, clean (268 of 384 windows over 7 draws), clean | 0, clean (284 of 384 windows over 9 draws), clean | sign-off, `runs/drc-04.rst`, `runs/drc-05.rst`, `runs/drc-06.rst` |
 | mutants caught, all and control logic | 26 of 30, 14 of 20 | 27 of 30, 17 of 20 | 27 of 30, 17 of 20 | 28 of 30, 18 of 20 | 27 of 30, 17 of 20 | 27 of 30, 17 of 20 | sign-off; survivors in `runs/mutants-02.rst` and `runs/lanes4-01.rst`, `runs/grade-01.rst`, `runs/tall-02.rst` |
 | coverage, lines and branches | 90%, 90% | 100%, 99.7% | 100%, 99.7% | 100%, 99.7% | 100%, 99.7% | 100%, 99.7% | sign-off, signoff-05, lanes4-01, grade-01, tall-02 |
 
 ## What is open
 
 - DRC: the deck checks 77 of a 2.0-size die's 384 windows a run, and 89 of
-  the derivative's 442, drawn by seed. Clean draws with committed window
-  lists have checked 324 windows of the frozen GDS (15 draws), 284 of the tall
-  outline's (9 draws, `runs/drc-05.rst`), 268 of the grade's, 258 of the
-  ECO's and 233 of the derivative's (`runs/drc-04.rst`). The other windows are
-  unchecked.
+  the derivative's 442, drawn by seed, and it draws the windows over the
+  register-file rows and at the die's corners less often. Clean draws with
+  committed window lists have checked 346 of the frozen GDS's 384 windows
+  (33 draws) and 345 of the ECO GDS's (38 draws), 284 of the tall outline's
+  (9 draws), 268 of the grade's (7 draws) and 280 of the derivative's 442
+  (6 draws). Unchecked: 38 frozen, 39 ECO, 100 tall, 116 grade and 162
+  derivative windows, listed by row and column in `runs/drc-06.rst`. No draw
+  has reported a marker.
 - The timing models differ from the routed block by more than 1 ps in places
   that are traced and listed in `doc/handoff.rst`: the reset inputs' checks
   (the block's `-ignore_clock_latency` bound, up to 224 ps), the `clk` driving
   cell on a lumped pin (up to 2.6 ps at 2.0 and 3.1 ps on the derivative),
   the slew tables at the low `tile_addr` pins (up to 2.8 ps on the grade and
-  3.8 ps on the derivative), and the derivative's chain head at
-  `tile_data[48]` in shift mode. The models are functional-mode models, so
-  they carry no timing at the scan ports (`runs/models-02.rst`).
+  3.8 ps on the derivative) and, in the scan shift models, at the scan inputs'
+  long wires (up to 4.0 ps, 4.2 ps with the `clk` driver;
+  `runs/models-03.rst`). The derivative's shift model asks up to 9.9 ps more
+  hold at `line_ready` than the block, and the end that its table stands for
+  was not found.
 - Mutants: six survivors of the frozen draw, four of the derivative's, six
   of the grade's and the same six of the tall outline's stay with written
   reasons (`runs/mutants-02.rst`, `runs/lanes4-01.rst`, `runs/grade-01.rst`,
@@ -177,9 +201,6 @@ insertion at every register file of both databases are in `doc/handoff.rst`.
 - The cell count is twice the plan's estimate of 50,000 (`LANES` = 3 is the
   value nearest it, `runs/lanes.rst`); the sign-off size check accepts it,
   the derivative's 122,031 and the grade's 108,851 as well.
-- The tall outline's limits have no die goal yet; the floorplan check holds
-  its derived outline (36,971 um2). The grade's die goal (37,800 um2) is now
-  in its limits.
 - The tall outline's static drop is 1.83%, above the rows' 1.5%, worst at
   L0, an outer register file of the east column, and its wire 7% longer than
   the 2.0 ECO database's (`runs/tall-02.rst`).
