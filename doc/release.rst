@@ -73,10 +73,11 @@ What was run
      - SIGNOFF PASS, 30 checks, own checks pass, exit 0, 2,318 s
    * - ``make signoff-tall`` with ``--release`` from a clean clone of
        75fcee8
-     - started; its result is recorded in ``runs/signoff-09.rst``
-   * - ``make check-release-2.0`` in the ECO clone, ``check-release-2.1``
-       and ``check-release-2.2`` in their clones; all four on the working
-       build
+     - SIGNOFF PASS, 30 checks (die goal included), own checks pass,
+       exit 0, 2,446 s
+   * - ``make check-release-2.0`` in the ECO clone, ``check-release-2.1``,
+       ``check-release-2.2`` and ``check-release-2.3`` in their clones; all
+       four on the working build
      - the netlists and DEFs equal their releases', exit 0
    * - ``.ci/run`` in a clean clone of 75fcee8 with an empty home folder
      - 21 passed, 0 failed, exit 0, 933 s

@@ -97,13 +97,31 @@ empty home folder, ran beside the derivative's and the grade's release runs:
 Release 2.3
 -----------
 
-``make signoff-tall`` started from its clean clone at 14:45 UTC, after the
-derivative's and the grade's runs had passed their heaviest checks. Its
-result is given below when it has finished.
+``make signoff-tall`` with the tall outline's new die goal (at most
+37,000 um2 against its 36,971 um2), started from its clean clone at 14:45 UTC
+after the derivative's and the grade's runs had passed their heaviest
+checks, exit 0 after 2,446 s::
+
+  PASS  rebuilt      10 of 10 items passed, 2 s
+  PASS  slack        36 of 36 items passed, 458 s
+  PASS  ir           2 of 2 items passed, 1551 s
+  PASS  drc          3 of 3 items passed, 1824 s
+  PASS  goals        4 of 4 items passed, 0 s
+  PASS  record       24 of 24 items passed, 0 s
+  SIGNOFF PASS nautical_cc_tall: 30 passed; not applicable: frozen, antenna, levels, faults
+  own checks: 0 failed
+  own checks of the tall outline's source and views: 0 failed
+
+The goals check now holds four items, the die among them (``die_area_um2``:
+36971, at most 37000). Setup +26.1 ps at SS, hold +9.0 ps at FF, 43.9 mW, IR
+drop 1.83%, as at release 2.3. ``make check-release-2.3`` in that clone found
+the tall outline's synthesized netlist, routed netlist and routed DEF equal to
+release 2.3's and exited 0.
 
 Working build
 -------------
 
 On the working build, whose databases the DRC draws of *drc-06* read, ``make
 check-release-2.0``, ``check-release-2.1``, ``check-release-2.2`` and
-``check-release-2.3`` exited 0 before the first draw.
+``check-release-2.3`` exited 0 before the first draw and again after the
+release runs.

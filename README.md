@@ -37,12 +37,11 @@ specification's tall outline section gives where placement put each unit.
 More DRC draws checked 346 of the frozen GDS's 384 windows and 345 of the ECO
 GDS's, with no marker (`runs/drc-06.rst`); the rest stay open below. From
 clean clones of 75fcee8, `make signoff`, `make signoff-eco`, `make
-signoff-lanes4` and `make signoff-1200` with `SIGNOFF_ARGS=--release` gave
-SIGNOFF PASS with 30, 31, 30 and 30 checks, every own check passed and all
-exited 0, and `make check-release-2.0`, `check-release-2.1` and
-`check-release-2.2` exited 0 in their clones (`runs/signoff-09.rst`). The
-tall outline's release run from its clean clone is recorded there when it
-has finished. `.ci/run` passed its 21 steps in 933 s from a clean clone of
+signoff-lanes4`, `make signoff-1200` and `make signoff-tall` with
+`SIGNOFF_ARGS=--release` gave SIGNOFF PASS with 30, 31, 30, 30 and 30
+checks, the tall outline's die goal included, every own check passed and all
+exited 0, and `make check-release-2.0` to `check-release-2.3` exited 0 in
+their clones and on the working build (`runs/signoff-09.rst`). `.ci/run` passed its 21 steps in 933 s from a clean clone of
 75fcee8 with an empty home folder.
 
 Release 2.3 is commit 9159b33. It adds the tall outline `nautical_cc_tall`
