@@ -82,13 +82,14 @@ What was run
    * - ``.ci/run`` in a clean clone of 75fcee8 with an empty home folder
      - 21 passed, 0 failed, exit 0, 933 s
    * - DRC draws (``runs/drc-06.rst``)
-     - 18 more on the frozen GDS (346 of 384 windows) and 32 more on the ECO
-       GDS (345 of 384), 2 on the derivative, none with a marker
+     - 18 more on the frozen GDS (346 of 384 windows), 32 more on the ECO
+       GDS (345 of 384), 1 on the tall outline (293 of 384), 2 on the grade
+       (287 of 384) and 7 on the derivative (353 of 442), none with a marker
 
 What stays open
 ---------------
 
-DRC: 38 frozen, 39 ECO, 100 tall outline, 116 grade and 162 derivative
+DRC: 38 frozen, 39 ECO, 91 tall outline, 97 grade and 89 derivative
 windows have no clean draw yet, listed in ``runs/drc-06.rst``. The deck draws
 the register-file rows and the die's corners less often. The derivative's
 shift model asks up to 9.9 ps more hold at ``line_ready`` than the block, for

@@ -58,5 +58,5 @@ signoff-09 release frozen,2026-12-24,75fcee8,whole sign-off with release bars (c
 signoff-09 release ECO,2026-12-24,75fcee8,whole sign-off with release bars (clean clone),0.021,0.000,0.005,,0,16735
 signoff-09 release derivative,2026-12-24,75fcee8,whole sign-off with release bars (clean clone),0.030,0.000,0.002,0,0,19521
 signoff-09 release grade,2026-12-24,75fcee8,whole sign-off with release bars (clean clone),0.012,0.000,0.004,0,0,17238
-drc-06,2026-12-24,75fcee8,DRC draws: frozen 346 and ECO 345 of 384 windows checked,,,,,0,
+drc-06,2026-12-24,75fcee8,DRC draws: frozen 346 and ECO 345 of 384 windows checked; tall 293; grade 287; derivative 353 of 442,,,,,0,
 signoff-09 release tall,2026-12-24,75fcee8,whole sign-off with release bars (clean clone),0.026,0.000,0.009,8,0,16938

@@ -151,7 +151,7 @@ insertion at every register file of both databases are in `doc/handoff.rst`.
 | SLVT share | 32% | 22.9% | 24.0% | 24.8% | 19.3% | 22.7% | `flow/check_slvt.py`, signoff-05, lanes4-01, grade-01, tall-02 |
 | static IR drop | 3% | 1.56% (10.9 mV) | 1.52% (10.7 mV) | 1.57% (11.0 mV) | 1.49% (10.4 mV) | 1.83% (12.8 mV) | sign-off, signoff-05, lanes4-01 (estimate: register file power from the specification), grade-01, tall-02 |
 | power in all | none set | 118.7 mW | 116.2 mW | 127.4 mW | 127.1 mW | 117.3 mW | sign-off, signoff-05, lanes4-01 (estimate), grade-01, tall-02 |
-| router violations, DRC, LVS | 0, clean, clean | 0, clean (346 of 384 windows over 33 draws), clean | 0, clean (345 of 384 windows over 38 draws), clean | 0, clean (280 of 442 windows over 6 draws), clean | 0, clean (268 of 384 windows over 7 draws), clean | 0, clean (284 of 384 windows over 9 draws), clean | sign-off, `runs/drc-04.rst`, `runs/drc-05.rst`, `runs/drc-06.rst` |
+| router violations, DRC, LVS | 0, clean, clean | 0, clean (346 of 384 windows over 33 draws), clean | 0, clean (345 of 384 windows over 38 draws), clean | 0, clean (353 of 442 windows over 11 draws), clean | 0, clean (287 of 384 windows over 9 draws), clean | 0, clean (293 of 384 windows over 10 draws), clean | sign-off, `runs/drc-04.rst`, `runs/drc-05.rst`, `runs/drc-06.rst` |
 | mutants caught, all and control logic | 26 of 30, 14 of 20 | 27 of 30, 17 of 20 | 27 of 30, 17 of 20 | 28 of 30, 18 of 20 | 27 of 30, 17 of 20 | 27 of 30, 17 of 20 | sign-off; survivors in `runs/mutants-02.rst` and `runs/lanes4-01.rst`, `runs/grade-01.rst`, `runs/tall-02.rst` |
 | coverage, lines and branches | 90%, 90% | 100%, 99.7% | 100%, 99.7% | 100%, 99.7% | 100%, 99.7% | 100%, 99.7% | sign-off, signoff-05, lanes4-01, grade-01, tall-02 |
 
@@ -161,9 +161,9 @@ insertion at every register file of both databases are in `doc/handoff.rst`.
   the derivative's 442, drawn by seed, and it draws the windows over the
   register-file rows and at the die's corners less often. Clean draws with
   committed window lists have checked 346 of the frozen GDS's 384 windows
-  (33 draws) and 345 of the ECO GDS's (38 draws), 284 of the tall outline's
-  (9 draws), 268 of the grade's (7 draws) and 280 of the derivative's 442
-  (6 draws). Unchecked: 38 frozen, 39 ECO, 100 tall, 116 grade and 162
+  (33 draws) and 345 of the ECO GDS's (38 draws), 293 of the tall outline's
+  (10 draws), 287 of the grade's (9 draws) and 353 of the derivative's 442
+  (11 draws). Unchecked: 38 frozen, 39 ECO, 91 tall, 97 grade and 89
   derivative windows, listed by row and column in `runs/drc-06.rst`. No draw
   has reported a marker.
 - The timing models differ from the routed block by more than 1 ps in places
