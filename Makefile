@@ -14,6 +14,12 @@ SIGNOFF_CONFIG ?= signoff/nautical_cc.toml
 RTL_DIR ?= rtl
 MACRO_COUNT = $(shell echo $$(( 10 + $(LANES) + ($(LANES) + 1) / 2 )))
 
+# Spare cell groups on a grid of this pitch in um, or none at SPARES=0 (the
+# derivatives, which are released without them)
+SPARES ?= 1
+SPARE_PITCH := 16
+SPARE_STAGE := $(if $(filter 1,$(SPARES)),flow/3_1_spare_cells.tcl)
+
 # Register files in rows (the released databases) or in columns (the tall outline)
 FLOORPLAN_STYLE ?= rows
 export FLOORPLAN_STYLE
@@ -50,7 +56,7 @@ define run_stage
 	@start=$$(date +%s); \
 	$(2) $(PNR_RUN) flow/$(1).tcl > $(FLOW_LOGS)/$(1).log 2>&1 \
 	  || { tail -n 30 $(FLOW_LOGS)/$(1).log; echo "flow: $(1) failed"; exit 1; }; \
-	grep -h -E '^(Floorplan|Scan|Power grid|Global placement|Detailed placement|Timing|Checks|Clock tree|Repair|Global route|Detailed route|Final|Clock report|Enables|Subtree|Risks|Units)' $(FLOW_LOGS)/$(1).log || true; \
+	grep -h -E '^(Floorplan|Spares|Scan|Power grid|Global placement|Detailed placement|Timing|Checks|Clock tree|Repair|Global route|Detailed route|Final|Clock report|Enables|Subtree|Risks|Units)' $(FLOW_LOGS)/$(1).log || true; \
 	echo "flow: $(1) took $$(( $$(date +%s) - start )) s"
 endef
 
@@ -73,10 +79,18 @@ $(FLOW)/2_pdn.odb: $(FLOW)/2_pdn.sums
 $(FLOW)/2_pdn.def: $(FLOW)/2_pdn.odb
 
 # Placement and scan stitching
-$(FLOW)/3_1_global.sums: flow/3_1_global_place.tcl flow/timing_setup.tcl $(SETTINGS) $(SDC_FUNC) $(FLOW)/2_pdn.odb FORCE
+# The spare groups join the globally placed database, which keeps its name; the
+# database without them is kept beside it
+$(FLOW)/3_1_global.sums: flow/3_1_global_place.tcl flow/timing_setup.tcl $(SETTINGS) $(SDC_FUNC) $(FLOW)/2_pdn.odb \
+	$(SPARE_STAGE) FORCE
 	$(checksums)
 $(FLOW)/3_1_global.odb: $(FLOW)/3_1_global.sums
 	$(call run_stage,3_1_global_place,SDC_FILE=$(abspath $(SDC_FUNC)))
+ifeq ($(SPARES),1)
+	@mv $@ $(FLOW)/3_1_global_place.odb
+	$(call run_stage,3_1_spare_cells,SPARE_PITCH=$(SPARE_PITCH))
+	@mv $(FLOW)/3_1_spares.odb $@
+endif
 
 $(FLOW)/3_2_stitch.sums: flow/3_2_scan_stitch.tcl $(SETTINGS) $(FLOW)/3_1_global.odb FORCE
 	$(checksums)
@@ -188,7 +202,19 @@ $(PICTURE_ROUTED): flow/picture_routed.py $(FLOW)/6_final.gds $(FLOW)/6_final.de
 # Floorplan and scan targets
 check-floorplan: $(FLOW)/3_place.def $(FLOW)/2_pdn.def
 	python3 flow/check_floorplan.py --settings $(SETTINGS) --start $(FLOW)/2_pdn.def --placed $(FLOW)/3_place.def \
-	  --macros $(MACRO_COUNT)
+	  --macros $(MACRO_COUNT) $(if $(filter 1,$(SPARES)),--spare-pitch $(SPARE_PITCH))
+
+# The floorplan check must fail on a placed database with one spare group
+# removed (group 64, near the middle of the core)
+.PHONY: check-floorplan-fault
+check-floorplan-fault: $(FLOW)/3_place.def $(FLOW)/2_pdn.def
+	python3 flow/drop_spare_group.py $(FLOW)/3_place.def 64 $(FLOW)/3_place_drop64.def
+	@python3 flow/check_floorplan.py --settings $(SETTINGS) --start $(FLOW)/2_pdn.def --placed $(FLOW)/3_place_drop64.def \
+	  --macros $(MACRO_COUNT) --spare-pitch $(SPARE_PITCH) > $(FLOW)/reports/floorplan_drop64.txt; status=$$?; \
+	sed -n '/^Spare cells/,$$p' $(FLOW)/reports/floorplan_drop64.txt; \
+	if [ $$status -eq 1 ] && grep -q 'FAIL .* spare groups for' $(FLOW)/reports/floorplan_drop64.txt; then \
+	  echo "check-floorplan-fault: the check failed on the missing group, as it must"; \
+	else echo "check-floorplan-fault: the check did not fail on the missing group (exit $$status)"; exit 1; fi
 
 # Constraints and taps before routing
 early: $(FLOW)/3_place.def

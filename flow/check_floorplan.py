@@ -187,6 +187,169 @@ def check_utilization(start, sizes, settings):
     target = 100 * float(settings["utilization"])
     utilization = 100 * used / core_area
     check(abs(utilization - target) <= 1.0, f"utilization {utilization:.2f}% within 1 point of {target:.0f}%")
+    return used, core_area
+
+
+SPARE_GROUP = {"inv_0": "INVx1", "inv_1": "INVx1", "nand2_0": "NAND2xp5", "nand2_1": "NAND2xp5",
+               "nor2_0": "NOR2xp33", "nor2_1": "NOR2xp33", "nand3": "NAND3xp33", "nor3": "NOR3xp33",
+               "aoi22": "AOI22xp5", "oai22": "OAI22xp5", "xor2": "XOR2xp5", "buf": "BUFx2",
+               "dff": "DFFHQNx1", "tie": "TIELOx1"}
+SPARE_SUFFIX = "_ASAP7_75t_L"
+SPARE_REACH = 20.0
+
+
+def check_spares(design, sizes, directions, settings, pitch, start_use):
+    """Spare groups on their grid: count, cells, ties, open outputs and reach."""
+    print("Spare cells")
+    dbu = design["dbu"]
+    components = design["components"]
+    spares = {name: comp for name, comp in components.items() if name.startswith("spare_")}
+    if pitch is None:
+        check(not spares, f"no spare cell in this database ({len(spares)} found)")
+        return
+    core = core_of(design, sizes)
+    macros = [(box_of(comp, sizes, dbu), comp["halo"] or (0, 0, 0, 0)) for comp in components.values()
+              if comp["master"].startswith("fakeregfile") and comp["status"]]
+    macro_keepouts = [(b[0] - h[0], b[1] - h[1], b[2] + h[2], b[3] + h[3]) for b, h in macros]
+    keepouts = macro_keepouts + list(design["blockages"])
+
+    # One group in each grid square that holds a free row span of a group's
+    # width on the sites, clear of the keep-outs and of fixed cells (taps and
+    # row ends), with its center inside the square
+    columns = max(1, round((core[2] - core[0]) / (pitch * dbu)))
+    grid_rows = max(1, round((core[3] - core[1]) / (pitch * dbu)))
+    step_x = (core[2] - core[0]) / columns
+    step_y = (core[3] - core[1]) / grid_rows
+    half_x = round(step_x / 2)
+    half_y = round(step_y / 2)
+    site = round(sizes[design["rows"][0][4]][0] * dbu)
+    group_width = round(sum(sizes[cell + SPARE_SUFFIX][0] for cell in SPARE_GROUP.values()) * dbu)
+    height = round(sizes[design["rows"][0][4]][1] * dbu)
+    fixed = defaultdict(list)
+    for name, comp in components.items():
+        if comp["status"] == "FIXED" and not name.startswith("spare_") and not comp["master"].startswith("fakeregfile"):
+            box = box_of(comp, sizes, dbu)
+            fixed[box[1]].append((box[0], box[1], box[2], box[3]))
+    room = set()
+    for lx, y, ux, _, _ in design["rows"]:
+        free = [(lx, ux)]
+        for k in keepouts + fixed[y]:
+            if k[1] < y + height and k[3] > y:
+                free = [piece for a, b in free for piece in ((a, min(b, k[0])), (max(a, k[2]), b)) if piece[1] > piece[0]]
+        for j in range(grid_rows):
+            gy = round(core[1] + (j + 0.5) * step_y)
+            if not (y >= gy - half_y and y + height <= gy + half_y):
+                continue
+            for i in range(columns):
+                gx = round(core[0] + (i + 0.5) * step_x)
+                for a, b in free:
+                    first = core[0] + -(-(a - core[0]) // site) * site
+                    last = core[0] + ((b - group_width - core[0]) // site) * site
+                    low = max(first, core[0] + ((gx - half_x - group_width // 2 - core[0]) // site) * site)
+                    high = min(last, gx + half_x - group_width // 2)
+                    if any(gx - half_x < x + group_width // 2 < gx + half_x for x in range(low, high + 1, site)):
+                        room.add((i, j))
+                        break
+    groups = defaultdict(dict)
+    strays = []
+    for name, comp in spares.items():
+        match = re.match(r"^spare_g(\d+)_(\w+)$", name)
+        if not match:
+            strays.append(name)
+            continue
+        groups[int(match.group(1))][match.group(2)] = (name, comp)
+    check(not strays, f"every spare name is spare_gNNN_CELL {strays[:3]}")
+    check(len(groups) == len(room), f"{len(groups)} spare groups for {len(room)} grid squares with room for one "
+          f"({columns} by {grid_rows} at a {pitch} um pitch)")
+
+    # Cells, ties and open outputs of each group
+    net_of = {}
+    for net, pins in design["nets"].items():
+        for pin in pins:
+            net_of[pin] = net
+    clock_nets = {net for net, pins in design["nets"].items() if ("PIN", "clk") in pins}
+    wrong_cells, untied, driven, unclocked, foreign, outside = [], [], [], [], [], []
+    area = 0.0
+    centers = []
+    squares = {}
+    for index, cells in sorted(groups.items()):
+        masters = {role: comp["master"] for role, (name, comp) in cells.items()}
+        expected = {role: cell + SPARE_SUFFIX for role, cell in SPARE_GROUP.items()}
+        if masters != expected:
+            wrong_cells.append(f"g{index:03d}")
+            continue
+        tie_name = cells["tie"][0]
+        tie_net = net_of.get((tie_name, "L"))
+        tie_loads = set(design["nets"].get(tie_net, [])) - {(tie_name, "L")}
+        boxes = []
+        for role, (name, comp) in cells.items():
+            if comp["status"] is None:
+                outside.append(name)
+                continue
+            box = box_of(comp, sizes, dbu)
+            boxes.append(box)
+            area += (box[2] - box[0]) * (box[3] - box[1]) / dbu ** 2
+            if any(box[2] > k[0] and box[0] < k[2] and box[3] > k[1] and box[1] < k[3] for k in keepouts):
+                outside.append(name)
+            for pin, direction in directions[comp["master"]].items():
+                if pin in ("VDD", "VSS"):
+                    continue
+                net = net_of.get((name, pin))
+                if direction == "OUTPUT":
+                    if role != "tie" and net is not None:
+                        driven.append(f"{name}/{pin}")
+                elif role == "dff" and pin == "CLK":
+                    if net not in clock_nets:
+                        unclocked.append(name)
+                elif net != tie_net or tie_net is None:
+                    untied.append(f"{name}/{pin}")
+        if tie_net is not None:
+            foreign += [f"{a}/{b}" for a, b in tie_loads if not a.startswith(f"spare_g{index:03d}_")]
+        if boxes:
+            center = ((min(b[0] for b in boxes) + max(b[2] for b in boxes)) / 2,
+                      (min(b[1] for b in boxes) + max(b[3] for b in boxes)) / 2)
+            centers.append(center)
+            squares[index] = (int((center[0] - core[0]) // step_x), int((center[1] - core[1]) // step_y))
+    cell_list = ", ".join(f"{SPARE_GROUP[role]}" for role in SPARE_GROUP)
+    check(not wrong_cells, f"every group holds exactly {cell_list} {wrong_cells[:3]}")
+    check(not untied, f"every spare input and flop D on its own group's tie cell ({len(untied)} not) {untied[:3]}")
+    check(not foreign, f"no tie cell drives a pin outside its group {foreign[:3]}")
+    check(not driven, f"every spare output unconnected ({len(driven)} connected) {driven[:3]}")
+    check(not unclocked, f"every spare flop clocked by clk {unclocked[:3]}")
+    check(not outside, f"every spare placed, outside the macro halos and pin channels {outside[:3]}")
+    shared = len(squares) - len(set(squares.values()))
+    check(shared == 0 and set(squares.values()) <= room, f"one group in each grid square with room ({shared} squares shared, "
+          f"{len(set(squares.values()) - room)} groups outside them)")
+    print(f"  spares: {len(groups)} groups, {len(spares)} cells, {area:.2f} um2")
+
+    # Reach by Manhattan distance from the standard-cell rows' points
+    step = dbu
+    worst = (0.0, None)
+    worst_channel = 0.0
+    channels = list(design["blockages"])
+    for lx, y, ux, _, _ in design["rows"]:
+        y_mid = y + height / 2
+        x = lx + step / 2
+        while x < ux:
+            in_macro = any(k[0] <= x < k[2] and k[1] <= y_mid < k[3] for k in macro_keepouts)
+            in_channel = any(k[0] <= x < k[2] and k[1] <= y_mid < k[3] for k in channels)
+            if not in_macro:
+                reach = min((abs(x - cx) + abs(y_mid - cy) for cx, cy in centers), default=float("inf")) / dbu
+                if in_channel:
+                    worst_channel = max(worst_channel, reach)
+                elif reach > worst[0]:
+                    worst = (reach, (x / dbu, y_mid / dbu))
+            x += step
+    where = f" at ({worst[1][0]:.1f}, {worst[1][1]:.1f})" if worst[1] else ""
+    check(worst[0] <= SPARE_REACH, f"every standard-cell row point within {SPARE_REACH:.0f} um of a group by Manhattan "
+          f"distance (farthest {worst[0]:.1f} um{where})")
+    print(f"  inside the pin channels the farthest row point is {worst_channel:.1f} um from a group")
+
+    # Utilization with the spares' area
+    used, core_area = start_use
+    target = 100 * float(settings["utilization"])
+    with_spares = 100 * (used + area) / core_area
+    check(abs(with_spares - target) <= 1.0, f"utilization with the spares {with_spares:.2f}% within 1 point of {target:.0f}%")
 
 
 def check_outline(design, sizes, settings):
@@ -526,6 +689,7 @@ def main():
     parser.add_argument("--start", required=True, help="DEF at the start of placement")
     parser.add_argument("--placed", required=True, help="placed and stitched DEF")
     parser.add_argument("--macros", type=int, required=True, help="register files that the lane count gives")
+    parser.add_argument("--spare-pitch", type=float, help="pitch of the spare grid in um; without it no spare may be present")
     arguments = parser.parse_args()
     try:
         settings = read_settings(arguments.settings)
@@ -534,12 +698,13 @@ def main():
         sizes, directions = read_lef(lefs)
         start = read_def(arguments.start)
         placed = read_def(arguments.placed)
-        check_utilization(start, sizes, settings)
+        start_use = check_utilization(start, sizes, settings)
         core = check_outline(placed, sizes, settings)
         check_macros(placed, sizes, settings, core, arguments.macros)
         check_pins(placed, settings, core)
         check_chains(placed, directions, settings)
         check_layers(placed, settings)
+        check_spares(placed, sizes, directions, settings, arguments.spare_pitch, start_use)
     except (OSError, ValueError, KeyError, AttributeError, IndexError, subprocess.CalledProcessError) as error:
         print(f"  FAIL  could not read the inputs: {error!r}")
         return 2

@@ -10,7 +10,7 @@ ifeq ($(VARIANT),)
 GRADE_1200_BUILD := $(BUILD)/1200
 GRADE_1200_SOURCE := $(GRADE_1200_BUILD)/source.done
 GRADE_1200_PATCH := speed/nautical_cc_1200.patch
-GRADE_1200_MAKE = $(MAKE) --no-print-directory VARIANT=1200 BUILD=$(GRADE_1200_BUILD) LANES=3 \
+GRADE_1200_MAKE = $(MAKE) --no-print-directory SPARES=0 VARIANT=1200 BUILD=$(GRADE_1200_BUILD) LANES=3 \
 	RTL_DIR=$(GRADE_1200_BUILD)/rtl SDC_PREFIX=constraints/nautical_cc_1200 \
 	SIGNOFF_CONFIG=signoff/nautical_cc_1200.toml VIEW_CELL=nautical_cc_1200 COMMITTED_VIEWS=views/1200 \
 	COMPARE_NAME=1200 PICTURE=$(GRADE_1200_BUILD)/flow/layout_placed.png PICTURE_ROUTED=doc/layout_1200_routed.png

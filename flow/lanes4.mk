@@ -8,7 +8,7 @@
 ifeq ($(VARIANT),)
 LANES4_BUILD := $(BUILD)/lanes4
 LANES4_SOURCE := $(LANES4_BUILD)/source.done
-LANES4_MAKE = $(MAKE) --no-print-directory VARIANT=lanes4 BUILD=$(LANES4_BUILD) LANES=4 \
+LANES4_MAKE = $(MAKE) --no-print-directory SPARES=0 VARIANT=lanes4 BUILD=$(LANES4_BUILD) LANES=4 \
 	RTL_DIR=$(LANES4_BUILD)/rtl SIGNOFF_CONFIG=signoff/nautical_cc_lanes4.toml \
 	VIEW_CELL=nautical_cc_lanes4 COMMITTED_VIEWS=views/lanes4 COMPARE_NAME=lanes4 \
 	PICTURE=$(LANES4_BUILD)/flow/layout_placed.png PICTURE_ROUTED=doc/layout_lanes4_routed.png

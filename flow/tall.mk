@@ -10,7 +10,7 @@
 ifeq ($(VARIANT),)
 TALL_BUILD := $(BUILD)/tall
 TALL_SOURCE := $(TALL_BUILD)/source.done
-TALL_MAKE = $(MAKE) --no-print-directory VARIANT=tall BUILD=$(TALL_BUILD) LANES=3 FLOORPLAN_STYLE=columns \
+TALL_MAKE = $(MAKE) --no-print-directory SPARES=0 VARIANT=tall BUILD=$(TALL_BUILD) LANES=3 FLOORPLAN_STYLE=columns \
 	RTL_DIR=$(TALL_BUILD)/rtl SDC_PREFIX=constraints/nautical_cc_tall \
 	SIGNOFF_CONFIG=signoff/nautical_cc_tall.toml VIEW_CELL=nautical_cc_tall COMMITTED_VIEWS=views/tall \
 	COMPARE_NAME=tall PICTURE=$(TALL_BUILD)/flow/layout_placed.png PICTURE_ROUTED=doc/layout_tall_routed.png
