@@ -154,3 +154,22 @@ $(ECO_LOGIC_NETLIST): tools/synth.tcl $(ECO_LOGIC_SDC) eco/$(ECO_LOGIC).sv rtl/c
 	  || { tail -n 30 ../synth.log; echo "synth: failed"; exit 1; }
 	@grep -h -e 'ERROR' -e 'FLOW-04[0-2]' $(ECO_LOGIC_DIR)/synth.log || true
 	@grep -h -e '^cells' -e '^registers' -e '^worst slack' $(ECO_LOGIC_DIR)/results.rpt
+
+# Metal-only ECO. The patched RTL is synthesized from its own folder as the
+# weights ECO's is, for the equivalence checks of the metal database.
+METAL_BUILD := $(BUILD)/metal
+METAL_RTL_DONE := $(METAL_BUILD)/metal_rtl.done
+METAL_SYNTH_NETLIST := $(METAL_BUILD)/synth/nautical_cc.v
+METAL_SYNTH_LOG := $(METAL_BUILD)/synth/synth.log
+
+.PHONY: synth-metal
+
+synth-metal: $(METAL_SYNTH_NETLIST)
+
+$(METAL_SYNTH_NETLIST): tools/synth.tcl $(FUNC_SDC) $(METAL_RTL_DONE) $(SYNTH_DIR)/settings.txt
+	@mkdir -p $(@D)
+	@echo "synth: metal ECO RTL at LANES=$(LANES), log in $(METAL_SYNTH_LOG)"
+	@cd $(METAL_BUILD) && $(SYNTH) $(abspath tools/synth.tcl) synth nautical_cc $(THREADS) $(abspath $(FUNC_SDC)) \
+	  LANES=$(LANES) > synth/synth.log 2>&1 \
+	  || { tail -n 30 synth/synth.log; echo "synth: failed"; exit 1; }
+	@grep -h -e 'ERROR' -e 'FLOW-04[0-2]' -e 'PROOF-001' $(METAL_SYNTH_LOG) || true
