@@ -2,6 +2,7 @@
 
 include tools/tools.mk
 include eco/eco.mk
+include eco/metal.mk
 
 FLOW := $(BUILD)/flow
 FLOW_LOGS := $(FLOW)/logs

@@ -261,7 +261,7 @@ are ignored. Writes to read-only registers are ignored.
      - access
    * - 0
      - ``ID``
-     - 7:0 ``LANES``, 15:8 revision (0x01), others 0
+     - 7:0 ``LANES``, 15:8 revision (0x01, and 0x02 in ``nautical_cc_metal``), others 0
      - 0x0000_0104 at ``LANES`` = 4
      - read only
    * - 1
@@ -295,7 +295,9 @@ are ignored. Writes to read-only registers are ignored.
      -
      -
 
-Each ``STATUS`` field counts modulo its width and wraps. A good tile is
+Each ``STATUS`` field counts modulo its width and wraps, except the tiles
+dropped field of the metal-only ECO database ``nautical_cc_metal``, which
+stops at 255 as *Nautical-CC metal-only ECO*, section Function, specifies. A good tile is
 counted when its 16th beat is accepted, a line when its last beat is
 transferred, and a dropped tile once for each short or long tile.
 
@@ -314,7 +316,9 @@ The lane count is read from ``ID``. Release 2.0 has three lanes, so its
 four-lane derivative ``nautical_cc_lanes4`` reads 0x0000_0104 and resets
 ``CONTROL`` to 0x0000_000F, and its address 5 holds ``WEIGHTS`` as in
 `Error weights ECO`_. The 1,200 MHz grade ``nautical_cc_1200`` reads and
-resets as the 2.0 ECO database, with ``WEIGHTS`` at address 5.
+resets as the 2.0 ECO database, with ``WEIGHTS`` at address 5. The metal-only
+ECO database ``nautical_cc_metal`` reads 0x0000_0203 and otherwise resets as
+the ECO database.
 
 
 Register port
