@@ -301,6 +301,7 @@ drc-default:
 
 include flow/views.mk
 include flow/eco.mk
+include flow/metal.mk
 include flow/models.mk
 include flow/lanes4.mk
 include flow/grade_1200.mk
