@@ -307,19 +307,20 @@ include flow/lanes4.mk
 include flow/grade_1200.mk
 include flow/tall.mk
 
-# Release 2.0's netlists and routed DEFs against the ones built here. The list
-# was written by make release-2.0-sums from the release 2.0 build (6f4992c);
-# the GDS files carry the time they were written and are left out.
-RELEASE_2_0_SUMS := runs/release-2.0.sha256
-RELEASE_2_0_FILES := $(SYNTH_NETLIST) $(FLOW)/6_final.v $(FLOW)/6_final.def \
+# Release 3.0's netlists and routed DEFs against the ones built here. The list
+# was written by make release-3.0-sums from the release 3.0 build; the GDS
+# files carry the time they were written and are left out. Release 2.0's list
+# stays in runs/, for a build of its own commit (6f4992c).
+RELEASE_3_0_SUMS := runs/release-3.0.sha256
+RELEASE_3_0_FILES := $(SYNTH_NETLIST) $(FLOW)/6_final.v $(FLOW)/6_final.def \
 	$(ECO_SYNTH_NETLIST) $(ECO_JOINED) $(ECO_FLOW)/6_final.v $(ECO_FLOW)/6_final.def
-.PHONY: check-release-2.0 release-2.0-sums
-check-release-2.0:
-	@grep -v '^#' $(RELEASE_2_0_SUMS) | sha256sum -c -
+.PHONY: check-release-3.0 release-3.0-sums
+check-release-3.0:
+	@grep -v '^#' $(RELEASE_3_0_SUMS) | sha256sum -c -
 
-release-2.0-sums:
-	@{ echo "# Release 2.0 netlists and routed DEFs, written by make release-2.0-sums"; \
-	  sha256sum $(RELEASE_2_0_FILES); } > $(RELEASE_2_0_SUMS)
+release-3.0-sums:
+	@{ echo "# Release 3.0 netlists and routed DEFs, written by make release-3.0-sums"; \
+	  sha256sum $(RELEASE_3_0_FILES); } > $(RELEASE_3_0_SUMS)
 
 # Release 2.1's derivative netlists and routed DEF against the ones built here.
 # The list was taken from a build of the release 2.1 commit (5364d69).
@@ -347,3 +348,10 @@ check-release-2.3:
 units-report: $(FLOW)/3_place.odb
 	$(call run_stage,report_units,SDC_FUNC=$(abspath $(SDC_FUNC)) UNITS_STAGE=3_place)
 	@cat $(FLOW)/reports/units_3_place.rpt
+
+# Spare maps of the routed databases for the hand-off: each group's place and
+# cells, and the cells that a change has connected
+.PHONY: spare-maps
+spare-maps: $(FLOW)/6_final.def $(ECO_FLOW)/6_final.def
+	python3 flow/spare_map.py $(FLOW)/6_final.def views/spares/frozen.csv --database frozen
+	python3 flow/spare_map.py $(ECO_FLOW)/6_final.def views/spares/eco.csv --database ECO

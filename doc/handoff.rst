@@ -4,8 +4,8 @@ Nautical-CC hand-off
 
 Nautical-CC is handed to chip integration as one flat ASAP7 hard block. Its
 views are written from a routed database: the frozen one in ``build/flow``
-first, and later the ECO database in ``build/eco/flow``, which has the same
-file names. Every view of these two databases is named after the top module,
+first, then the ECO database in ``build/eco/flow`` and the metal-only ECO
+database in ``build/metal/flow``, which have the same file names. Every view of these two databases is named after the top module,
 ``nautical_cc``. The four-lane derivative, a second product of the same RTL,
 has views of its own under the cell name ``nautical_cc_lanes4``, built into
 ``build/lanes4/views``. The chip's side of the interface (clocks, resets,
@@ -831,6 +831,74 @@ target passed (run record *models-03*).
 
 Time scan shift at the chip with the shift models and the shift SDC view.
 The netlist and SPEF still serve flat timing in either mode.
+
+
+Spare cells
+===========
+
+From release 3.0 the frozen and ECO databases carry spare cells in the base
+layers, so that a later change can be made with new metal masks alone. Each
+group stands in one square of a 16 um grid over the core and holds 14 LVT
+cells: two ``INVx1``, two ``NAND2xp5``, two ``NOR2xp33``, one ``NAND3xp33``,
+one ``NOR3xp33``, one ``AOI22xp5``, one ``OAI22xp5``, one ``XOR2xp5``, one
+``BUFx2``, one ``DFFHQNx1`` and one ``TIELOx1``. Every gate input and the
+flop's D are tied to the group's own ``TIELOx1``, and no output is
+connected. The flop is clocked by ``clk`` as an ungated sink of the tree and
+is on no scan chain. Cells are named ``spare_gNNN_ROLE`` (``spare_g004_nor3``,
+``spare_g004_tie``), and the tie net ``spare_gNNN_tie_lo``.
+
+.. list-table:: Spare cells of the frozen and ECO databases
+   :header-rows: 1
+   :widths: 40 60
+
+   * - figure
+     - value
+   * - groups
+     - 129, one in each of the 129 grid squares (of 14 x 10) that have a free
+       row span; the other 11 lie under register files
+   * - cells, area
+     - 1,806 cells, 152.35 um2 (1.18 um2 a group)
+   * - utilization at the start of placement
+     - 53.89% without the spares, 54.32% with them
+   * - reach
+     - every row point outside the macro halos and pin channels within
+       18.2 um of a group by Manhattan distance (limit 20 um)
+   * - power
+     - 0.37 mW more standard-cell power than release 2.0 in each database
+
+The spare map, with each group's lower-left corner in um and its cells, is
+in ``views/spares/frozen.csv`` and ``views/spares/eco.csv``, written by
+``make spare-maps`` from the routed DEFs. The two maps are equal, because
+the ECO moves no frozen cell. The metal-only ECO's map,
+``views/spares/metal.csv``, also names the spares that change connected.
+
+Making a metal-only change
+--------------------------
+
+A change that the spares can build keeps every cell, its place and the fill,
+and so the base layers. You make it as follows:
+
+#. Write the change as an RTL patch and a testbench patch on top of the
+   database's own, as ``eco/metal_rtl.patch`` and ``eco/metal_tb.patch`` do,
+   and run the testbench on the patched RTL.
+#. Map the new logic onto spare gates of the groups nearest the logic it
+   changes, as gates whose inputs come from existing nets and whose outputs
+   take over existing input pins. ``flow/9_1_metal_edit.tcl`` does this by
+   query on the routed database; it sets dont_touch on the spares again
+   first, because the weights ECO's repair clears it.
+#. Cut each changed net's wiring back from the pins it lost
+   (``flow/metal_trim.py``), route the new and changed nets alone on M2 to
+   M4 in a session that holds every other net as special wiring
+   (``flow/9_2_metal_route.tcl``), and splice that wiring into the layout
+   (``flow/metal_splice.py``).
+#. Check the design rules around the change, write the final database, and
+   compare it with its start (``make metal-compare``): the cells, the fill,
+   the pins, the supplies and every shape from V4 to M9 must be unchanged.
+#. Sign off with a ``[frozen]`` table that keeps ``base_layers`` and holds
+   the layers from V4 up, as ``signoff/nautical_cc_metal.toml`` does.
+
+Only the layers from M1 to V3 then change: the masks of M1, V1, M2, V2, M3,
+V3 and M4.
 
 
 Four-lane derivative

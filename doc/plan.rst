@@ -1609,3 +1609,84 @@ the standard cells may draw at most 48.0 mW on the workload. The 20,492 scan
 flops stand on 9 chains, chains 0 to 7 on clk with 2,553 flops each and chain 8
 on cfg_clk with 68. The shift test runs through every chain with the resets
 held and released.
+
+
+Spare cells
+===========
+
+Release 3.0 puts spare gates into the base layers of the frozen database, so
+that a later change can be made in the metal layers alone. The ECO is built
+again on that database and keeps them. The derivatives take no spares
+(``SPARES=0``) and are unchanged.
+
+Spare group
+-----------
+
+A group can build a small decode, a compare, a mux, a delay and one state
+bit: two ``INVx1``, two ``NAND2xp5``, two ``NOR2xp33``, one ``NAND3xp33``,
+one ``NOR3xp33``, one ``AOI22xp5``, one ``OAI22xp5``, one ``XOR2xp5``, one
+``BUFx2``, one ``DFFHQNx1`` and one ``TIELOx1``, all LVT. By the LEF the
+cells are 4.374 um of row, 1.181 um2. The tie cell drives 28 inputs, all
+within 4.4 um, and neither the Liberty nor the constraints limit fanout.
+
+Spare count and pitch
+---------------------
+
+Every point of the standard-cell rows must lie within 20 um of a group by
+Manhattan distance. On a square grid of pitch p the center of a square is p
+from its nearest group, so p = 16 um leaves 4 um for squares whose group had
+to move off the center beside a halo or a channel. The 229.2 x 152.8 um core
+then takes 14 x 10 squares of 16.37 x 15.28 um. Of these, 11 lie under
+register files with their halos and hold no free row span of a group's
+width, so 129 groups are placed: 1,806 cells and 152.35 um2, 0.43% of the
+core. Utilization at the start of placement rises from 53.89% to 54.32%,
+within one point of 54%, and the die is release 2.0's, 36,658 um2 against
+the 38,300 um2 goal. The farthest row point outside the halos and channels
+is 18.2 um from a group (*spares-01*).
+
+Spare power
+-----------
+
+The 129 spare flops are sinks of the ``clk`` tree. Their clock pins take
+about 0.6 fF each (77 fF in all) and their leaf wire about 1,600 um at
+0.2 fF/um (320 fF). With the leaf buffers' own share that is about 0.46 pF
+switching at 1.1 GHz and 0.7 V, about 0.25 mW at TT, and the spares' leakage
+comes on top. Sign-off read 0.37 mW more standard-cell power than release
+2.0 in each database (44.36 and 43.33 mW), under the 48.0 mW cap.
+
+Spare placement
+---------------
+
+The groups are created after global placement, at the free row span nearest
+each square's center and clear of the macro halos, the pin channels and the
+taps, on the rows' sites. They are held firm, so that detailed placement
+moves the logic around them; a movable group was split across squares and
+pushed into a pin channel by legalization. Spare gates and tie cells are
+dont_touch; spare flops are not, because the tree builder refuses a
+dont_touch sink. The scan stitch and the chain check select scan flops
+(``SDF*``) only, so the ``DFFHQNx1`` spares stay off the chains.
+
+
+Metal-only ECO
+==============
+
+Release 3.1 makes the first metal-only change, *Nautical-CC metal-only ECO*,
+on the 3.0 ECO database: the dropped-tile field of ``STATUS`` saturates at
+255 and ``ID`` reads revision 0x02. It needs 12 spare gates of three groups
+near ``u_regs``:
+
+* The count is full when all eight bits are one. Two ``NOR3`` and a ``NOR2``
+  on the bits' inverted outputs and a ``NAND3`` give ``not_full``.
+* A ``NAND2`` and an ``INV`` hold the carry out of bit 0 low when the count is
+  full, so bits 1 to 7 keep their ones, and an ``INV`` and an ``OAI22`` hold
+  bit 0 at one unless the reset clears it.
+* Revision bit 8 comes from the ID select in one input of a read term; that
+  input is tied low by a spare tie cell.
+* Bit 9 is forced high on an ID read by an ``INV``, a ``NOR2`` (ID select and
+  read access) and an ``INV`` and ``NOR2`` on one term of its read mux.
+
+The change adds one ``NOR3`` and a ``NAND2`` of logic depth to the count's
+increment and two gates to the read path. Both are register-to-register
+paths inside ``u_regs`` with over 100 ps of setup slack at SS. No cell is
+added, moved or resized, so the clock tree, the fill and the abstract are the
+3.0 ECO's; only M1 to M4 and their vias change.

@@ -2,6 +2,63 @@
 Nautical-CC release notes
 ===========================
 
+Release 3.1
+===========
+
+Release 3.1 is the metal-only ECO ``nautical_cc_metal`` on the 3.0 ECO
+database (*Nautical-CC metal-only ECO*). It is not yet released: the layout
+stages, the patches and the sign-off configuration are committed, and the
+state of each item is kept in this section until the release runs pass.
+
+Release 3.0
+===========
+
+Release 3.0 puts spare cells into the base layers of the shipping pair, the
+frozen database and the error weights ECO built on it. The RTL stays frozen
+at ce10e80, the synthesized netlist is byte-identical to release 2.0's, and
+the ECO's patches and scripts are unchanged. The derivatives are built
+without spares (``SPARES=0``) and their netlists and routed DEFs still equal
+their release sums.
+
+What was added
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - item
+     - change
+   * - spare stage
+     - ``flow/3_1_spare_cells.tcl`` after global placement: 129 groups of 14
+       LVT cells, one in each 16 um grid square with room, inputs and the
+       flop's D tied to the group's own tie cell, outputs open, the flop on
+       ``clk``, gates and ties dont_touch, held firm through legalization
+       (1,806 cells, 152.35 um2).
+   * - floorplan check
+     - The group count against the grid, each group's cells, ties and open
+       outputs, a reach of at most 20 um by Manhattan distance, and
+       utilization with and without the spares (53.89% and 54.32%). ``make
+       check-floorplan-fault`` shows it failing with one group removed.
+   * - views
+     - The abstracts are release 2.0's, unchanged. The timing models of both
+       databases are new and compared with the routed blocks (18 of 18
+       comparisons each). Spare maps in ``views/spares``.
+   * - release sums
+     - ``make check-release-3.0`` (``runs/release-3.0.sha256``) replaces
+       ``check-release-2.0`` at the head. Release 2.0 is built from its own
+       commit, 6f4992c, where ``check-release-2.0`` still runs.
+   * - documents
+     - The specification's Spare cells section derives the count, pitch,
+       area and power; the hand-off notes give the spare map and how a
+       metal-only change is made.
+
+What was run
+------------
+
+The working build's runs are in *spares-01*; the release runs from a clean
+clone are in *signoff-10*.
+
 Release 2.4
 ===========
 

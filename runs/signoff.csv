@@ -4,20 +4,20 @@ nautical_cc,bench_latency_cycles,133
 nautical_cc,bench_quadrant_latency_cycles,133
 nautical_cc,bench_quadrant_tile_interval_cycles,16
 nautical_cc,bench_tile_interval_cycles,16
-nautical_cc,cell_area_um2,16493.1
-nautical_cc,cell_power_mw,43.9862
+nautical_cc,cell_area_um2,16637.6
+nautical_cc,cell_power_mw,44.3588
 nautical_cc,core_area_um2,35022.7
 nautical_cc,die_area_um2,36657.6
 nautical_cc,excepted_endpoints,408
 nautical_cc,exceptions,17
-nautical_cc,hold_slack_ns,0.004949
+nautical_cc,hold_slack_ns,0.003862
 nautical_cc,max_delays_ns,0.9
 nautical_cc,period_ns,0.909
-nautical_cc,power_mw,118.674
-nautical_cc,setup_slack_ns,0.032802
+nautical_cc,power_mw,119.047
+nautical_cc,setup_slack_ns,0.038525
 nautical_cc,synth_cells,102500
 nautical_cc,timed_endpoints,85124
-nautical_cc,wire_length_um,642563
+nautical_cc,wire_length_um,644046
 nautical_cc_1200,bench_cycles,5386
 nautical_cc_1200,bench_latency_cycles,133
 nautical_cc_1200,bench_quadrant_latency_cycles,133
@@ -48,21 +48,21 @@ nautical_cc_eco,bench_tile_interval_cycles,16
 nautical_cc_eco,bench_weighted_latency_cycles,133
 nautical_cc_eco,bench_weighted_tile_interval_cycles,16
 nautical_cc_eco,bench_weights_cycles,3124
-nautical_cc_eco,cell_area_um2,16735.2
-nautical_cc_eco,cell_power_mw,42.955
+nautical_cc_eco,cell_area_um2,16889.6
+nautical_cc_eco,cell_power_mw,43.3318
 nautical_cc_eco,core_area_um2,35022.7
 nautical_cc_eco,die_area_um2,36657.6
-nautical_cc_eco,eco_cells_changed,3729
+nautical_cc_eco,eco_cells_changed,3845
 nautical_cc_eco,excepted_endpoints,472
 nautical_cc_eco,exceptions,17
-nautical_cc_eco,hold_slack_ns,0.004975
+nautical_cc_eco,hold_slack_ns,0.00386
 nautical_cc_eco,max_delays_ns,0.9
 nautical_cc_eco,period_ns,0.909
-nautical_cc_eco,power_mw,116.172
-nautical_cc_eco,setup_slack_ns,0.020875
+nautical_cc_eco,power_mw,116.55
+nautical_cc_eco,setup_slack_ns,0.02265
 nautical_cc_eco,synth_cells,103379
 nautical_cc_eco,timed_endpoints,85500
-nautical_cc_eco,wire_length_um,674154
+nautical_cc_eco,wire_length_um,676349
 nautical_cc_lanes4,bench_cycles,5354
 nautical_cc_lanes4,bench_latency_cycles,133
 nautical_cc_lanes4,bench_quadrant_latency_cycles,133

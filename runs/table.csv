@@ -60,3 +60,5 @@ signoff-09 release derivative,2026-12-24,75fcee8,whole sign-off with release bar
 signoff-09 release grade,2026-12-24,75fcee8,whole sign-off with release bars (clean clone),0.012,0.000,0.004,0,0,17238
 drc-06,2026-12-24,75fcee8,DRC draws: frozen 346 and ECO 345 of 384 windows checked; tall 293; grade 287; derivative 353 of 442,,,,,0,
 signoff-09 release tall,2026-12-24,75fcee8,whole sign-off with release bars (clean clone),0.026,0.000,0.009,8,0,16938
+spares-01 frozen,2026-12-24,99d6018,whole sign-off with --record (rebuilt failed before the new models),0.039,0.000,0.004,,0,16638
+spares-01 ECO,2026-12-24,99d6018,whole sign-off with --record (rebuilt failed before the new models),0.023,0.000,0.004,,0,16890
