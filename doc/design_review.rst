@@ -576,3 +576,95 @@ record *tall-01*, the layout and sign-off in *tall-02*.
        (exit 1). At the 2.3 commit the 2.0, 2.1 and 2.2 netlists and routed
        DEFs equal their release sums, and their floorplan checks pass
        unchanged (*tall-02*).
+
+Releases 3.0 and 3.1: spare cells and the metal-only ECO
+========================================================
+
+One reading of the statement of work, the whole plan, the flow and ECO
+scripts, the register RTL, the locked testbench and the sign-off notes
+hunted faults of the spare cells and the metal-only change in operation, at
+resets and mode changes, and against the budgets. Rows M1 and M2 are serious
+and M3 to M8 minor; each is fixed in the plan's section *Releases 3.0 and
+3.1*. The reading could not check whether the flow's unconstrained-endpoint
+check lists a spare flop's tied D, whether the equivalence checks accept
+spare registers with no RTL match, hold at FF after the rebuild, routing room
+on M2 to M4 around ``u_regs``, or skew with more sinks; the first placed and
+routed database with spares answers those (*spares-01*, *metal-01*).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - test or run
+   * - M1
+     - The locked testbench reads ``ID`` at start-up in every run and fails
+       unless bits 15:8 are 0x01, and its register model returns 0x01, so
+       every run of the metal ECO would fail at start-up.
+     - serious
+     - The metal testbench patch sets the revision of the start-up check
+       and of the register model to 0x02.
+     - The twelve runs on the metal RTL, the saturation part in the framing
+       run among them, passed in sign-off's bench; the saturation part failed
+       on the weights-only RTL (*metal-01*). Sign-off's gate-level runs of the
+       metal netlist are part of its whole run (*metal-01*).
+   * - M2
+     - The weights ECO's route stage routes M2 to M7 and tears up every net
+       at a marker, and the router moves neighbours and clock trunks, so a
+       metal change made that way changes V4 and above.
+     - serious
+     - A separate session from the ECO's DEF holds every other net as
+       special wiring, routes the changed nets alone with M4 on top, and
+       splices their wiring in.
+     - ``make metal-compare``: every cell, the fill, the pins, the supplies
+       and every net's shapes from V4 to M9 equal the start's, and only the
+       29 changed nets differ below. Sign-off ``frozen`` with ``base_layers``
+       and the layers V4 to M9 held passed 16 of 16 (*metal-01*).
+   * - M3
+     - The weights ECO clears dont_touch on every cell, so the 3.0 ECO
+       database holds no dont_touch spare.
+     - minor
+     - The metal stage sets it on every spare gate and tie cell first.
+     - The stage found 0 of 1,806 spares with dont_touch and set it on the
+       1,677 gates and ties (*metal-01*).
+   * - M4
+     - Utilization measured on the power grid's database holds no spare and
+       reads 53.89%.
+     - minor
+     - The floorplan check gives both figures, the second with the spares'
+       area from the placed database.
+     - 53.89% and 54.32%, both within one point of 54% (*spares-01*).
+   * - M5
+     - A group is 14 cells and 1.18 um2 by the LVT Liberty, not about 15 and
+       1.3.
+     - minor
+     - Figures restated.
+     - 129 groups, 1,806 cells, 152.35 um2 on the placed database
+       (*spares-01*).
+   * - M6
+     - Spare flop clock power was put at 0.05 mW; about 100 sinks need about
+       1,600 um of leaf wire, about 0.25 mW at TT.
+     - minor
+     - Estimate restated; still under the 48.0 mW cap.
+     - Sign-off's power goal: 44.36 mW (frozen) and 43.33 mW (ECO), 0.37 mW
+       above release 2.0's (*spares-01*).
+   * - M7
+     - At a 16 um pitch a 12 um reach holds only in straight-line distance;
+       by Manhattan distance a square's center is 16 um away, more beside a
+       halo.
+     - minor
+     - A reach of at most 20 um by Manhattan distance from every row point.
+     - Farthest row point 18.2 um; the check failed on the database with
+       group 64 removed, on the group count (*spares-01*).
+   * - M8
+     - With the count saturated, ``rst_n`` in the middle of a tile clears it
+       and the cut tile then counts as one short tile, so the field reads 1,
+       not 0.
+     - minor
+     - The saturation run expects 0 after a reset between tiles, 1 after a
+       reset mid-tile and 255 kept after ``cfg_rst_n`` alone.
+     - The saturation part of the framing run on the metal RTL; on the
+       netlist in sign-off's gate-level runs (*metal-01*).

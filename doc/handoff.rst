@@ -901,6 +901,43 @@ Only the layers from M1 to V3 then change: the masks of M1, V1, M2, V2, M3,
 V3 and M4.
 
 
+Metal-only ECO database
+=======================
+
+The metal-only ECO (*Nautical-CC metal-only ECO*) is a third database of the
+shipping pair in ``build/metal/flow``, made by ``make metal-gds`` from the
+routed 3.0 ECO database. Its views come from ``make views-metal`` into
+``build/views-metal`` under the cell name ``nautical_cc``. Its abstract is
+byte-identical to the ECO's, and its timing models are committed in
+``views/metal`` and compared with the routed block by ``make
+compare-models-metal`` (*metal-01*). For a chip that already holds the 3.0
+ECO block, only the masks of M1 to M4 and their vias change.
+
+.. list-table:: The change, by spares, nets and layers
+   :header-rows: 1
+   :widths: 25 75
+
+   * - item
+     - change
+   * - spares used
+     - 12 gates and one tie cell of groups 004, 005 and 016, all near
+       ``u_regs`` (``views/spares/metal.csv`` names each): for the
+       saturation, group 004's ``nor3``, ``nor2_0``, ``nand3``, ``nand2_0``,
+       ``inv_0``, ``inv_1`` and ``oai22`` and group 005's ``nor3``; for
+       revision bit 9, group 016's ``inv_0``, ``nor2_0``, ``inv_1`` and
+       ``nor2_1``; for revision bit 8, group 004's tie cell
+   * - nets changed
+     - 29: 12 new nets (``metal_*``), 15 existing nets extended to a spare's
+       input (the dropped count's eight bits, the carry out of bit 0, bit
+       0's next state, the reset, the ID select, the read strobe, bit 9's
+       read term and group 004's tie), and 7 cut back from the pins they
+       lost (``runs/metal-01.rst`` lists every pin move)
+   * - layers changed
+     - M1, V1, M2, V2, M3, V3 and M4 on the 29 changed nets alone; every
+       cell, the fill, the pins, the supplies and every shape from V4 to M9
+       are the ECO database's (``make metal-compare``)
+
+
 Four-lane derivative
 ====================
 

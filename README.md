@@ -117,7 +117,7 @@ checkout.
 
 | command | what it does |
 |---|---|
-| `bash .ci/run` | the test command: the function sign-off checks of the frozen design, the ECO, the derivative, the grade and the tall outline, and for the frozen design, the derivative, the grade and the tall outline the flow through placement with its checks, equivalence of the placed netlist and the early sign-off |
+| `bash .ci/run` | the test command: the function sign-off checks of the frozen design, the ECO, the metal-only ECO, the derivative, the grade and the tall outline, the floorplan check's failure on a missing spare group, and for the frozen design, the derivative, the grade and the tall outline the flow through placement with its checks, equivalence of the placed netlist and the early sign-off |
 | `bash tests/run_bench.sh` | the twelve testbench runs in Verilator and the workload in the four-state simulator |
 | `bash tests/run_xcheck.sh [NETLIST]` | the four-state reset check, on the RTL or on a netlist |
 | `make synth` | synthesis at `LANES` = 3 |
@@ -142,6 +142,12 @@ checkout.
 | `make check-release-3.0` | release 3.0's netlists and routed DEFs against their release checksums (`runs/release-3.0.sha256`) |
 | `make check-floorplan-fault` | the floorplan check on a placed DEF with one spare group removed, which it must fail |
 | `make spare-maps` | the spare maps of the frozen and ECO databases in `views/spares` |
+| `make metal-rtl` | the metal-only ECO's RTL and testbench, with the weights patches and the metal patches, in `build/metal` |
+| `make metal-gds` | the metal-only ECO's stages on the routed ECO database, and their GDS |
+| `make metal-compare` | the metal database against the ECO database: cells, fill, pins, supplies and every shape from V4 up |
+| `make signoff-metal` | the metal GDS, then its whole sign-off and its own checks |
+| `make views-metal check-views-metal compare-models-metal` | hand-off views of the metal database, their check and the timing models against the block |
+| `make equiv-metal-logic equiv-metal-final` | the patched RTL's synthesized netlist against the patched RTL, and the routed metal netlist against that netlist |
 | `make lanes4-source check-lanes4-source` | the four-lane derivative's RTL and testbench, patched into `build/lanes4`, and their check |
 | `make lanes4-TARGET` | any flow target above on the derivative in `build/lanes4` (`lanes4-gds`, `lanes4-views`, `lanes4-clock-report`, `lanes4-compare-models`, `lanes4-picture`) |
 | `make signoff-lanes4` | the derivative's GDS, then its whole sign-off and its own checks |
