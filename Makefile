@@ -266,7 +266,7 @@ own-checks: $(FLOW)/6_final.gds
 	test $$failed -eq 0
 
 # One further draw of the DRC deck on a GDS (DRC_CONFIG nautical_cc,
-# nautical_cc_eco, nautical_cc_lanes4, nautical_cc_1200 or nautical_cc_tall), in a folder of its
+# nautical_cc_eco, nautical_cc_metal, nautical_cc_lanes4, nautical_cc_1200 or nautical_cc_tall), in a folder of its
 # own. The new draw and every committed list are counted, and the new draw's
 # window files (about 700 MB) are then deleted, since its list keeps their
 # places. make drc-default lists the default draw of a whole sign-off run.
@@ -275,7 +275,8 @@ DRC_CONFIG ?= nautical_cc
 DRC_DEF = $(if $(filter nautical_cc_eco,$(DRC_CONFIG)),$(BUILD)/eco/flow/6_final.def,\
 	$(if $(filter nautical_cc_lanes4,$(DRC_CONFIG)),$(BUILD)/lanes4/flow/6_final.def,\
 	$(if $(filter nautical_cc_1200,$(DRC_CONFIG)),$(BUILD)/1200/flow/6_final.def,\
-	$(if $(filter nautical_cc_tall,$(DRC_CONFIG)),$(BUILD)/tall/flow/6_final.def,$(FLOW)/6_final.def))))
+	$(if $(filter nautical_cc_tall,$(DRC_CONFIG)),$(BUILD)/tall/flow/6_final.def,\
+	$(if $(filter nautical_cc_metal,$(DRC_CONFIG)),$(BUILD)/metal/flow/6_final.def,$(FLOW)/6_final.def)))))
 DRC_DRAWS = $(BUILD)/signoff/drc-$(DRC_CONFIG)
 # Each draw's window list is kept in runs/drc-windows, so that coverage counts
 # the draws of earlier machines too

@@ -54,6 +54,7 @@ def main():
     parser.add_argument("final")
     parser.add_argument("tech_lef")
     parser.add_argument("--changed", required=True, help="the edit's list of route, extend and cut lines")
+    parser.add_argument("--windows", help="write the DRC windows (column row, about 10 um) that a changed shape touches")
     arguments = parser.parse_args()
     failures = []
 
@@ -105,6 +106,28 @@ def main():
                     held_differ.append(f"{name} on {layer}")
                 elif name not in changed:
                     moved.append(f"{name} on {layer}")
+        # DRC windows that a changed shape touches, split as the deck splits the die
+        if arguments.windows:
+            die = [int(value) for value in re.findall(r"-?\d+", final_die)]
+            dbu = int(re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", open(arguments.final).read(), re.M).group(1))
+            width, height = (die[2] - die[0]) / dbu, (die[3] - die[1]) / dbu
+            columns, rows = -(-int(width * 1000) // 10000), -(-int(height * 1000) // 10000)
+            step_x, step_y = (die[2] - die[0]) / columns, (die[3] - die[1]) / rows
+            windows = set()
+            for name in changed:
+                before = start_wires.get(name, {})
+                after = final_wires.get(name, {})
+                for layer in set(before) | set(after):
+                    for box in before.get(layer, set()) ^ after.get(layer, set()):
+                        for column in range(int((box[0] - die[0]) // step_x), int((box[2] - die[0]) // step_x) + 1):
+                            for row in range(int((box[1] - die[1]) // step_y), int((box[3] - die[1]) // step_y) + 1):
+                                windows.add((min(column, columns - 1), min(row, rows - 1)))
+            with open(arguments.windows, "w") as handle:
+                handle.write("# DRC windows (column row) that a changed shape of the metal-only ECO touches, "
+                             "written by flow/compare_metal.py\n")
+                handle.write("".join(f"{column} {row}\n" for column, row in sorted(windows)))
+            print(f"  changed shapes touch {len(windows)} of {columns * rows} DRC windows, listed in {arguments.windows}")
+
         check(not held_differ, f"wiring from V4 to M9 unchanged on every net ({len(held_differ)} differ) {held_differ[:4]}")
         check(not moved, f"only the {len(changed)} changed nets differ on M1 to V3 ({len(moved)} others) {moved[:4]}")
         print("  nets whose wiring differs, by layer: " + (", ".join(f"{layer} {count}" for layer, count in

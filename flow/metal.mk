@@ -71,9 +71,12 @@ $(METAL_FLOW)/6_final.gds: $(METAL_FLOW)/6_final_gds.sums
 	echo "metal: GDS merge took $$(( $$(date +%s) - start )) s"
 
 # Cells, fill, pins, supplies and the wiring from V4 up against the ECO
-# database; only the changed nets may differ below
+# database; only the changed nets may differ below. The DRC windows that a
+# changed shape touches are listed in runs/drc-windows, for the draws of the
+# metal GDS to cover.
 metal-compare: $(METAL_FLOW)/6_final.def $(ECO_FLOW)/6_final.def
-	python3 flow/compare_metal.py $(ECO_FLOW)/6_final.def $(METAL_FLOW)/6_final.def $(METAL_TECH_LEF) --changed $(METAL_NETS)
+	python3 flow/compare_metal.py $(ECO_FLOW)/6_final.def $(METAL_FLOW)/6_final.def $(METAL_TECH_LEF) --changed $(METAL_NETS) \
+	  --windows runs/drc-windows/changed-nautical_cc_metal.txt
 
 # Clock insertion and skew of the metal database
 metal-clock-report: $(METAL_FLOW)/6_final.odb
