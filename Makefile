@@ -209,6 +209,7 @@ check-floorplan: $(FLOW)/3_place.def $(FLOW)/2_pdn.def
 # removed (group 64, near the middle of the core)
 .PHONY: check-floorplan-fault
 check-floorplan-fault: $(FLOW)/3_place.def $(FLOW)/2_pdn.def
+	@mkdir -p $(FLOW)/reports
 	python3 flow/drop_spare_group.py $(FLOW)/3_place.def 64 $(FLOW)/3_place_drop64.def
 	@python3 flow/check_floorplan.py --settings $(SETTINGS) --start $(FLOW)/2_pdn.def --placed $(FLOW)/3_place_drop64.def \
 	  --macros $(MACRO_COUNT) --spare-pitch $(SPARE_PITCH) > $(FLOW)/reports/floorplan_drop64.txt; status=$$?; \
@@ -279,8 +280,10 @@ DRC_DEF = $(if $(filter nautical_cc_eco,$(DRC_CONFIG)),$(BUILD)/eco/flow/6_final
 	$(if $(filter nautical_cc_metal,$(DRC_CONFIG)),$(BUILD)/metal/flow/6_final.def,$(FLOW)/6_final.def)))))
 DRC_DRAWS = $(BUILD)/signoff/drc-$(DRC_CONFIG)
 # Each draw's window list is kept in runs/drc-windows, so that coverage counts
-# the draws of earlier machines too
-DRC_LISTS = runs/drc-windows
+# the draws of earlier machines too. The lists of the release 3.0 and 3.1 GDS
+# are kept apart in runs/drc-windows/3.0, since those in runs/drc-windows
+# itself are of release 2.0's frozen and ECO GDS.
+DRC_LISTS = $(if $(filter nautical_cc nautical_cc_eco nautical_cc_metal,$(DRC_CONFIG)),runs/drc-windows/3.0,runs/drc-windows)
 .PHONY: drc-draw
 drc-draw:
 	signoff run signoff/$(DRC_CONFIG).toml --only drc --seed $(DRC_SEED) -j 3 --out $(DRC_DRAWS)-seed$(DRC_SEED)

@@ -636,7 +636,7 @@ routed database with spares answers those (*spares-01*, *metal-01*).
      - minor
      - The floorplan check gives both figures, the second with the spares'
        area from the placed database.
-     - 53.89% and 54.32%, both within one point of 54% (*spares-01*).
+     - 53.89% and 54.33%, both within one point of 54% (*spares-01*).
    * - M5
      - A group is 14 cells and 1.18 um2 by the LVT Liberty, not about 15 and
        1.3.
@@ -657,7 +657,7 @@ routed database with spares answers those (*spares-01*, *metal-01*).
        halo.
      - minor
      - A reach of at most 20 um by Manhattan distance from every row point.
-     - Farthest row point 18.2 um; the check failed on the database with
+     - Farthest row point 18.1 um; the check failed on the database with
        group 64 removed, on the group count (*spares-01*).
    * - M8
      - With the count saturated, ``rst_n`` in the middle of a tile clears it

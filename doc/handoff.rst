@@ -859,10 +859,10 @@ is on no scan chain. Cells are named ``spare_gNNN_ROLE`` (``spare_g004_nor3``,
    * - cells, area
      - 1,806 cells, 152.35 um2 (1.18 um2 a group)
    * - utilization at the start of placement
-     - 53.89% without the spares, 54.32% with them
+     - 53.89% without the spares, 54.33% with them
    * - reach
      - every row point outside the macro halos and pin channels within
-       18.2 um of a group by Manhattan distance (limit 20 um)
+       18.1 um of a group by Manhattan distance (limit 20 um)
    * - power
      - 0.37 mW more standard-cell power than release 2.0 in each database
 

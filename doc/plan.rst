@@ -1639,10 +1639,10 @@ to move off the center beside a halo or a channel. The 229.2 x 152.8 um core
 then takes 14 x 10 squares of 16.37 x 15.28 um. Of these, 11 lie under
 register files with their halos and hold no free row span of a group's
 width, so 129 groups are placed: 1,806 cells and 152.35 um2, 0.43% of the
-core. Utilization at the start of placement rises from 53.89% to 54.32%,
+core. Utilization at the start of placement rises from 53.89% to 54.33%,
 within one point of 54%, and the die is release 2.0's, 36,658 um2 against
 the 38,300 um2 goal. The farthest row point outside the halos and channels
-is 18.2 um from a group (*spares-01*).
+is 18.1 um from a group (*spares-01*).
 
 Spare power
 -----------

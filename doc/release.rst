@@ -38,7 +38,7 @@ What was added
    * - floorplan check
      - The group count against the grid, each group's cells, ties and open
        outputs, a reach of at most 20 um by Manhattan distance, and
-       utilization with and without the spares (53.89% and 54.32%). ``make
+       utilization with and without the spares (53.89% and 54.33%). ``make
        check-floorplan-fault`` shows it failing with one group removed.
    * - views
      - The abstracts are release 2.0's, unchanged. The timing models of both

@@ -46,7 +46,7 @@ $(METAL_FLOW)/9_2_route.def: $(METAL_FLOW)/9_2_route.sums
 $(METAL_FLOW)/9_3_splice.sums: flow/metal_splice.py $(METAL_FLOW)/9_1_cut.def $(METAL_FLOW)/9_2_route.def FORCE
 	$(checksums)
 $(METAL_FLOW)/9_3_splice.def: $(METAL_FLOW)/9_3_splice.sums
-	python3 flow/metal_splice.py $(METAL_FLOW)/9_1_cut.def $(METAL_FLOW)/9_2_route.def $(METAL_NETS) $@ \
+	python3 flow/metal_splice.py $(METAL_FLOW)/9_1_cut.def $(METAL_FLOW)/9_2_route.def $(METAL_NETS) $(METAL_TECH_LEF) $@ \
 	  --pin-order $(METAL_FLOW)/reports/metal_pin_order.txt \
 	  || { rm -f $@; exit 1; }
 

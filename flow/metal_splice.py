@@ -5,6 +5,8 @@ import argparse
 import re
 import sys
 
+from metal_trim import parse_element, read_tech
+
 
 def statements(text):
     """NETS statements of a DEF by net name, with the span of the section."""
@@ -29,11 +31,93 @@ def routing(statement):
     return elements, statement[:match.start()]
 
 
+POINT = r"\(\s*(-?\d+|\*)\s+(-?\d+|\*)(?:\s+(-?\d+))?\s*\)"
+
+
+def segment_of(text):
+    """Layer and end points of a plain segment element, or None."""
+    match = re.fullmatch(rf"(\S+)\s+{POINT}\s+{POINT}", text.strip())
+    if not match:
+        return None
+    layer, x1, y1, e1, x2, y2, e2 = match.groups()
+    x2 = x1 if x2 == "*" else x2
+    y2 = y1 if y2 == "*" else y2
+    return layer, (int(x1), int(y1)), (int(x2), int(y2)), e1, e2
+
+
+def contacts(text):
+    """Points, with their layers, where an element can meet other wiring."""
+    found = []
+    match = re.match(rf"(\S+)\s+{POINT}", text.strip())
+    if not match:
+        return found
+    layer = match.group(1)
+    point = (int(match.group(2)), int(match.group(3)))
+    via = re.search(r"\bVIA(\d)(\d)\b", text)
+    if via:
+        found += [(f"M{via.group(1)}", point), (f"M{via.group(2)}", point)]
+    segment = segment_of(text)
+    if segment:
+        found += [(segment[0], segment[1]), (segment[0], segment[2])]
+    if not via and not segment:
+        found.append((layer, point))
+    return found
+
+
+def drop_covered(old, new, widths, vias):
+    """New segments and patches that lie inside the old wiring of their layer
+    add no metal, and would give the extracted net a second path there."""
+    old_rects = [rect for text in old for rect in parse_element(text, widths, vias)[0]]
+    kept = []
+    for text in new:
+        if any(token in vias for token in text.split()):
+            kept.append(text)
+            continue
+        rects = parse_element(text, widths, vias)[0]
+        if rects and all(any(layer == other and box[0] >= area[0] and box[1] >= area[1] and box[2] <= area[2]
+                             and box[3] <= area[3] for other, area in old_rects) for layer, box in rects):
+            continue
+        kept.append(text)
+    return kept, len(new) - len(kept)
+
+
+def split_at_contacts(old, new):
+    """Split each old segment where a new element ends inside it, so that the
+    extracted net has a junction there and not two pieces that only touch."""
+    points = [contact for text in new for contact in contacts(text)]
+    result = []
+    splits = 0
+    for text in old:
+        segment = segment_of(text)
+        if not segment:
+            result.append(text)
+            continue
+        layer, start, end, e1, e2 = segment
+        inside = sorted({point for name, point in points if name == layer
+                         and min(start[0], end[0]) <= point[0] <= max(start[0], end[0])
+                         and min(start[1], end[1]) <= point[1] <= max(start[1], end[1])
+                         and (start[0] == end[0] == point[0] or start[1] == end[1] == point[1])
+                         and point not in (start, end)},
+                        key=lambda point: abs(point[0] - start[0]) + abs(point[1] - start[1]))
+        if not inside:
+            result.append(text)
+            continue
+        corners = [start] + inside + [end]
+        for index in range(len(corners) - 1):
+            a, b = corners[index], corners[index + 1]
+            first = f" {e1}" if index == 0 and e1 else ""
+            last = f" {e2}" if index == len(corners) - 2 and e2 else ""
+            result.append(f"{layer} ( {a[0]} {a[1]}{first} ) ( {b[0]} {b[1]}{last} )")
+        splits += len(inside)
+    return result, splits
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("edited", help="the edited DEF, cut back from the pins that left its nets")
     parser.add_argument("routed", help="the DEF of the metal route")
     parser.add_argument("nets", help="the edit's list of route and extend lines")
+    parser.add_argument("tech_lef")
     parser.add_argument("out")
     parser.add_argument("--pin-order", required=True, help="the start's ports in the order of its database")
     arguments = parser.parse_args()
@@ -51,6 +135,9 @@ def main():
         section, parts, base = statements(edited)
         _, _, scratch = statements(routed)
         added = 0
+        splits = 0
+        dropped = 0
+        widths, vias = read_tech(arguments.tech_lef)
         for index, part in enumerate(parts):
             header = re.match(r"    - (\S+)", part)
             if not header or header.group(1).replace("\\", "") not in changed:
@@ -62,6 +149,10 @@ def main():
             new, _ = routing(scratch[name])
             if not new:
                 raise ValueError(f"the metal route left {name} unrouted")
+            new, covered = drop_covered(old, new, widths, vias)
+            dropped += covered
+            old, split = split_at_contacts(old, new)
+            splits += split
             parts[index] = head + "\n      + ROUTED " + "\n      NEW ".join(old + new) + " ;\n"
             added += len(new)
             changed.discard(name)
@@ -84,7 +175,8 @@ def main():
         spliced = spliced[:pins.start(1)] + "".join(entries[name] for name in order) + spliced[pins.end(1):]
         with open(arguments.out, "w") as handle:
             handle.write(spliced)
-        print(f"metal_splice: {added} routing elements spliced into {arguments.out}")
+        print(f"metal_splice: {added} routing elements spliced into {arguments.out}, "
+              f"{splits} old segments split where a branch meets them, {dropped} new pieces inside old wiring dropped")
     except (OSError, ValueError) as error:
         print(f"metal_splice: FAIL: {error}")
         return 1

@@ -71,7 +71,7 @@ shapes), and routed the new nets and a branch from each new pin to the
 nearest M2 to M4 segment of each extended net, on M2 to M4. It left no
 violation between nets, and 269 markers within extended nets, where the
 holder of a net's old wiring meets the net itself. ``flow/metal_splice.py``
-spliced 330 routing elements into the cut DEF, and the final stage's check of
+spliced 306 routing elements into the cut DEF, and the final stage's check of
 the router's rules over 64.2 to 130.9 um by 0 to 63.0 um, around all 29
 changed nets, found no violation on the spliced layout.
 
@@ -90,6 +90,20 @@ changed nets, found no violation on the spliced layout.
 The comparison failed (exit 1, ``_000033_ on M5``) on a copy of the final DEF
 with one M5 segment moved by 36 nm, and the cut-back failed (exit 1) on a
 list that names one pin both cut and kept.
+
+The first whole sign-off run of the metal database passed 29 checks and
+failed ``parasitics``: at every corner 4 of 131,292 nets had partial
+parasitics (``_000096_``, ``eco__1297_``, ``net18333``, ``net3434``), while
+``lvs`` traced every pin. Each is an extended net whose branch ended inside
+an old segment, not at one of its points, and laid a second piece of metal
+over the old wire (``eco__1297_``: a via at x = 110.061 um on the M2 segment
+from 110.025 to 110.097 um, and an M2 piece back to 110.025 um), so the
+extraction saw two pieces that only touch, or a loop. The splice now drops
+every new segment and patch that lies inside the old wiring of its layer (24
+pieces) and splits each old segment where a branch ends inside it (12
+segments). Splitting alone had made it worse (9 nets), because the
+duplicated pieces then formed loops. Neither changes a shape, and
+``parasitics`` then passed 3 of 3.
 
 A database read from a DEF takes the DEF's port order, which lists the
 supplies first, and the first abstract of the metal database differed from

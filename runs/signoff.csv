@@ -85,6 +85,29 @@ nautical_cc_lanes4,setup_slack_ns,0.029928
 nautical_cc_lanes4,synth_cells,122031
 nautical_cc_lanes4,timed_endpoints,98484
 nautical_cc_lanes4,wire_length_um,781669
+nautical_cc_metal,bench_cycles,5354
+nautical_cc_metal,bench_latency_cycles,133
+nautical_cc_metal,bench_quadrant_latency_cycles,133
+nautical_cc_metal,bench_quadrant_tile_interval_cycles,16
+nautical_cc_metal,bench_saturation_cycles,11629
+nautical_cc_metal,bench_tile_interval_cycles,16
+nautical_cc_metal,bench_weighted_latency_cycles,133
+nautical_cc_metal,bench_weighted_tile_interval_cycles,16
+nautical_cc_metal,bench_weights_cycles,3124
+nautical_cc_metal,cell_area_um2,16889.6
+nautical_cc_metal,cell_power_mw,43.3322
+nautical_cc_metal,core_area_um2,35022.7
+nautical_cc_metal,die_area_um2,36657.6
+nautical_cc_metal,excepted_endpoints,472
+nautical_cc_metal,exceptions,17
+nautical_cc_metal,hold_slack_ns,0.00386
+nautical_cc_metal,max_delays_ns,0.9
+nautical_cc_metal,period_ns,0.909
+nautical_cc_metal,power_mw,116.551
+nautical_cc_metal,setup_slack_ns,0.02265
+nautical_cc_metal,synth_cells,102510
+nautical_cc_metal,timed_endpoints,85500
+nautical_cc_metal,wire_length_um,676588
 nautical_cc_tall,bench_cycles,5354
 nautical_cc_tall,bench_latency_cycles,133
 nautical_cc_tall,bench_quadrant_latency_cycles,133

@@ -46,9 +46,9 @@ that detailed placement moves the logic around them. ``check-floorplan`` on
    pass  every spare placed, outside the macro halos and pin channels []
    pass  one group in each grid square with room (0 squares shared, 0 groups outside them)
      spares: 129 groups, 1806 cells, 152.35 um2
-   pass  every standard-cell row point within 20 um of a group by Manhattan distance (farthest 18.2 um at (98.7, 138.6))
+   pass  every standard-cell row point within 20 um of a group by Manhattan distance (farthest 18.1 um at (98.7, 138.9))
      inside the pin channels the farthest row point is 31.7 um from a group
-   pass  utilization with the spares 54.32% within 1 point of 54%
+   pass  utilization with the spares 54.33% within 1 point of 54%
 
 Utilization on the power grid's database, without spares, is 53.89% as in
 release 2.0. The reach is measured at 1 um steps along every row outside the

@@ -49,7 +49,7 @@ metal-only ECO `nautical_cc_metal` (release 3.1) is in progress, see below.
 | cells | about 50,000 planned; sign-off accepts synthesized cells up to 1.5 times the `cells` setting of 100,000 | 102,500 synthesized, 120,837 placed (1,806 spares) | 103,379 synthesized, 123,002 placed (1,806 spares) | 122,031 synthesized, 141,252 placed | 108,851 synthesized, 126,887 placed | 103,379 synthesized, 124,173 placed | sign-off size and placement checks, spares-01, lanes4-01, grade-01, tall-02 |
 | clock gates | full clock gating | 41 in the RTL and 565 inferred, 12,744 of 20,408 flops behind an inferred gate | the same | 44 in the RTL and 629 inferred, 14,282 of 23,703 flops behind an inferred gate | 41 in the RTL and 569 inferred, 12,822 of 20,502 flops behind an inferred gate | 41 in the RTL and 569 inferred, 12,822 of 20,502 flops behind an inferred gate | synthesis, `runs/gating-01.rst`, lanes4-01, grade-01, tall-02 |
 | ECO cells added, removed or moved | under 5% of 102,500 (5,124) | | 3,845 | not an ECO | not an ECO | not an ECO | sign-off frozen check and goal, spares-01 |
-| outline | 1.5:1 (tall outline 1:1.5), 54% at the start of placement (2.0: die at most 38,300 um2; derivative 42,450 um2; grade 37,800 um2) | 233.280 x 157.140 um from the origin, 36,658 um2, 53.89% (54.32% with the spares) | unchanged | 250.992 x 169.020 um from the origin, 42,423 um2, 53.87% | 236.790 x 159.570 um from the origin, 37,785 um2, 53.85% | 157.572 x 234.630 um from the origin (1:1.5), 36,971 um2, 53.77% | sign-off goals, `make check-floorplan`, spares-01, lanes4-01, grade-01, tall-02 |
+| outline | 1.5:1 (tall outline 1:1.5), 54% at the start of placement (2.0: die at most 38,300 um2; derivative 42,450 um2; grade 37,800 um2) | 233.280 x 157.140 um from the origin, 36,658 um2, 53.89% (54.33% with the spares) | unchanged | 250.992 x 169.020 um from the origin, 42,423 um2, 53.87% | 236.790 x 159.570 um from the origin, 37,785 um2, 53.85% | 157.572 x 234.630 um from the origin (1:1.5), 36,971 um2, 53.77% | sign-off goals, `make check-floorplan`, spares-01, lanes4-01, grade-01, tall-02 |
 | clock insertion, skew (flops and register files) | 350 ps, 80 ps | 279.3 ps, 36.5 ps (SS) | 279.7 ps, 36.5 ps (SS) | 292.5 ps, 28.3 ps (SS) | 284.3 ps, 25.3 ps (SS) | 275.7 ps, 22.3 ps (SS) | `make clock-report`, `make eco-clock-report`, `make lanes4-clock-report`, `doc/handoff.rst`, `make 1200-clock-report`, `make tall-clock-report` |
 | SLVT share | 32% | 24.4% | 25.0% | 24.8% | 19.3% | 22.7% | `flow/check_slvt.py`, spares-01, lanes4-01, grade-01, tall-02 |
 | static IR drop | 3% | 1.56% (10.9 mV) | 1.52% (10.7 mV) | 1.57% (11.0 mV) | 1.49% (10.4 mV) | 1.83% (12.8 mV) | sign-off, spares-01, lanes4-01 (estimate: register file power from the specification), grade-01, tall-02 |
