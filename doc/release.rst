@@ -6,9 +6,41 @@ Release 3.1
 ===========
 
 Release 3.1 is the metal-only ECO ``nautical_cc_metal`` on the 3.0 ECO
-database (*Nautical-CC metal-only ECO*). It is not yet released: the layout
-stages, the patches and the sign-off configuration are committed, and the
-state of each item is kept in this section until the release runs pass.
+database (*Nautical-CC metal-only ECO*). It is not yet released.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - item
+     - state
+   * - function, patches
+     - ``eco/metal_rtl.patch`` and ``eco/metal_tb.patch`` on top of the
+       weights patches; the twelve bench runs pass on the patched RTL, the
+       framing run with the saturation part, which failed on the weights-only
+       RTL (*metal-01*); CI runs the metal function checks.
+   * - layout
+     - ``make metal-gds``: 12 spare gates of groups 004, 005 and 016, 29
+       changed nets on M1 to M4, no cell added, removed, moved or resized;
+       ``make metal-compare`` holds every cell, the fill, the pins, the
+       supplies and every shape from V4 to M9 (*metal-01*).
+   * - sign-off
+     - ``signoff/nautical_cc_metal.toml`` with ``[frozen]`` on the 3.0 ECO
+       database; the working build's whole run gave SIGNOFF PASS with 30
+       checks, and its own checks passed (*signoff-10*).
+   * - hand-off
+     - Views under ``nautical_cc``, the abstract byte-identical to the ECO's,
+       timing models in ``views/metal`` compared with the block; the table of
+       spares, nets and layers in *Nautical-CC hand-off*, section Metal-only
+       ECO database.
+   * - open
+     - The release runs of ``make signoff``, ``signoff-eco``,
+       ``signoff-metal``, ``signoff-lanes4``, ``signoff-1200`` and
+       ``signoff-tall`` from a clean clone of the 3.1 commit, with
+       ``check-release-2.1`` to ``check-release-3.0``. DRC draws of the metal
+       GDS over the 9 windows that its changed shapes touch
+       (``runs/drc-windows/changed-nautical_cc_metal.txt``), of which
+       *drc-07* gives the draws so far.
 
 Release 3.0
 ===========

@@ -107,7 +107,7 @@ nautical_cc_metal,power_mw,116.551
 nautical_cc_metal,setup_slack_ns,0.02265
 nautical_cc_metal,synth_cells,102510
 nautical_cc_metal,timed_endpoints,85500
-nautical_cc_metal,wire_length_um,676588
+nautical_cc_metal,wire_length_um,676571
 nautical_cc_tall,bench_cycles,5354
 nautical_cc_tall,bench_latency_cycles,133
 nautical_cc_tall,bench_quadrant_latency_cycles,133

@@ -62,3 +62,7 @@ drc-06,2026-12-24,75fcee8,DRC draws: frozen 346 and ECO 345 of 384 windows check
 signoff-09 release tall,2026-12-24,75fcee8,whole sign-off with release bars (clean clone),0.026,0.000,0.009,8,0,16938
 spares-01 frozen,2026-12-24,99d6018,whole sign-off with --record (rebuilt failed before the new models),0.039,0.000,0.004,,0,16638
 spares-01 ECO,2026-12-24,99d6018,whole sign-off with --record (rebuilt failed before the new models),0.023,0.000,0.004,,0,16890
+metal-01,2026-12-24,c9c9bf1,metal-only ECO layout: 12 spare gates and 29 nets on M1 to M4; nothing from V4 up changed,0.001,0.000,0.003,,0,16890
+signoff-10 release frozen,2026-12-24,4706c01,whole sign-off with release bars (clean clone),0.039,0.000,0.004,,0,16638
+signoff-10 release ECO,2026-12-24,4706c01,whole sign-off with release bars (clean clone),0.023,0.000,0.004,,0,16890
+signoff-10 metal,2026-12-24,388c1d2,whole sign-off with --record,0.023,0.000,0.004,,0,16890

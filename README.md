@@ -37,38 +37,51 @@ runs passed every check but `rebuilt`, which passed once the new timing
 models were committed, and every own check passed. The release runs from a
 clean clone are in `runs/signoff-10.rst`. `make check-release-3.0` holds the
 3.0 netlists and routed DEFs; release 2.0 is built from its own commit. The
-metal-only ECO `nautical_cc_metal` (release 3.1) is in progress, see below.
+metal-only ECO `nautical_cc_metal` (release 3.1) saturates the dropped-tile
+count at 255 and reads revision 0x02 with 12 spare gates of three groups on
+the 3.0 ECO database, on M1 to M4 alone: every cell, the fill and every shape
+from V4 up are the ECO's, and its abstract is byte-identical to the ECO's
+(`runs/metal-01.rst`). Its whole sign-off on the working build gave SIGNOFF
+PASS with 30 checks, the held layers and base layers included
+(`runs/signoff-10.rst`). It is not yet released: the release runs of all six
+databases from a clean clone, and DRC draws over the windows that its changed
+wires cross, remain (`doc/release.rst`).
 
-| target | limit | frozen | ECO | four-lane derivative | 1,200 MHz grade | tall outline | run |
-|---|---|---|---|---|---|---|---|
-| clock `clk`, functional, extracted | 909 ps (grade 833 ps) | setup +38.5 ps (SS), hold +3.9 ps (FF) | setup +22.7 ps (SS), hold +3.9 ps (FF) | setup +29.9 ps (SS), hold +2.4 ps (FF) | setup +11.7 ps (SS), hold +4.5 ps (FF) at 833 ps | setup +26.1 ps (SS), hold +9.0 ps (FF) | sign-off, spares-01, lanes4-01, grade-01, tall-02 |
-| scan shift mode | 10 ns | setup +473.9 ps (SS) | setup +314.0 ps (SS) | setup +397.3 ps (SS) | setup +357.9 ps (SS) | setup +470.3 ps (SS) | sign-off, spares-01, lanes4-01, grade-01, tall-02 |
-| tile interval | 16 cycles | 16.00 | 16.00 (weighted) | 16.00 (weighted) | 16.00 (weighted) | 16.00 (weighted) | bench `+test=workload`, signoff-05, lanes4-01, grade-01, tall-02 |
-| latency, first beat to last line beat | 136 cycles | 133 | 133 (weighted) | 133 (weighted) | 133 (weighted) | 133 (weighted) | bench `+test=workload`, signoff-05, lanes4-01, grade-01, tall-02 |
-| standard-cell power on the workload (flops, clock tree, logic) | 48.0 mW (derivative 57.0 mW, grade 52.4 mW) | 44.4 mW (18.8, 10.5, 15.1) | 43.3 mW (18.3, 10.2, 14.9) | 50.7 mW (21.4, 11.6, 17.7) | 47.7 mW (19.5, 11.3, 16.9) | 43.9 mW (18.0, 10.7, 15.2) | sign-off goal, spares-01, `runs/power-01.rst`, lanes4-01, grade-01, tall-02 |
-| cells | about 50,000 planned; sign-off accepts synthesized cells up to 1.5 times the `cells` setting of 100,000 | 102,500 synthesized, 120,837 placed (1,806 spares) | 103,379 synthesized, 123,002 placed (1,806 spares) | 122,031 synthesized, 141,252 placed | 108,851 synthesized, 126,887 placed | 103,379 synthesized, 124,173 placed | sign-off size and placement checks, spares-01, lanes4-01, grade-01, tall-02 |
-| clock gates | full clock gating | 41 in the RTL and 565 inferred, 12,744 of 20,408 flops behind an inferred gate | the same | 44 in the RTL and 629 inferred, 14,282 of 23,703 flops behind an inferred gate | 41 in the RTL and 569 inferred, 12,822 of 20,502 flops behind an inferred gate | 41 in the RTL and 569 inferred, 12,822 of 20,502 flops behind an inferred gate | synthesis, `runs/gating-01.rst`, lanes4-01, grade-01, tall-02 |
-| ECO cells added, removed or moved | under 5% of 102,500 (5,124) | | 3,845 | not an ECO | not an ECO | not an ECO | sign-off frozen check and goal, spares-01 |
-| outline | 1.5:1 (tall outline 1:1.5), 54% at the start of placement (2.0: die at most 38,300 um2; derivative 42,450 um2; grade 37,800 um2) | 233.280 x 157.140 um from the origin, 36,658 um2, 53.89% (54.33% with the spares) | unchanged | 250.992 x 169.020 um from the origin, 42,423 um2, 53.87% | 236.790 x 159.570 um from the origin, 37,785 um2, 53.85% | 157.572 x 234.630 um from the origin (1:1.5), 36,971 um2, 53.77% | sign-off goals, `make check-floorplan`, spares-01, lanes4-01, grade-01, tall-02 |
-| clock insertion, skew (flops and register files) | 350 ps, 80 ps | 279.3 ps, 36.5 ps (SS) | 279.7 ps, 36.5 ps (SS) | 292.5 ps, 28.3 ps (SS) | 284.3 ps, 25.3 ps (SS) | 275.7 ps, 22.3 ps (SS) | `make clock-report`, `make eco-clock-report`, `make lanes4-clock-report`, `doc/handoff.rst`, `make 1200-clock-report`, `make tall-clock-report` |
-| SLVT share | 32% | 24.4% | 25.0% | 24.8% | 19.3% | 22.7% | `flow/check_slvt.py`, spares-01, lanes4-01, grade-01, tall-02 |
-| static IR drop | 3% | 1.56% (10.9 mV) | 1.52% (10.7 mV) | 1.57% (11.0 mV) | 1.49% (10.4 mV) | 1.83% (12.8 mV) | sign-off, spares-01, lanes4-01 (estimate: register file power from the specification), grade-01, tall-02 |
-| power in all | none set | 119.0 mW | 116.6 mW | 127.4 mW | 127.1 mW | 117.3 mW | sign-off, spares-01, lanes4-01 (estimate), grade-01, tall-02 |
-| router violations, DRC, LVS | 0, clean, clean | 0, clean (77 of 384 windows, the default draw), clean | 0, clean (77 of 384 windows, the default draw), clean | 0, clean (353 of 442 windows over 11 draws), clean | 0, clean (287 of 384 windows over 9 draws), clean | 0, clean (293 of 384 windows over 10 draws), clean | sign-off, `runs/drc-04.rst`, `runs/drc-05.rst`, `runs/drc-06.rst` |
-| mutants caught, all and control logic | 26 of 30, 14 of 20 | 27 of 30, 17 of 20 | 27 of 30, 17 of 20 | 28 of 30, 18 of 20 | 27 of 30, 17 of 20 | 27 of 30, 17 of 20 | sign-off; survivors in `runs/mutants-02.rst` and `runs/lanes4-01.rst`, `runs/grade-01.rst`, `runs/tall-02.rst` |
-| coverage, lines and branches | 90%, 90% | 100%, 99.7% | 100%, 99.7% | 100%, 99.7% | 100%, 99.7% | 100%, 99.7% | sign-off, signoff-05, lanes4-01, grade-01, tall-02 |
+| target | limit | frozen | ECO | metal ECO | four-lane derivative | 1,200 MHz grade | tall outline | run |
+|---|---|---|---| --- |---|---|---|---|
+| clock `clk`, functional, extracted | 909 ps (grade 833 ps) | setup +38.5 ps (SS), hold +3.9 ps (FF) | setup +22.7 ps (SS), hold +3.9 ps (FF) | setup +22.6 ps (SS), hold +3.9 ps (FF) | setup +29.9 ps (SS), hold +2.4 ps (FF) | setup +11.7 ps (SS), hold +4.5 ps (FF) at 833 ps | setup +26.1 ps (SS), hold +9.0 ps (FF) | sign-off, spares-01, metal-01, lanes4-01, grade-01, tall-02 |
+| scan shift mode | 10 ns | setup +473.9 ps (SS) | setup +314.0 ps (SS) | setup +313.6 ps (SS) | setup +397.3 ps (SS) | setup +357.9 ps (SS) | setup +470.3 ps (SS) | sign-off, spares-01, metal-01, lanes4-01, grade-01, tall-02 |
+| tile interval | 16 cycles | 16.00 | 16.00 (weighted) | 16.00 (weighted) | 16.00 (weighted) | 16.00 (weighted) | 16.00 (weighted) | bench `+test=workload`, signoff-05, lanes4-01, grade-01, tall-02 |
+| latency, first beat to last line beat | 136 cycles | 133 | 133 (weighted) | 133 (weighted) | 133 (weighted) | 133 (weighted) | 133 (weighted) | bench `+test=workload`, signoff-05, lanes4-01, grade-01, tall-02 |
+| standard-cell power on the workload (flops, clock tree, logic) | 48.0 mW (derivative 57.0 mW, grade 52.4 mW) | 44.4 mW (18.8, 10.5, 15.1) | 43.3 mW (18.3, 10.2, 14.9) | 43.3 mW (18.3, 10.2, 14.9) | 50.7 mW (21.4, 11.6, 17.7) | 47.7 mW (19.5, 11.3, 16.9) | 43.9 mW (18.0, 10.7, 15.2) | sign-off goal, spares-01, `runs/power-01.rst`, lanes4-01, grade-01, tall-02 |
+| cells | about 50,000 planned; sign-off accepts synthesized cells up to 1.5 times the `cells` setting of 100,000 | 102,500 synthesized, 120,837 placed (1,806 spares) | 103,379 synthesized, 123,002 placed (1,806 spares) | 102,510 synthesized from its RTL, 123,002 placed, the ECO database's cells | 122,031 synthesized, 141,252 placed | 108,851 synthesized, 126,887 placed | 103,379 synthesized, 124,173 placed | sign-off size and placement checks, spares-01, lanes4-01, grade-01, tall-02 |
+| clock gates | full clock gating | 41 in the RTL and 565 inferred, 12,744 of 20,408 flops behind an inferred gate | the same | the same | 44 in the RTL and 629 inferred, 14,282 of 23,703 flops behind an inferred gate | 41 in the RTL and 569 inferred, 12,822 of 20,502 flops behind an inferred gate | 41 in the RTL and 569 inferred, 12,822 of 20,502 flops behind an inferred gate | synthesis, `runs/gating-01.rst`, lanes4-01, grade-01, tall-02 |
+| ECO cells added, removed or moved | under 5% of 102,500 (5,124) | | 3,845 | 0 added, removed, moved or resized (metal-only) | not an ECO | not an ECO | not an ECO | sign-off frozen check and goal, spares-01 |
+| outline | 1.5:1 (tall outline 1:1.5), 54% at the start of placement (2.0: die at most 38,300 um2; derivative 42,450 um2; grade 37,800 um2) | 233.280 x 157.140 um from the origin, 36,658 um2, 53.89% (54.33% with the spares) | unchanged | unchanged | 250.992 x 169.020 um from the origin, 42,423 um2, 53.87% | 236.790 x 159.570 um from the origin, 37,785 um2, 53.85% | 157.572 x 234.630 um from the origin (1:1.5), 36,971 um2, 53.77% | sign-off goals, `make check-floorplan`, spares-01, lanes4-01, grade-01, tall-02 |
+| clock insertion, skew (flops and register files) | 350 ps, 80 ps | 279.3 ps, 36.5 ps (SS) | 279.7 ps, 36.5 ps (SS) | 279.7 ps, 36.5 ps (SS) | 292.5 ps, 28.3 ps (SS) | 284.3 ps, 25.3 ps (SS) | 275.7 ps, 22.3 ps (SS) | `make clock-report`, `make eco-clock-report`, `make lanes4-clock-report`, `doc/handoff.rst`, `make 1200-clock-report`, `make tall-clock-report` |
+| SLVT share | 32% | 24.4% | 25.0% | 25.0% | 24.8% | 19.3% | 22.7% | `flow/check_slvt.py`, spares-01, lanes4-01, grade-01, tall-02 |
+| static IR drop | 3% | 1.56% (10.9 mV) | 1.52% (10.7 mV) | 1.52% (10.7 mV) | 1.57% (11.0 mV) | 1.49% (10.4 mV) | 1.83% (12.8 mV) | sign-off, spares-01, lanes4-01 (estimate: register file power from the specification), grade-01, tall-02 |
+| power in all | none set | 119.0 mW | 116.6 mW | 116.6 mW | 127.4 mW | 127.1 mW | 117.3 mW | sign-off, spares-01, lanes4-01 (estimate), grade-01, tall-02 |
+| router violations, DRC, LVS | 0, clean, clean | 0, clean (77 of 384 windows, the default draw), clean | 0, clean (77 of 384 windows, the default draw), clean | 0, clean (see the open list), clean | 0, clean (353 of 442 windows over 11 draws), clean | 0, clean (287 of 384 windows over 9 draws), clean | 0, clean (293 of 384 windows over 10 draws), clean | sign-off, `runs/drc-04.rst`, `runs/drc-05.rst`, `runs/drc-06.rst` |
+| mutants caught, all and control logic | 26 of 30, 14 of 20 | 27 of 30, 17 of 20 | 27 of 30, 17 of 20 | 27 of 30, 17 of 20 | 28 of 30, 18 of 20 | 27 of 30, 17 of 20 | 27 of 30, 17 of 20 | sign-off; survivors in `runs/mutants-02.rst` and `runs/lanes4-01.rst`, `runs/grade-01.rst`, `runs/tall-02.rst` |
+| coverage, lines and branches | 90%, 90% | 100%, 99.7% | 100%, 99.7% | 100%, 99.7% | 100%, 99.7% | 100%, 99.7% | 100%, 99.7% | sign-off, signoff-05, lanes4-01, grade-01, tall-02 |
 
 ## What is open
 
-- DRC of the 3.0 GDS: each whole run's default draw checked 77 of the 384
-  windows of the frozen and the ECO GDS, with no marker. The further draws
-  toward release 2.0's coverage (346 and 345 windows) are in
-  `runs/drc-07.rst`, and every window left unchecked is listed there. The
+- DRC of the 3.0 and metal GDS: clean draws have checked 242 of the frozen
+  GDS's 384 windows, 237 of the ECO's and 231 of the metal GDS's (five draws
+  each), below release 2.0's 346 and 345. Of the 9 windows that the metal
+  change's shapes touch, 5 are drawn and 4 (columns 10 and 11 over the south
+  register file row) are not; the deck picks windows by seed and cannot be
+  pointed at one. Every unchecked window is listed in `runs/drc-07.rst`. The
   released derivatives keep the coverage of `runs/drc-06.rst`: 293 of the
-  tall outline's 384 windows, 287 of the grade's and 353 of the
-  derivative's 442, with 91, 97 and 89 unchecked.
-- Release 3.1, the metal-only ECO `nautical_cc_metal`: see `doc/release.rst`
-  for what is done and what remains.
+  tall outline's 384 windows, 287 of the grade's and 353 of the derivative's
+  442, with 91, 97 and 89 unchecked.
+- Release 3.1 is not released: the release runs of all six databases from a
+  clean clone of its commit are not made (`doc/release.rst`).
+- The frozen and ECO databases' hold margin at FF is 3.9 ps (release 2.0:
+  4.9 and 5.0 ps); the worst hold paths of the 3.0 databases were not read
+  for this record.
 - The timing models differ from the routed block by more than 1 ps in places
   that are traced and listed in `doc/handoff.rst`: the reset inputs' checks
   (the block's `-ignore_clock_latency` bound, up to 224 ps), the `clk` driving
@@ -116,7 +129,7 @@ Make `build/` a link to a scratch folder if you want the results outside the
 checkout.
 
 | command | what it does |
-|---|---|
+|---|---|| --- 
 | `bash .ci/run` | the test command: the function sign-off checks of the frozen design, the ECO, the metal-only ECO, the derivative, the grade and the tall outline, the floorplan check's failure on a missing spare group, and for the frozen design, the derivative, the grade and the tall outline the flow through placement with its checks, equivalence of the placed netlist and the early sign-off |
 | `bash tests/run_bench.sh` | the twelve testbench runs in Verilator and the workload in the four-state simulator |
 | `bash tests/run_xcheck.sh [NETLIST]` | the four-state reset check, on the RTL or on a netlist |
