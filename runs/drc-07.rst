@@ -16,7 +16,7 @@ GDS                       draws                                        windows
 ========================= ============================================ ==========
 3.0 frozen                default, seeds 85, 86, 92 and 96             242 of 384
 3.0 ECO                   default, seeds 83, 88, 90 and 94             237 of 384
-metal                     default, seeds 91, 93, 95 and 97             231 of 384
+metal                     default, seeds 91, 93, 95, 97, 98, 99        262 of 384
 ========================= ============================================ ==========
 
 Release 2.0 had 346 and 345 windows checked; the 3.0 GDS have not reached
@@ -40,7 +40,7 @@ window      drawn on the metal GDS
 11 1        not yet
 11 2        seed 95
 12 0        default
-12 1        default, seed 93
+12 1        default, seeds 93 and 98
 12 2        seeds 93 and 97
 =========== ================================
 
@@ -88,19 +88,19 @@ By row and column, from ``flow/drc_windows.py`` on each GDS's lists::
      unchecked in row 14: columns 0 1 2 3 5 6 7 8 9 10 14 15 16 17 21 22 23
      unchecked in row 15: columns 0 1 2 3 4 6 7 8 9 10 11 12 13 14 15 16 17 18 19 21 22 23
    nautical_cc_metal:
-     unchecked in row 0: columns 0 1 3 5 6 8 9 10 13 14 15 16 17 18 19 20 21 22 23
-     unchecked in row 1: columns 0 2 3 5 7 8 9 10 11 14 15 20 21 22 23
-     unchecked in row 2: columns 1 2 3 6 7 8 9 10 15 16 18 21 22
-     unchecked in row 3: columns 0 1 6 9 12 18 22 23
-     unchecked in row 4: columns 0 1 2 4 5 6 12 17 20
-     unchecked in row 5: columns 3 6 19 22
-     unchecked in row 6: columns 3 4 5 8 13 17
-     unchecked in row 7: columns 0 17 21
-     unchecked in row 8: columns 4 6 18 23
-     unchecked in row 9: columns 5 7 8 18 19 22
+     unchecked in row 0: columns 0 1 3 5 6 8 9 10 14 15 16 17 18 20 21 22 23
+     unchecked in row 1: columns 0 2 3 7 8 9 10 11 14 15 20 21 22 23
+     unchecked in row 2: columns 1 2 6 7 10 15 16 18 22
+     unchecked in row 3: columns 0 6 9 18 22 23
+     unchecked in row 4: columns 2 4 5 6 12 20
+     unchecked in row 5: columns 6 19
+     unchecked in row 6: columns 3 5 8 13 17
+     unchecked in row 7: columns 0
+     unchecked in row 8: columns 6 18 23
+     unchecked in row 9: columns 7 19
      unchecked in row 10: columns 12 21 23
      unchecked in row 11: columns 0 1 10 11 23
-     unchecked in row 12: columns 0 1 2 5 7 11 16 19 21 22 23
+     unchecked in row 12: columns 0 1 7 11 16 22
      unchecked in row 13: columns 0 1 2 7 9 14 15 16 19 20 21 22 23
-     unchecked in row 14: columns 0 1 2 3 6 7 8 9 10 12 14 15 16 17 19 21 22 23
-     unchecked in row 15: columns 0 1 2 4 7 8 9 10 11 12 14 15 16 17 22 23
+     unchecked in row 14: columns 0 1 2 3 6 7 8 9 10 12 14 15 16 21 22 23
+     unchecked in row 15: columns 0 1 2 7 8 9 10 11 14 15 16 17 22 23

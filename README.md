@@ -69,8 +69,8 @@ wires cross, remain (`doc/release.rst`).
 ## What is open
 
 - DRC of the 3.0 and metal GDS: clean draws have checked 242 of the frozen
-  GDS's 384 windows, 237 of the ECO's and 231 of the metal GDS's (five draws
-  each), below release 2.0's 346 and 345. Of the 9 windows that the metal
+  GDS's 384 windows, 237 of the ECO's (five draws each) and 262 of the metal
+  GDS's (seven), below release 2.0's 346 and 345. Of the 9 windows that the metal
   change's shapes touch, 5 are drawn and 4 (columns 10 and 11 over the south
   register file row) are not; the deck picks windows by seed and cannot be
   pointed at one. Every unchecked window is listed in `runs/drc-07.rst`. The
