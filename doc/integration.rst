@@ -45,6 +45,11 @@ Clocks
      - 10 ns
      - south edge, beside the register port
 
+``clk`` may run slower than its functional period, up to 3 ns, and
+``cfg_clk`` slower than 10 ns. The register port takes its request on the clk
+side within one ``cfg_clk`` period, which needs three ``clk`` periods and the
+0.9 ns crossing bound.
+
 The two clocks are asynchronous to each other, and every crossing between
 them is inside the block. Timing uses 30 ps of setup uncertainty and 10 ps of
 hold uncertainty, at the slow corner (SS, 0.63 V, 100 C, 5% OCV) for setup
@@ -81,8 +86,10 @@ The slice must treat the block's reset as a reset of its own line port: it
 discards the partial line and clears its beat count, and expects the next
 line from beat 0. The simplest way is to reset the slice's line port from
 the same ``rst_n``. The GPU L2 need not be reset with the block. If it
-finishes a tile that the reset cut, the block drops the remainder as a short
-tile and frames the next tile correctly.
+finishes a 16-beat tile that the reset cut, the block drops the remainder as
+a short tile and frames the next tile correctly. A source that can send long
+tiles must be reset with the block, because the rest of a cut long tile can
+frame as a good tile.
 
 A reset of ``cfg_rst_n`` alone drops the request in progress and holds
 ``cfg_ack`` and ``cfg_rdata`` low. The tile and line ports carry on. A write
@@ -152,7 +159,9 @@ is odd, and the test patterns must account for that. The chain lengths are
 taken from the stitched netlist.
 
 ``scan_out`` is ANDed with ``scan_en`` and is therefore 0 in functional mode.
-In functional mode, tie ``scan_en`` and ``scan_mode`` low.
+In functional mode, tie ``scan_en``, ``scan_mode`` and ``scan_in`` low. The
+setup and hold of the first flop of each chain were signed off with
+``scan_in`` at 0.
 
 
 Power and routing

@@ -151,15 +151,14 @@ load enable of the line output registers, and ``tile_valid`` and
      - in
      - 9
      - clk, cfg_clk
-     - chains 0 to 7 on clk, chain 8 on cfg_clk
+     - chains 0 to 7 on clk, chain 8 on cfg_clk, low in functional mode
    * - ``scan_out``
      - out
      - 9
      - clk, cfg_clk
      - chain outputs, ANDed with ``scan_en``, so 0 in functional mode
 
-In functional mode ``scan_en`` and ``scan_mode`` are both low and
-``scan_in`` is ignored. In the RTL, before the chains are stitched,
+In functional mode ``scan_en``, ``scan_mode`` and ``scan_in`` are low. In the RTL, before the chains are stitched,
 ``scan_out`` is tied to 0.
 
 
@@ -215,7 +214,7 @@ also falls when a reset asserts. It stays high from pixel 0 until the beat
 that ends the tile, and while beats are being discarded.
 
 Between tiles, ``tile_ready`` is low while no raw slot is free for the next
-tile. The block holds 16 raw slots and 32 output credits. With the line
+tile and high while one is. The block holds 16 raw slots and 32 output credits. With the line
 port stalled from an empty block, it accepts 48 good tiles and then holds
 ``tile_ready`` low before the 49th, without losing any of them. Once lines leave again, credits
 return, tiles move on and ``tile_ready`` rises at the next tile boundary.
@@ -420,8 +419,10 @@ one port or one resource, or says that the order is free.
      - The tile and every other tile held are dropped without a line. The
        source, which was not reset, may finish its tile after release. Those
        beats form a short tile, which is dropped and counted, so the tiles
-       dropped field then reads 1 if nothing else was dropped. The next tile
-       is framed from pixel 0.
+       dropped field then reads 1 if nothing else was dropped. If the cut
+       tile was a long tile, its remaining beats are framed from pixel 0 like
+       any others, so 16 of them ending with ``tile_last`` form a good tile
+       and give a line. The next tile is framed from pixel 0.
    * - ``rst_n`` asserted in the middle of a line
      - The line is cut and ``line_valid`` falls. The slice must treat the
        block's reset as a reset of its own line port, discard the partial

@@ -577,7 +577,7 @@ has a defined line:
 A flat tile (all 64 samples equal) clusters to one color, takes choice 0
 and keeps its seeds through both passes. Every lane with 8-bit endpoints then
 rebuilds it with zero error, so the tile is encoded exactly whenever such a
-lane is enabled.
+lane is enabled and no weight of the error weights ECO is 0.
 
 
 Resets
