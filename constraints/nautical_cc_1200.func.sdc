@@ -65,8 +65,9 @@ set_false_path -hold -from $reset_inputs
 
 # Every path between clk and cfg_clk ends in a 2-flop synchronizer (request and
 # acknowledge levels) or carries data that a synchronized level qualifies while it
-# is held (request fields, read data). Bound these wires to under one clk period so
-# that the qualified data settles before its qualifier, and drop the hold check,
+# is held (request fields, read data). Neither side reloads that data while the
+# other may capture it, in reset as well. Bound these wires to under one clk period
+# so that the qualified data settles before its qualifier, and drop the hold check,
 # which the synchronizers make meaningless.
 set_max_delay 800 -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks clk]
 set_max_delay 800 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks cfg_clk]

@@ -63,12 +63,15 @@ added here.
        ``cfg_ack`` rises while the clk domain is in reset, for a write that
        the reset has cleared.
      - serious
-     - ``rst_n`` has its own synchronizer on cfg_clk, which clears the
-       acknowledge synchronizer and holds ``cfg_ack`` low. The access
-       completes after the reset.
-     - Runs with ``rst_n`` alone during a write and during a read, and with
-       ``cfg_rst_n`` alone during a write and during a read, each followed
-       by an access in the first cycle after release.
+     - ``rst_n`` has its own synchronizer on cfg_clk, which holds
+       ``cfg_ack`` low and clears the request level, so the clk side leaves
+       its reset with no request. An access whose ``cfg_ack`` was high at
+       the port is complete. Any other completes once after the reset.
+     - Runs with ``rst_n`` alone during a write and during a read, with
+       ``rst_n`` just before the acknowledge of a read or a write and
+       ``cfg_req`` held one to four edges after it, and with ``cfg_rst_n``
+       alone during a write and during a read, each followed by an access in
+       the first cycle after release.
    * - 5
      - ``rst_n`` asserts after pixel 5. The source, which is not reset, sends
        pixels 6 to 15, the block frames them as a new tile, and every later

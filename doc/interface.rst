@@ -339,10 +339,13 @@ An access is a four-phase handshake on ``cfg_clk``:
 The request crosses to clk and the acknowledge crosses back, each through a
 2-flop synchronizer. The cfg_clk side registers the inputs and raises a
 request level when ``cfg_req`` is high and the synchronized clk-side
-acknowledge is low, and clears it when ``cfg_req`` is low. The clk side
-performs the access on the rising edge of the synchronized request, holds the
-read data in a register and raises its acknowledge level, which it clears
-when the synchronized request falls. On the cfg_clk side, ``cfg_rdata`` is
+acknowledge is low, and clears it when ``cfg_req`` is low. ``rst_n`` also
+clears it, and after the release it rises again only for a request whose
+``cfg_ack`` was never high at the port. The clk side performs the access on
+the rising edge of the synchronized request, never while it is in reset,
+holds the read data in a register and raises its acknowledge level, which it
+clears when the synchronized request falls. The held data therefore changes
+only when an access starts, never while the cfg_clk side may capture it. On the cfg_clk side, ``cfg_rdata`` is
 loaded from the held data when the synchronized acknowledge rises, and
 ``cfg_ack`` follows it. ``cfg_ack`` therefore rises a few ``cfg_clk`` cycles
 after ``cfg_req``, by a number that depends on the phase of the two clocks,
@@ -432,11 +435,14 @@ one port or one resource, or says that the order is free.
      - The access waits with ``cfg_ack`` low and is performed after the
        release, on the cleared registers, so the write takes effect. A write
        that had been performed before the reset is cleared and performed
-       again.
+       again. A write whose ``cfg_ack`` the master saw before ``rst_n``
+       forced ``cfg_ack`` low is complete, and the reset clears it.
    * - ``rst_n`` asserted during a read
      - The access waits with ``cfg_ack`` low and is performed after the
        release. It returns the reset value or, for ``STATUS``, the count
-       reached by then.
+       reached by then. A read whose ``cfg_ack`` the master saw before
+       ``rst_n`` forced ``cfg_ack`` low is complete and gets no second
+       acknowledge.
    * - ``cfg_rst_n`` asserted during a write
      - The request is dropped and ``cfg_ack`` stays low. The write may or
        may not have been performed on the clk side, depending on whether the

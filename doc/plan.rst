@@ -590,8 +590,10 @@ their D input. Assertion and release are both synchronous, so every reset
 effect and every output change happens on an edge of the domain's own clock.
 
 * ``rst_n`` on clk gives ``rst``, the active-high reset of all clk logic.
-* ``rst_n`` on cfg_clk forces ``cfg_ack`` low and clears the acknowledge
-  synchronizer.
+* ``rst_n`` on cfg_clk forces ``cfg_ack`` low and clears the port's request
+  level, so the clk side leaves its reset with no request. After the release
+  the level rises again only for a request whose ``cfg_ack`` was never high
+  at the port.
 * ``cfg_rst_n`` on cfg_clk resets the cfg_clk side of the register port.
 
 ``tile_ready`` and ``line_valid`` are ANDed with the inverse of ``rst``, and
@@ -608,8 +610,11 @@ A reset of clk alone (``rst_n``) returns the settings to their reset values
 and drops every tile in flight: the raw buffer, the pipeline, the output
 queue, the address FIFO and the credits. Tags restart at 0. A line that is
 partly sent is cut, and framing restarts, so the next accepted beat is pixel
-0. A register access in progress waits and completes after the reset, on the
-cleared registers.
+0. A register access in progress waits and completes once after the reset,
+on the cleared registers, unless its ``cfg_ack`` had already been high at the
+port. That access is complete, and the reset clears a write. No access starts
+on the clk side while it is in reset, so the held read word stays still while
+the cfg_clk side may capture it.
 
 A reset of cfg_clk alone (``cfg_rst_n``) drops the port's request and clears
 ``cfg_ack`` and ``cfg_rdata``. The clk domain, its settings and the traffic

@@ -5,7 +5,7 @@ Error weights ECO
 The error weights change is delivered as a patch to the frozen RTL and as a
 small module of added logic that the layout step joins to the routed frozen
 netlist. The function is specified in *Nautical-CC error weights ECO*. The
-frozen sources in ``rtl/`` are never edited.
+sources in ``rtl/`` are left as they are.
 
 RTL patch
 =========

@@ -85,7 +85,7 @@ module cc_eco_weights #(
     logic [15:0]      read_value;
     logic [15:0]      weights;
 
-    assign access = ~req_sync_n & req_seen_n;
+    assign access = ~req_sync_n & req_seen_n & ~rst;
     assign write_access = access & ~req_write_n;
     assign req_addr = ~req_addr_n;
     assign control = ~control_n;

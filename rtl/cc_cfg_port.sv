@@ -19,6 +19,8 @@ module cc_cfg_port (
 );
 
   logic req_in;
+  logic ack_shown;
+  logic ack_seen;
   logic ack_next;
 
   // Register the request
@@ -43,13 +45,25 @@ module cc_cfg_port (
     end
   end
 
-  // Raise the request level only after the previous acknowledge has
-  // fallen on the clk side
+  // Remember an acknowledge shown at the port until its request falls
+  assign ack_shown = cfg_ack & ~cfg_rst & ~rst_on_cfg;
+
   always_ff @(posedge cfg_clk) begin
     if (cfg_rst)
+      ack_seen <= 1'b0;
+    else
+      ack_seen <= req_in & (ack_seen | ack_shown);
+  end
+
+  // Raise the request level only after the previous acknowledge has
+  // fallen on the clk side. rst_n drops the level, so that the clk side
+  // leaves its reset with no request, and after the release the level
+  // rises again only for a request whose acknowledge was never shown.
+  always_ff @(posedge cfg_clk) begin
+    if (cfg_rst || rst_on_cfg)
       req_level <= 1'b0;
     else
-      req_level <= req_in & (req_level | ~ack_level);
+      req_level <= req_in & (req_level | ~ack_level & ~ack_seen);
   end
 
   // Acknowledge only a request of this port, so a stale acknowledge left

@@ -43,8 +43,9 @@ module cc_regs #(
   logic             unused_wdata;
 
   // Start one access on the rising edge of the synchronized request.
-  // A reset clears the edge detector, so a request still held high
-  // after the reset is performed again on the cleared registers.
+  // None starts in reset, so the read word stays still while the cfg_clk
+  // side may still capture it. The cfg_clk side drops its request level
+  // during rst_n, so the request is low when this side leaves reset.
   always_ff @(posedge clk) begin
     if (rst)
       req_seen <= 1'b0;
@@ -52,7 +53,7 @@ module cc_regs #(
       req_seen <= req;
   end
 
-  assign access = req & ~req_seen;
+  assign access = req & ~req_seen & ~rst;
   assign write_access = access & req_write;
   assign ack = req_seen;
 

@@ -842,6 +842,8 @@ module nautical_cc_tb;
   // asserts, and then returns with done low.
   real last_ack_time;
   real last_request_time;
+  int cfg_hold_edges;
+  bit held_in_reset;
 
   task automatic cfg_access(input bit write, input logic [5:0] addr, input logic [31:0] wdata,
                             output logic [31:0] rdata, output bit done);
@@ -914,6 +916,15 @@ module nautical_cc_tb;
 
     // Release the request and wait for the acknowledge to fall
     #1;
+    held_in_reset = 0;
+    if (cfg_hold_edges > 0) begin
+      repeat (cfg_hold_edges) begin
+        @(posedge cfg_clk);
+        if (rst_n !== 1'b1 || cfg_rst_n !== 1'b1)
+          held_in_reset = 1;
+      end
+      #1;
+    end
     cfg_req = 1'b0;
     cfg_write = rand32() % 2 == 0;
     cfg_addr = 6'(rand32());
@@ -934,7 +945,7 @@ module nautical_cc_tb;
     end
 
     // Check that the fall took the round trip through both synchronizers
-    if (!reset_seen && waited < MIN_ACK_EDGES)
+    if (!reset_seen && !held_in_reset && waited < MIN_ACK_EDGES)
       fail($sformatf("cfg_ack low at cfg_clk edge %0d after cfg_req fell, before the fall could cross to clk and back",
                      waited + 1));
     done = 1;
@@ -1317,6 +1328,7 @@ module nautical_cc_tb;
   task automatic test_reset_access();
     logic [31:0] data;
     bit done;
+    int acks_in_reset;
     real release_time;
     real access_ns;
     real latest_ns;
@@ -1393,6 +1405,58 @@ module nautical_cc_tb;
     end
     wait_drained(20000);
     check_status("after rst_n during writes");
+
+    // rst_n just before the acknowledge of a read or a write, with cfg_req held one to four
+    // edges after it. An acknowledge seen at the first or second cfg_clk edge with rst_n low
+    // ends the access before the reset, so no second acknowledge may follow, a write is
+    // cleared by the reset, and the next reads, raised at once, return their own registers.
+    acks_in_reset = 0;
+    for (int k = 0; k < 16; k++) begin
+      bit write;
+      real fall_time;
+      write = (k % 2) == 1;
+      cfg_hold_edges = 0;
+      set_config(config_by_name_tuned);
+      delay_ns = access_ns - 4.0 - 10.0 * ((k / 2) % 2);
+      note($sformatf("rst_n low %0.1f ns into a %s of CLUSTER_THRESHOLD, cfg_req held %0d edges after cfg_ack",
+                     delay_ns, write ? "write" : "read", 1 + k / 4));
+      @(posedge cfg_clk);
+      #1;
+      cfg_hold_edges = 1 + k / 4;
+      fork
+        cfg_access(write, ADDR_CLUSTER, config_settings[config_by_name_tuned].cluster, data, done);
+        begin
+          #(delay_ns);
+          fall_time = $realtime;
+          pulse_rst(42.0);
+          release_time = $realtime;
+        end
+      join
+      cfg_hold_edges = 0;
+      if (!done)
+        fail("access at the acknowledge did not complete");
+      if (last_ack_time > fall_time && last_ack_time < release_time) begin
+        acks_in_reset++;
+        if (!write && data !== config_settings[config_by_name_tuned].cluster && data !== reset_settings.cluster)
+          fail($sformatf("read acknowledged before the reset: data %08h, expected %08h or the reset value %08h",
+                         data, config_settings[config_by_name_tuned].cluster, reset_settings.cluster));
+        // The reset found the write unacknowledged and kept it, but it was already complete
+        if (write && last_ack_time > fall_time + 3.0 * period_ns) begin
+          void'(epoch_settings.pop_back());
+          epoch_started = epoch_settings.size() - 1;
+          epoch_done = epoch_started;
+          write_epoch = epoch_started;
+        end
+      end
+      #1;
+      check_register(ADDR_PARTITION, "first read after an acknowledge met by rst_n", 0);
+      #1;
+      check_register(ADDR_CLUSTER, "second read after an acknowledge met by rst_n", 0);
+    end
+    note($sformatf("%0d of 16 acknowledges seen with rst_n low", acks_in_reset));
+    if (acks_in_reset < 4)
+      fail("too few acknowledges met rst_n");
+    set_config(config_by_name_tuned);
 
     // cfg_rst_n during a write and during a read, with the clk side running on. The cut write
     // carries the value already in the register, so the lines around it stay checkable whether
@@ -1610,6 +1674,7 @@ module nautical_cc_tb;
     write_data = '0;
     last_ack_time = 0.0;
     last_request_time = 0.0;
+    cfg_hold_edges = 0;
     sink_stall_percent = 0;
     sink_burst_percent = 0;
     sink_burst_left = 0;
