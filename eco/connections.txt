@@ -3,7 +3,7 @@
 # register record of the frozen synthesis. Inputs named *_n join a QN net.
 # Every clock is traced in the frozen netlist and lies behind no inferred gate.
 clk                    clock u_regs.accepted_count[0]$_DFF_P_
-cfg_clk                clock u_cfg_port.cfg_ack$_DFF_P_
+cfg_clk                clock u_cfg_port.ack_seen$_DFF_P_
 lane_clk[0]            clock g_lane[0].u_lane.count[0]$_DFF_P_
 lane_clk[1]            clock g_lane[1].u_lane.count[0]$_DFF_P_
 lane_clk[2]            clock g_lane[2].u_lane.count[0]$_DFF_P_
