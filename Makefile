@@ -311,41 +311,25 @@ include flow/lanes4.mk
 include flow/grade_1200.mk
 include flow/tall.mk
 
-# Release 3.0's netlists and routed DEFs against the ones built here. The list
-# was written by make release-3.0-sums from the release 3.0 build; the GDS
-# files carry the time they were written and are left out. Release 2.0's list
-# stays in runs/, for a build of its own commit (6f4992c).
-RELEASE_3_0_SUMS := runs/release-3.0.sha256
-RELEASE_3_0_FILES := $(SYNTH_NETLIST) $(FLOW)/6_final.v $(FLOW)/6_final.def \
-	$(ECO_SYNTH_NETLIST) $(ECO_JOINED) $(ECO_FLOW)/6_final.v $(ECO_FLOW)/6_final.def
-.PHONY: check-release-3.0 release-3.0-sums
-check-release-3.0:
-	@grep -v '^#' $(RELEASE_3_0_SUMS) | sha256sum -c -
+# Release 3.1's netlists and routed DEFs of all six databases against the ones
+# built here. The list was written by make release-3.1-sums from a build of the
+# release commit; the GDS files carry the time they were written and are left
+# out. The lists of earlier releases stay in runs/ for builds of their own
+# commits: 2.0 (6f4992c), 2.1 (5364d69), 2.2 (4c1c31f), 2.3 (9159b33) and 3.0
+# (4706c01), where their make targets still run.
+RELEASE_3_1_SUMS := runs/release-3.1.sha256
+RELEASE_3_1_FILES := $(SYNTH_NETLIST) $(FLOW)/6_final.v $(FLOW)/6_final.def \
+	$(ECO_SYNTH_NETLIST) $(ECO_JOINED) $(ECO_FLOW)/6_final.v $(ECO_FLOW)/6_final.def \
+	$(METAL_SYNTH_NETLIST) $(METAL_FLOW)/6_final.v $(METAL_FLOW)/6_final.def \
+	$(foreach variant,lanes4 1200 tall,$(BUILD)/$(variant)/synth/nautical_cc.v \
+	  $(BUILD)/$(variant)/flow/6_final.v $(BUILD)/$(variant)/flow/6_final.def)
+.PHONY: check-release-3.1 release-3.1-sums
+check-release-3.1:
+	@grep -v '^#' $(RELEASE_3_1_SUMS) | sha256sum -c -
 
-release-3.0-sums:
-	@{ echo "# Release 3.0 netlists and routed DEFs, written by make release-3.0-sums"; \
-	  sha256sum $(RELEASE_3_0_FILES); } > $(RELEASE_3_0_SUMS)
-
-# Release 2.1's derivative netlists and routed DEF against the ones built here.
-# The list was taken from a build of the release 2.1 commit (5364d69).
-RELEASE_2_1_SUMS := runs/release-2.1.sha256
-.PHONY: check-release-2.1
-check-release-2.1:
-	@grep -v '^#' $(RELEASE_2_1_SUMS) | sha256sum -c -
-
-# Release 2.2's grade netlists and routed DEF against the ones built here.
-# The list was taken from a build of the release 2.2 commit (4c1c31f).
-RELEASE_2_2_SUMS := runs/release-2.2.sha256
-.PHONY: check-release-2.2
-check-release-2.2:
-	@grep -v '^#' $(RELEASE_2_2_SUMS) | sha256sum -c -
-
-# Release 2.3's tall outline netlists and routed DEF against the ones built
-# here. The list was taken from a build of the release 2.3 commit (9159b33).
-RELEASE_2_3_SUMS := runs/release-2.3.sha256
-.PHONY: check-release-2.3
-check-release-2.3:
-	@grep -v '^#' $(RELEASE_2_3_SUMS) | sha256sum -c -
+release-3.1-sums:
+	@{ echo "# Release 3.1 netlists and routed DEFs, written by make release-3.1-sums"; \
+	  sha256sum $(RELEASE_3_1_FILES); } > $(RELEASE_3_1_SUMS)
 
 # Where placement put each unit's registers and their placed setup slack
 .PHONY: units-report
