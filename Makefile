@@ -24,6 +24,7 @@ SPARE_STAGE := $(if $(filter 1,$(SPARES)),flow/3_1_spare_cells.tcl)
 # Register files in rows (the released databases) or in columns (the tall outline)
 FLOORPLAN_STYLE ?= rows
 export FLOORPLAN_STYLE
+export OUTLINE_CELL = $(VIEW_CELL)
 export FLOW_OUT = $(abspath $(FLOW))
 export NETLIST = $(abspath $(SYNTH_NETLIST))
 

@@ -69,9 +69,16 @@ for {set round 0} {$round < 3} {incr round} {
     set taps [expr {$rows * (int($width / $tap_distance) + 3)}]
     set core_area [expr {($start_area + $taps * $tap_area) / $utilization}]
 }
+puts [format "Floorplan: %.1f um2 of cells, scan flops and macros, about %d taps" $start_area $taps]
+puts [format "Floorplan: %d rows of %d sites sized at %.0f%% utilization" $rows $sites [expr {100 * $utilization}]]
+
+# Keep the released core
+if {[dict exists $released_cores $outline_cell]} {
+    lassign [dict get $released_cores $outline_cell] sites rows
+    puts [format "Floorplan: %s keeps its released core of %d rows of %d sites" $outline_cell $rows $sites]
+}
 set core_width [expr {$sites * $site_width}]
 set core_height [expr {$rows * $row_height}]
-puts [format "Floorplan: %.1f um2 of cells, scan flops and macros, about %d taps" $start_area $taps]
 puts [format "Floorplan: core %.3f x %.3f um (%d rows of %d sites), aspect %.3f, area %.1f um2" \
     $core_width $core_height $rows $sites [expr {$core_width / $core_height}] [expr {$core_width * $core_height}]]
 

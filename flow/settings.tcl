@@ -60,6 +60,16 @@ set core_margin 2.0
 set utilization 0.54
 set aspect [expr {$floorplan_style eq "rows" ? 1.5 : 1 / 1.5}]
 
+# Released cores in sites and rows, by the cell name of the hand-off views
+# A netlist that changes after its database was released is placed on the same
+# core, so that the abstract and every pin stay where the chip has them.
+set released_cores [dict create \
+    nautical_cc        {4244 566} \
+    nautical_cc_lanes4 {4572 610} \
+    nautical_cc_1200   {4309 575} \
+    nautical_cc_tall   {2842 853}]
+set outline_cell [expr {[info exists ::env(OUTLINE_CELL)] ? $::env(OUTLINE_CELL) : ""}]
+
 # Macros
 set macro_masters {fakeregfile_128x64 fakeregfile_64x64}
 set macro_halo 2.0
