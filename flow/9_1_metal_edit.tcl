@@ -183,7 +183,29 @@ proc move_pin {iterm net} {
     lappend changes "[clean_name [[$iterm getInst] getName]]/[[$iterm getMTerm] getName] moves from [$old getName] to [$net getName]"
 }
 
+# Cell that drives a net
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [clean_name [[$iterm getInst] getName]] }
+    }
+    error "[$net getName] has no driving cell"
+}
+
+# A net, or the net behind one buffer that repair put on it
+proc same_signal {net source} {
+    if {$net eq $source} { return 1 }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} { continue }
+        set inst [$iterm getInst]
+        if {![string match BUF* [[$inst getMaster] getName]]} { return 0 }
+        return [expr {[[$inst findITerm A] getNet] eq $source}]
+    }
+    return 0
+}
+
 # Count registers and their increment
+# The gates are found from the flops back, since their names change with
+# every synthesis, and checked against the function that the edit needs.
 set count_flops {}
 set count_bits {}
 for {set bit 0} {$bit < 8} {incr bit} {
@@ -192,18 +214,18 @@ for {set bit 0} {$bit < 8} {incr bit} {
     lappend count_bits [net_at $name SDFH* QN]
 }
 set pulse_n [net_at "u_regs.dropped_pulse\$_SDFF_PP0_" SDFH* QN]
-set bit0_gate _133069_
-set carry0_gate _116791_
-if {[net_at $carry0_gate NOR2* A] ne [lindex $count_bits 0] || [net_at $carry0_gate NOR2* B] ne $pulse_n} {
+set bit0_next [[pin_of [lindex $count_flops 0] SDFH* D] getNet]
+set bit0_gate [driver_of $bit0_next]
+set carry0 [net_at $bit0_gate AOI211* B]
+set carry0_gate [driver_of $carry0]
+if {[net_at $carry0_gate NOR2* A] ne [lindex $count_bits 0] || ![same_signal [net_at $carry0_gate NOR2* B] $pulse_n]} {
     error "$carry0_gate is not the NOR of count bit 0 and the pulse"
 }
-set carry0 [net_at $carry0_gate NOR2* Y]
-set bit0_next [net_at $bit0_gate AOI211* Y]
-if {[net_at $bit0_gate AOI211* B] ne $carry0 || [net_at $bit0_gate AOI211* A2] ne $pulse_n} {
+if {[net_at $bit0_gate AOI211* A1] ne [lindex $count_bits 0] || ![same_signal [net_at $bit0_gate AOI211* A2] $pulse_n]} {
     error "$bit0_gate does not add the pulse to count bit 0"
 }
-if {[[pin_of [lindex $count_flops 0] SDFH* D] getNet] ne $bit0_next} { error "count bit 0 is not loaded from $bit0_gate" }
 set reset [net_at $bit0_gate AOI211* C]
+puts "Metal: count bit 0 loaded by $bit0_gate with the carry of $carry0_gate"
 set carry0_loads {}
 foreach iterm [$carry0 getITerms] {
     if {[$iterm isInputSignal]} { lappend carry0_loads $iterm }
@@ -232,28 +254,89 @@ puts "Metal: saturation from groups $main and $second"
 # Read revision 0x02
 # Bit 8 loses the ID select from its read term, which then reads the tie's 0,
 # and bit 9 is forced high when ID is read.
-set bit8_term eco__3182_
-set bit8_next eco__3183_
-set bit9_next eco__3185_
-set id_select [net_at $bit8_term NOR3* B]
-set not_read [net_at $bit8_next OAI22* A2]
-if {[[pin_of "u_regs.rdata_hold\[8\]\$_DFFE_PP_" SDFH* D] getNet] ne [net_at $bit8_next OAI22* Y]} {
-    error "$bit8_next does not load rdata_hold bit 8"
+set bit8_next [driver_of [[pin_of "u_regs.rdata_hold\[8\]\$_DFFE_PP_" SDFH* D] getNet]]
+set bit9_next [driver_of [[pin_of "u_regs.rdata_hold\[9\]\$_DFFE_PP_" SDFH* D] getNet]]
+set bit8_term [driver_of [net_at $bit8_next OAI22* B1]]
+set id_select [net_at $bit8_term NOR3* A]
+set not_read [net_at $bit8_next OAI22* B2]
+set write_n [net_at "u_cfg_port.req_write\$_DFFE_PP_" SDFH* QN]
+set not_read_gate [driver_of $not_read]
+if {![same_signal [net_at $not_read_gate NAND2* B] $write_n]} {
+    error "$not_read_gate is not the NAND of the access and a read"
 }
-if {[[pin_of "u_regs.rdata_hold\[9\]\$_DFFE_PP_" SDFH* D] getNet] ne [net_at $bit9_next OAI221* Y]} {
-    error "$bit9_next does not load rdata_hold bit 9"
+set id_gate [driver_of $id_select]
+foreach {pin bit} {A 0 C 1} {
+    if {[net_at $id_gate AND3* $pin] ne [net_at "u_cfg_port.req_addr\[$bit\]\$_DFFE_PP_" SDFH* QN]} {
+        error "$id_gate does not decode address bit $bit for ID"
+    }
 }
+puts "Metal: rdata_hold bit 8 from $bit8_next and $bit8_term, ID select from $id_gate, bit 9 from $bit9_next"
 set bit9_term [net_at $bit9_next OAI221* C]
 lassign [center_of [list $bit8_term $bit8_next $bit9_next]] x y
 set revision [nearest_group $x $y {inv_0 nor2_0 inv_1 nor2_1} [list $main]]
 set tie_group [nearest_group $x $y {}]
-move_pin [pin_of $bit8_term NOR3* B] [tie_net $tie_group]
+move_pin [pin_of $bit8_term NOR3* A] [tie_net $tie_group]
 set id_select_n [take $revision inv_0 [dict create A $id_select] metal_id_select_n]
 set id_read [take $revision nor2_0 [dict create A $id_select_n B $not_read] metal_id_read]
 set bit9_term_n [take $revision inv_1 [dict create A $bit9_term] metal_rdata9_term_n]
 set bit9_held [take $revision nor2_1 [dict create A $bit9_term_n B $id_read] metal_rdata9_term]
 move_pin [pin_of $bit9_next OAI221* C] $bit9_held
 puts "Metal: revision from group $revision, bit 8 tied low by group $tie_group"
+
+# Route again, whole, the nets around the two read gates that stay below V4
+# The moved pins of these dense gates can be shut in by the fixed wires of
+# their neighbours, so each net of a cell within reach that has no shape from
+# V4 up loses its wiring and is routed like a new net.
+proc below_v4 {net} {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} { return 1 }
+    set itr [odb::dbWireShapeItr]
+    $itr begin $wire
+    set shape [odb::dbShape]
+    while {[$itr next $shape]} {
+        if {[$shape isVia]} {
+            set via [$shape getTechVia]
+            if {$via eq "NULL"} { set via [$shape getVia] }
+            set layer [$via getTopLayer]
+        } else {
+            set layer [$shape getTechLayer]
+        }
+        if {[$layer getRoutingLevel] >= 5} { return 0 }
+    }
+    return 1
+}
+set reach [expr {round(1.5 * $dbu)}]
+set windows {}
+foreach name [list $bit8_term $bit9_next] {
+    set box [[dict get $insts $name] getBBox]
+    lappend windows [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] \
+        [expr {[$box xMax] + $reach}] [expr {[$box yMax] + $reach}]]
+}
+set rerouted [dict create]
+foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    set near 0
+    foreach window $windows {
+        lassign $window lx ly ux uy
+        if {[$box xMax] >= $lx && [$box xMin] <= $ux && [$box yMax] >= $ly && [$box yMin] <= $uy} { set near 1 }
+    }
+    if {!$near} { continue }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] ne "SIGNAL"} { continue }
+        set name [$net getName]
+        if {[dict exists $created $name] || [dict exists $rerouted $name] || ![below_v4 $net]} { continue }
+        dict set rerouted $name $net
+    }
+}
+dict for {name net} $rerouted {
+    $net setDoNotTouch 0
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    dict unset extended $name
+    dict unset trimmed $name
+    lappend changes "$name is routed again whole"
+}
+puts "Metal: [dict size $rerouted] nets around the read gates routed again whole"
 
 set end_cells [llength [$block getInsts]]
 if {$end_cells != $start_cells} { error "the cell count changed from $start_cells to $end_cells" }
@@ -262,6 +345,7 @@ puts "Metal: [llength $used] spare gates used, [dict size $created] new nets, [d
 # Write the edit and the lists the route stage reads
 set channel [open $reports/metal_nets.txt w]
 dict for {name net} $created { puts $channel "route $name" }
+dict for {name net} $rerouted { puts $channel "route $name" }
 dict for {name pins} $extended {
     foreach pin $pins { puts $channel "extend $name $pin" }
 }

@@ -50,6 +50,8 @@ proc hold_wiring {net holder {left_out {}}} {
 }
 
 # Wire segment on M2 to M4 of a net nearest to a point, by Manhattan distance
+# A square patch, such as a via's landing, leaves the router no access point,
+# so only segments at least twice as long as wide are taken.
 proc nearest_segment {net x y} {
     set itr [odb::dbWireShapeItr]
     $itr begin [$net getWire]
@@ -59,6 +61,9 @@ proc nearest_segment {net x y} {
         if {[$shape isVia]} { continue }
         set layer [[$shape getTechLayer] getName]
         if {$layer ni {M2 M3 M4}} { continue }
+        set long [expr {max([$shape getDX], [$shape getDY])}]
+        set wide [expr {min([$shape getDX], [$shape getDY])}]
+        if {$long < 2 * $wide} { continue }
         set dx [expr {$x < [$shape xMin] ? [$shape xMin] - $x : ($x > [$shape xMax] ? $x - [$shape xMax] : 0)}]
         set dy [expr {$y < [$shape yMin] ? [$shape yMin] - $y : ($y > [$shape yMax] ? $y - [$shape yMax] : 0)}]
         if {$best eq "" || $dx + $dy < [lindex $best 1]} {
@@ -76,6 +81,7 @@ proc nearest_segment {net x y} {
 # the router reports a short between the two, which are one net once the
 # branch is spliced back.
 set holders [dict create]
+set anchors [dict create]
 set pin_owner [dict create]
 set index 0
 dict for {name pins} $extended {
@@ -112,6 +118,7 @@ dict for {name pins} $extended {
         }
     }
     lassign $segment layer x1 y1 x2 y2
+    dict set anchors $name [list $x1 $y1 $x2 $y2]
     set bterm [odb::dbBTerm_create $net [format metal_anchor_%02d $index]]
     $bterm setIoType INOUT
     $bterm setSigType SIGNAL
@@ -144,20 +151,54 @@ detailed_route -output_drc $reports/metal_route_drc.rpt -bottom_routing_layer M2
 
 # Count the violations left
 # A marker whose shapes all belong to one extended net, through its holder or
-# the pins taken off it here, lies within one net of the spliced layout, and
-# the final stage checks that layout again.
+# the pins taken off it here, lies within one net of the spliced layout. A
+# marker between old shapes alone, held wiring and the anchor segments cut out
+# of it, marks a corner that the cut made and the splice closes again. The
+# final stage checks the spliced layout around every changed net for both.
+set dbu [$block getDbUnitsPerMicron]
+proc on_anchor {name box} {
+    global anchors
+    if {![dict exists $anchors $name]} { return 0 }
+    lassign [dict get $anchors $name] x1 y1 x2 y2
+    lassign $box lx ly ux uy
+    return [expr {$ux >= $x1 && $lx <= $x2 && $uy >= $y1 && $ly <= $y2}]
+}
 set violations 0
 set same_net 0
+set old_shapes 0
+set pending ""
 set channel [open $reports/metal_route_drc.rpt]
 while {[gets $channel line] >= 0} {
+    if {[regexp {^\s*bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\)} $line - lx ly ux uy]} {
+        set box {}
+        foreach value [list $lx $ly $ux $uy] { lappend box [expr {round($value * $dbu)}] }
+        if {$pending eq ""} { continue }
+        lassign $pending owners through_holder names
+        set old 1
+        foreach name $names {
+            if {[dict exists $routed $name] || ([dict exists $extended $name] && ![on_anchor $name $box])} { set old 0 }
+        }
+        if {$through_holder && [llength $owners] == 1} {
+            incr same_net
+        } elseif {$old} {
+            incr old_shapes
+        } else {
+            incr violations
+        }
+        set pending ""
+        continue
+    }
     if {![regexp {^\s*srcs: (.*)$} $line - sources]} { continue }
     set owners {}
+    set names {}
     set through_holder 0
     foreach item [regexp -all -inline {\S+} [string map {\\ ""} $sources]] {
         if {[regexp {^net:(.*)$} $item - name]} {
             if {[dict exists $holders $name]} {
                 set name [dict get $holders $name]
                 set through_holder 1
+            } else {
+                lappend names $name
             }
         } elseif {[regexp {^iterm:(.*)$} $item - pin] && [dict exists $pin_owner $pin]} {
             set name [dict get $pin_owner $pin]
@@ -167,14 +208,10 @@ while {[gets $channel line] >= 0} {
         }
         if {$name ni $owners} { lappend owners $name }
     }
-    if {$through_holder && [llength $owners] == 1} {
-        incr same_net
-    } else {
-        incr violations
-    }
+    set pending [list $owners $through_holder $names]
 }
 close $channel
-puts "Metal route: $violations violations left between nets and $same_net within an extended net, listed in reports/metal_route_drc.rpt"
+puts "Metal route: $violations violations left between nets, $same_net within an extended net and $old_shapes between old shapes alone, listed in reports/metal_route_drc.rpt"
 if {$violations > 0} { error "$violations routing violations left" }
 
 write_def $out/9_2_route.def

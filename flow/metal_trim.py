@@ -151,18 +151,30 @@ def trim_net(name, routing, cuts, keeps, widths, vias, report):
                         alive[i] = False
                     changed = True
 
-        # Drop a via whose pad on one side now meets nothing
+        # Drop a via whose pad on one side now meets nothing. A via that
+        # meets held wiring goes only where another wire still covers the
+        # held via's pad, so that the held via never loses its landing.
         for i, (text, rects, names) in enumerate(elements):
-            if not alive[i] or anchored[i] or not any(token in vias for token in text.split()):
+            if not alive[i] or held[i] or not any(token in vias for token in text.split()):
                 continue
-            for layer in sorted(name for name in names if name in widths):
+            layers = sorted(name for name in names if name in widths)
+            for layer in layers:
                 pads = [(name, box) for name, box in rects if name == layer]
                 if on_keep[i] and layer == "M1":
                     continue
-                if not any(alive[j] and connected(pads, elements[j][1]) for j in neighbours[i]):
-                    alive[i] = False
-                    changed = True
-                    break
+                if any(alive[j] and connected(pads, elements[j][1]) for j in neighbours[i]):
+                    continue
+                if anchored[i]:
+                    others = [name for name in layers if name != layer]
+                    covered = all(
+                        any(alive[k] and k != i and connected([r for r in elements[j][1] if r[0] in others], elements[k][1])
+                            for k in neighbours[j])
+                        for j in neighbours[i] if held[j])
+                    if not covered:
+                        continue
+                alive[i] = False
+                changed = True
+                break
 
     # Wiring left with nothing but the vias on its pins is taken up whole, and
     # the net is routed again
