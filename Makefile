@@ -281,10 +281,11 @@ DRC_DEF = $(if $(filter nautical_cc_eco,$(DRC_CONFIG)),$(BUILD)/eco/flow/6_final
 	$(if $(filter nautical_cc_metal,$(DRC_CONFIG)),$(BUILD)/metal/flow/6_final.def,$(FLOW)/6_final.def)))))
 DRC_DRAWS = $(BUILD)/signoff/drc-$(DRC_CONFIG)
 # Each draw's window list is kept in runs/drc-windows, so that coverage counts
-# the draws of earlier machines too. The lists of the release 3.0 and 3.1 GDS
-# are kept apart in runs/drc-windows/3.0, since those in runs/drc-windows
-# itself are of release 2.0's frozen and ECO GDS.
-DRC_LISTS = $(if $(filter nautical_cc nautical_cc_eco nautical_cc_metal,$(DRC_CONFIG)),runs/drc-windows/3.0,runs/drc-windows)
+# the draws of earlier machines too. Every database was laid out again for
+# release 3.1, so its lists are kept in runs/drc-windows/3.1; those of earlier
+# GDS stay in runs/drc-windows (release 2.0 and the derivatives) and
+# runs/drc-windows/3.0.
+DRC_LISTS = runs/drc-windows/3.1
 .PHONY: drc-draw
 drc-draw:
 	signoff run signoff/$(DRC_CONFIG).toml --only drc --seed $(DRC_SEED) -j 3 --out $(DRC_DRAWS)-seed$(DRC_SEED)
