@@ -589,6 +589,10 @@ def check_chains(design, directions, settings):
         return result
 
     buffer_cell = re.compile(r"^(BUF|HB|INV)")
+    # Repair can chain buffers deeply on a wide net such as scan_en (17 levels
+    # in the four-lane derivative of release 3.1), so the walk stops only at a
+    # depth that no tree reaches.
+    buffer_depth = 64
 
     # Sinks of a net, looking through the buffers and inverters that repair adds
     def scan_sinks(net, depth=0):
@@ -597,7 +601,7 @@ def check_chains(design, directions, settings):
             if component == "PIN":
                 continue
             master = components[component]["master"]
-            if buffer_cell.match(master) and pin == "A" and depth < 16:
+            if buffer_cell.match(master) and pin == "A" and depth < buffer_depth:
                 found += scan_sinks(pins_of[component].get("Y"), depth + 1)
             else:
                 found.append((component, pin))
@@ -607,7 +611,7 @@ def check_chains(design, directions, settings):
     def upstream_nets(net, depth=0):
         result = {net}
         source = driver(net)
-        if source and source[0] != "PIN" and buffer_cell.match(components[source[0]]["master"]) and depth < 16:
+        if source and source[0] != "PIN" and buffer_cell.match(components[source[0]]["master"]) and depth < buffer_depth:
             result |= upstream_nets(pins_of[source[0]].get("A"), depth + 1)
         return result
 
@@ -628,7 +632,7 @@ def check_chains(design, directions, settings):
             net = pins_of[sinks[0]].get("QN")
         # Look back from the port through its port buffer, which keeps the polarity
         gate = driver(pins_of["PIN"].get(f"scan_out[{chain}]"))
-        for _ in range(16):
+        for _ in range(buffer_depth):
             if gate is None or gate[0] == "PIN" or not re.match(r"^(BUF|HB)", components[gate[0]]["master"]):
                 break
             gate = driver(pins_of[gate[0]].get("A"))
