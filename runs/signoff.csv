@@ -117,7 +117,7 @@ nautical_cc_tall,bench_weighted_latency_cycles,133
 nautical_cc_tall,bench_weighted_tile_interval_cycles,16
 nautical_cc_tall,bench_weights_cycles,3124
 nautical_cc_tall,cell_area_um2,16938.4
-nautical_cc_tall,cell_power_mw,43.9381
+nautical_cc_tall,cell_power_mw,42.7717
 nautical_cc_tall,core_area_um2,35345.2
 nautical_cc_tall,die_area_um2,36971.1
 nautical_cc_tall,excepted_endpoints,472
@@ -125,7 +125,7 @@ nautical_cc_tall,exceptions,17
 nautical_cc_tall,hold_slack_ns,0.009031
 nautical_cc_tall,max_delays_ns,0.9
 nautical_cc_tall,period_ns,0.909
-nautical_cc_tall,power_mw,117.284
+nautical_cc_tall,power_mw,116.104
 nautical_cc_tall,setup_slack_ns,0.026097
 nautical_cc_tall,synth_cells,103379
 nautical_cc_tall,timed_endpoints,85508
