@@ -624,8 +624,9 @@ routed database with spares answers those (*spares-01*, *metal-01*).
        splices their wiring in.
      - ``make metal-compare``: every cell, the fill, the pins, the supplies
        and every net's shapes from V4 to M9 equal the start's, and only the
-       29 changed nets differ below. Sign-off ``frozen`` with ``base_layers``
-       and the layers V4 to M9 held passed 16 of 16 (*metal-01*).
+       changed nets differ below (29 at release 3.0's ECO database, 210 at
+       release 3.1's, *port-01*). Sign-off ``frozen`` with ``base_layers``
+       and the layers V4 to M9 held (*metal-01*, *signoff-11*).
    * - M3
      - The weights ECO clears dont_touch on every cell, so the 3.0 ECO
        database holds no dont_touch spare.

@@ -3,8 +3,8 @@ Nautical-CC metal-only ECO
 ================================
 
 The metal-only ECO is the first change to the block that is made in the
-metal layers alone, on the release 3.0 ECO database, with spare gates that
-release 3.0 put into the base layers. It is delivered as the database
+metal layers alone, on the release 3.1 ECO database, with spare gates that
+the base layers carry since release 3.0. It is delivered as the database
 ``nautical_cc_metal``, a third database of the shipping pair. Its function
 is the error weights ECO's (*Nautical-CC error weights ECO*) with two
 changes to the register block, and nothing else: the ports, the line
@@ -20,7 +20,7 @@ Dropped-tile count
 
 The dropped-tile field of ``STATUS`` (bits 31:24) counts up to 255 and then
 stays at 255. A read after 256 or more drops therefore still shows that
-tiles were dropped, where the 3.0 block would show the count modulo 256,
+tiles were dropped, where the ECO block would show the count modulo 256,
 which reads 0 after exactly 256. Each short or long tile is still counted
 once, as *Nautical-CC interface*, section Framing, says; a drop that comes
 while the field reads 255 leaves it at 255.
@@ -33,7 +33,7 @@ Revision
 
 The revision field of ``ID`` (bits 15:8) reads 0x02, so ``ID`` reads
 0x0000_0203 with the three lanes of this database. Software tells the
-metal change from the 3.0 block, which reads 0x0000_0103, by this field.
+metal change from the ECO block, which reads 0x0000_0103, by this field.
 
 Resets
 ------
@@ -49,8 +49,8 @@ The saturated count is cleared only by ``rst_n``, like every other
      - dropped-tile field afterwards
    * - ``rst_n`` asserted and released between tiles
      - 0
-   * - ``rst_n`` asserted in the middle of a tile, the source then finishes
-       the tile it was sending
+   * - ``rst_n`` asserted in the middle of a 16-beat tile, the source then
+       finishes the tile it was sending
      - 1 once the rest of the cut tile has been accepted: after the release
        the remaining beats form a short tile, which is dropped and counted,
        as *Nautical-CC interface*, section Resets, says for every release
@@ -61,7 +61,7 @@ The saturated count is cleared only by ``rst_n``, like every other
      - 255
 
 A register access in the first cycle after either reset is served as in
-the 3.0 block.
+the ECO block.
 
 
 Implementation
@@ -99,7 +99,7 @@ turn to copies under ``build/metal``.
 Layout
 ------
 
-The change is made on the routed 3.0 ECO database by connecting spare gates
+The change is made on the routed ECO database by connecting spare gates
 of the groups nearest to ``u_regs``. No cell is added, removed, moved or
 resized, and only the wires on M1 to M4 and their vias change. The layout
 stage, the nets it changes and the spares it uses are described in

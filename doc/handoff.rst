@@ -859,12 +859,13 @@ is on no scan chain. Cells are named ``spare_gNNN_ROLE`` (``spare_g004_nor3``,
    * - cells, area
      - 1,806 cells, 152.35 um2 (1.18 um2 a group)
    * - utilization at the start of placement
-     - 53.89% without the spares, 54.33% with them
+     - 53.90% without the spares, 54.33% with them
    * - reach
      - every row point outside the macro halos and pin channels within
-       18.1 um of a group by Manhattan distance (limit 20 um)
+       18.3 um of a group by Manhattan distance (limit 20 um)
    * - power
-     - 0.37 mW more standard-cell power than release 2.0 in each database
+     - 0.37 mW of standard-cell power in each database, measured against
+       release 2.0 when the spares were added (run record *spares-01*)
 
 The spare map, with each group's lower-left corner in um and its cells, is
 in ``views/spares/frozen.csv`` and ``views/spares/eco.csv``, written by
@@ -890,7 +891,9 @@ and so the base layers. You make it as follows:
    (``flow/metal_trim.py``), route the new and changed nets alone on M2 to
    M4 in a session that holds every other net as special wiring
    (``flow/9_2_metal_route.tcl``), and splice that wiring into the layout
-   (``flow/metal_splice.py``).
+   (``flow/metal_splice.py``). Where a moved pin sits in a dense gate, the
+   nets of the cells around it that have no shape from V4 up are routed
+   again whole, so that the router can reach the pin.
 #. Check the design rules around the change, write the final database, and
    compare it with its start (``make metal-compare``): the cells, the fill,
    the pins, the supplies and every shape from V4 to M9 must be unchanged.
@@ -906,12 +909,12 @@ Metal-only ECO database
 
 The metal-only ECO (*Nautical-CC metal-only ECO*) is a third database of the
 shipping pair in ``build/metal/flow``, made by ``make metal-gds`` from the
-routed 3.0 ECO database. Its views come from ``make views-metal`` into
+routed ECO database. Its views come from ``make views-metal`` into
 ``build/views-metal`` under the cell name ``nautical_cc``. Its abstract is
 byte-identical to the ECO's, and its timing models are committed in
 ``views/metal`` and compared with the routed block by ``make
-compare-models-metal`` (*metal-01*). For a chip that already holds the 3.0
-ECO block, only the masks of M1 to M4 and their vias change.
+compare-models-metal``. For a chip that already holds the release 3.1 ECO
+block, only the masks of M1 to M4 and their vias change.
 
 .. list-table:: The change, by spares, nets and layers
    :header-rows: 1
@@ -927,13 +930,16 @@ ECO block, only the masks of M1 to M4 and their vias change.
        revision bit 9, group 016's ``inv_0``, ``nor2_0``, ``inv_1`` and
        ``nor2_1``; for revision bit 8, group 004's tie cell
    * - nets changed
-     - 29: 12 new nets (``metal_*``), 15 existing nets extended to a spare's
-       input (the dropped count's eight bits, the carry out of bit 0, bit
-       0's next state, the reset, the ID select, the read strobe, bit 9's
-       read term and group 004's tie), and 7 cut back from the pins they
-       lost (``runs/metal-01.rst`` lists every pin move)
+     - 210: 12 new nets (``metal_*``); 13 existing nets extended to a
+       spare's input (the dropped count's eight bits, the carry out of bit
+       0, bit 0's next state, the reset, the read strobe and bit 9's read
+       term), five of them also cut back from the pins they lost; the tie
+       nets of groups 005 and 016; and 183 nets of the cells within 1.5 um
+       of the two edited read gates, routed again whole on M2 to M4 so that
+       the moved pins can be reached (``build/metal/flow/reports/metal_changes.txt``
+       lists every pin move, ``runs/port-01.rst`` the reasons)
    * - layers changed
-     - M1, V1, M2, V2, M3, V3 and M4 on the 29 changed nets alone; every
+     - M1, V1, M2, V2, M3, V3 and M4 on the 210 changed nets alone; every
        cell, the fill, the pins, the supplies and every shape from V4 to M9
        are the ECO database's (``make metal-compare``)
 

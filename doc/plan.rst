@@ -632,9 +632,11 @@ Floorplan
 The outline is a rectangle, 1.5:1 and wider than tall, sized for 54%
 utilization of standard cells, taps and macros at the start of placement, with
 the die's lower left corner at the origin. The floorplan script derives it
-from the synthesized netlist, so a new netlist gives a new outline. At
-release 2.0 the core is 229.176 x 152.820 um and the die 233.280 x 157.140 um
-(see `Sizes and margins`_). Data flows from west to east. The tile port is on the west edge,
+from the synthesized netlist of the database's first release. A netlist that
+changes after that keeps the released core, so the abstract stays a drop-in
+replacement, as long as its starting utilization stays within one point of
+54%. From release 2.0 the core is 229.176 x 152.820 um and the die
+233.280 x 157.140 um (see `Sizes and margins`_). Data flows from west to east. The tile port is on the west edge,
 the line port on the east edge, and the register port, the scan ports, the
 resets and both clocks on the south edge, with ``clk`` near the middle of
 that edge.
@@ -1676,7 +1678,7 @@ Metal-only ECO
 ==============
 
 Release 3.1 makes the first metal-only change, *Nautical-CC metal-only ECO*,
-on the 3.0 ECO database: the dropped-tile field of ``STATUS`` saturates at
+on the 3.1 ECO database: the dropped-tile field of ``STATUS`` saturates at
 255 and ``ID`` reads revision 0x02. It needs 12 spare gates of three groups
 near ``u_regs``:
 
@@ -1694,4 +1696,6 @@ The change adds one ``NOR3`` and a ``NAND2`` of logic depth to the count's
 increment and two gates to the read path. Both are register-to-register
 paths inside ``u_regs`` with over 100 ps of setup slack at SS. No cell is
 added, moved or resized, so the clock tree, the fill and the abstract are the
-3.0 ECO's; only M1 to M4 and their vias change.
+ECO's; only M1 to M4 and their vias change. Around the two read gates that
+it edits, the nets that have no shape from V4 up are routed again whole, so
+that the moved pins can be reached.

@@ -66,3 +66,16 @@ metal-01,2026-12-24,c9c9bf1,metal-only ECO layout: 12 spare gates and 29 nets on
 signoff-10 release frozen,2026-12-24,4706c01,whole sign-off with release bars (clean clone),0.039,0.000,0.004,,0,16638
 signoff-10 release ECO,2026-12-24,4706c01,whole sign-off with release bars (clean clone),0.023,0.000,0.004,,0,16890
 signoff-10 metal,2026-12-24,388c1d2,whole sign-off with --record,0.023,0.000,0.004,,0,16890
+port-01 frozen,2026-12-25,cc7acc2,global and detailed route and GDS (flow estimate),0.023,0.000,0.005,,0,16638
+port-01 ECO,2026-12-25,cc7acc2,ECO route and GDS (flow estimate),0.001,0.000,0.005,,0,16884
+port-01 ECO slack,2026-12-25,cc7acc2,sign-off slack and corners on the extracted ECO database,0.020,0.000,0.005,,,16884
+port-01 metal,2026-12-25,ef6f105,metal-only route and GDS (flow estimate): 12 spare gates and 210 nets on M1 to M4,0.001,0.000,0.005,,0,16884
+port-01 four-lane,2026-12-25,cc7acc2,global and detailed route and GDS (flow estimate),0.024,0.000,0.003,,0,19466
+port-01 grade,2026-12-25,cc7acc2,global and detailed route and GDS (flow estimate),0.020,0.000,0.005,,0,17100
+port-01 tall,2026-12-25,cc7acc2,global and detailed route and GDS (flow estimate),0.020,0.000,0.006,,0,16628
+signoff-11 release frozen,2026-12-25,31e86c6,whole sign-off with release bars (clean clone),0.032,0.000,0.005,,0,16638
+signoff-11 release ECO,2026-12-25,31e86c6,whole sign-off with release bars (clean clone),0.020,0.000,0.005,,0,16884
+signoff-11 release metal,2026-12-25,31e86c6,whole sign-off with release bars (clean clone),0.020,0.000,0.005,,0,16884
+signoff-11 release four-lane,2026-12-25,31e86c6,whole sign-off with release bars (clean clone): SIGNOFF PASS; floorplan check failed on its buffer depth,0.032,0.000,0.003,,0,19466
+signoff-11 release grade,2026-12-25,31e86c6,whole sign-off with release bars (clean clone),0.025,0.000,0.003,,0,17100
+signoff-11 release tall,2026-12-25,31e86c6,whole sign-off with release bars (clean clone): record failed on cell power; floorplan check failed on its buffer depth,0.026,0.000,0.005,,0,16628
