@@ -588,10 +588,12 @@ def check_chains(design, directions, settings):
         clock_cache[net] = result
         return result
 
-    buffer_cell = re.compile(r"^(BUF|HB|INV)")
+    buffer_cell = re.compile(r"^(BUF|HB|INV|CKINV)")
+    inverter_cell = re.compile(r"^(INV|CKINV)")
     # Repair can chain buffers deeply on a wide net such as scan_en (17 levels
-    # in the four-lane derivative of release 3.1), so the walk stops only at a
-    # depth that no tree reaches.
+    # in the four-lane derivative of release 3.1), and it may use clock
+    # inverters there, so the walk takes CKINV cells and stops only at a depth
+    # that no tree reaches.
     buffer_depth = 64
 
     # Sinks of a net, looking through the buffers and inverters that repair adds
@@ -659,10 +661,30 @@ def check_chains(design, directions, settings):
     synchronizers = [name for name in seen if sync.search(name)]
     check(not synchronizers, f"no synchronizer flop on a chain {synchronizers[:3]}")
 
-    # Every clock gate's test pin on the scan enable, through repair buffers
+    # Inverters between a net and one upstream of it, or None where buffers
+    # and inverters do not lead there
+    def inversions_from(net, target, depth=0):
+        if net == target:
+            return 0
+        source = driver(net)
+        if not source or source[0] == "PIN" or depth >= buffer_depth:
+            return None
+        master = components[source[0]]["master"]
+        if not buffer_cell.match(master):
+            return None
+        upstream = inversions_from(pins_of[source[0]].get("A"), target, depth + 1)
+        if upstream is None:
+            return None
+        return upstream + (1 if inverter_cell.match(master) else 0)
+
+    # Every clock gate's test pin on the scan enable, through repair buffers and
+    # an even number of inverters
     gates = sorted(name for name, comp in components.items() if comp["master"].startswith("ICG"))
-    loose = [name for name in gates
-             if enable_net is None or enable_net not in upstream_nets(pins_of[name].get("SE"))]
+    loose = []
+    for name in gates:
+        inversions = None if enable_net is None else inversions_from(pins_of[name].get("SE"), enable_net)
+        if inversions is None or inversions % 2:
+            loose.append(name)
     check(bool(gates) and not loose,
           f"every clock gate's test pin on {settings['scan_enable']} ({len(gates)} gates, {len(loose)} off it {loose[:3]})")
 
