@@ -5,42 +5,118 @@ Nautical-CC release notes
 Release 3.1
 ===========
 
-Release 3.1 is the metal-only ECO ``nautical_cc_metal`` on the 3.0 ECO
-database (*Nautical-CC metal-only ECO*). It is not yet released.
+Release 3.1 mends the register port, lays out all six databases again with
+the mend, and adds the metal-only ECO ``nautical_cc_metal`` on the release
+3.1 ECO database (*Nautical-CC metal-only ECO*). Every abstract is
+byte-identical to release 3.0's, so each block is a drop-in replacement for
+its 3.0 or 2.x release in a chip layout. Every netlist, routed database and
+timing model is new.
+
+What changed
+------------
 
 .. list-table::
    :header-rows: 1
    :widths: 30 70
 
    * - item
-     - state
-   * - function, patches
-     - ``eco/metal_rtl.patch`` and ``eco/metal_tb.patch`` on top of the
-       weights patches; the twelve bench runs pass on the patched RTL, the
-       framing run with the saturation part, which failed on the weights-only
-       RTL (*metal-01*); CI runs the metal function checks.
-   * - layout
-     - ``make metal-gds``: 12 spare gates of groups 004, 005 and 016, 29
-       changed nets on M1 to M4, no cell added, removed, moved or resized;
-       ``make metal-compare`` holds every cell, the fill, the pins, the
-       supplies and every shape from V4 to M9 (*metal-01*).
-   * - sign-off
-     - ``signoff/nautical_cc_metal.toml`` with ``[frozen]`` on the 3.0 ECO
-       database; the working build's whole run gave SIGNOFF PASS with 30
-       checks, and its own checks passed (*signoff-10*).
-   * - hand-off
-     - Views under ``nautical_cc``, the abstract byte-identical to the ECO's,
-       timing models in ``views/metal`` compared with the block; the table of
-       spares, nets and layers in *Nautical-CC hand-off*, section Metal-only
-       ECO database.
-   * - open
-     - The release runs of ``make signoff``, ``signoff-eco``,
-       ``signoff-metal``, ``signoff-lanes4``, ``signoff-1200`` and
-       ``signoff-tall`` from a clean clone of the 3.1 commit, with
-       ``check-release-2.1`` to ``check-release-3.0``. DRC draws of the metal
-       GDS over the 9 windows that its changed shapes touch
-       (``runs/drc-windows/changed-nautical_cc_metal.txt``), of which
-       *drc-07* gives the draws so far.
+     - change
+   * - register port
+     - An ``rst_n`` that met an acknowledge made the port perform and
+       acknowledge the access again. The cfg_clk side now clears its request
+       level during ``rst_n`` and raises it again only for a request whose
+       ``cfg_ack`` was never shown, and the clk side starts no access in
+       reset. *Nautical-CC interface*, sections Register port and Requests
+       that meet, give the outcome (*port-01*).
+   * - testbench
+     - The ``reset_access`` run lowers ``rst_n`` just before the acknowledge
+       of a read or a write and holds ``cfg_req`` one to four edges after
+       it. It failed on the release 3.0 RTL and passes on all six sources.
+   * - outline
+     - The floorplan keeps each database's released core, because the new
+       netlists would have moved every die by a site or a row.
+   * - metal-only change
+     - ``flow/9_1_metal_edit.tcl`` finds the gates that it edits from the
+       flops back, by function, and routes again, whole, the nets around the
+       two edited read gates that have no shape from V4 up. 12 spare gates
+       of groups 004, 005 and 016 and 210 nets on M1 to M4 change; no cell
+       and no shape from V4 up changes (``make metal-compare``).
+   * - release sums
+     - ``make check-release-3.1`` (``runs/release-3.1.sha256``) holds the
+       netlists and routed DEFs of all six databases. Releases 2.0 to 3.0
+       are built and checked at their own commits: 6f4992c, 5364d69,
+       4c1c31f, 9159b33 and 4706c01.
+   * - model comparisons
+     - Every database takes the four-lane derivative's bounds at
+       ``tile_addr``, and the reset bounds follow the new trees (240 ps on
+       ``clk``, 100 ps on ``cfg_clk``). The grade's comparison fails at
+       ``line_ready`` (see What stays open).
+
+What was run
+------------
+
+Every database was laid out again on the working build (*port-01*) and then
+signed off from clean clones with the release bars (*signoff-11*). The
+frozen, ECO, metal and grade runs of 31e86c6 gave SIGNOFF PASS with every
+own check. The four-lane run gave SIGNOFF PASS, and its floorplan check
+failed because the check stopped following the buffers on ``scan_en``
+after 16 levels. The tall outline's run failed ``record`` on its lower cell
+power, and the same floorplan check, which did not take a clock inverter in
+that chain as a buffer. After the check's two fixes and the tall outline's
+new power record, the four-lane derivative ran again from a clean clone of
+a48e0b1 and the tall outline from one of 7b7054d, and both gave SIGNOFF
+PASS with every own check and exit 0. Those commits
+differ from 31e86c6 in the floorplan check and the record alone.
+``make check-release-3.1`` holds the netlists and routed DEFs of all six
+release builds.
+
+.. list-table::
+   :header-rows: 1
+
+   * - database
+     - setup, SS
+     - hold, FF
+     - cell power
+   * - frozen
+     - +32.1 ps
+     - +4.8 ps
+     - 44.94 mW
+   * - ECO
+     - +20.2 ps
+     - +4.8 ps
+     - 43.91 mW
+   * - metal
+     - +20.2 ps
+     - +4.8 ps
+     - 43.91 mW
+   * - four-lane
+     - +32.2 ps
+     - +2.7 ps
+     - 50.34 mW
+   * - grade (833 ps)
+     - +25.3 ps
+     - +3.4 ps
+     - 47.04 mW
+   * - tall outline
+     - +25.6 ps
+     - +4.5 ps
+     - 42.77 mW
+
+What stays open
+---------------
+
+* DRC covers each GDS's default draw (77 of 384 windows, 89 of 442 for the
+  four-lane derivative), and on the metal GDS five more draws, 256 of 384
+  windows with all 8 that its change touches. No marker beyond
+  the stock rules was found.
+* The grade's timing model reads ``line_ready``'s setup up to 2.9 ps lower
+  than the block in the bare set (4.5 ps in the slew set), and its
+  comparison fails; the cause was not found.
+* A new mutant survives in every database: ``req_seen``'s reset held off,
+  which the mend makes unobservable at the ports (*signoff-11*).
+* The tall outline's recorded figures were renewed for power alone; the
+  other five databases keep the records of their earlier releases, which lie
+  within 2% of release 3.1's.
 
 Release 3.0
 ===========

@@ -79,3 +79,5 @@ signoff-11 release metal,2026-12-25,31e86c6,whole sign-off with release bars (cl
 signoff-11 release four-lane,2026-12-25,31e86c6,whole sign-off with release bars (clean clone): SIGNOFF PASS; floorplan check failed on its buffer depth,0.032,0.000,0.003,,0,19466
 signoff-11 release grade,2026-12-25,31e86c6,whole sign-off with release bars (clean clone),0.025,0.000,0.003,,0,17100
 signoff-11 release tall,2026-12-25,31e86c6,whole sign-off with release bars (clean clone): record failed on cell power; floorplan check failed on its buffer depth,0.026,0.000,0.005,,0,16628
+signoff-11 release four-lane again,2026-12-25,a48e0b1,whole sign-off with release bars (clean clone),0.032,0.000,0.003,,0,19466
+signoff-11 release tall again,2026-12-25,7b7054d,whole sign-off with release bars (clean clone),0.026,0.000,0.005,,0,16628
