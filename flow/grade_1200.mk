@@ -15,7 +15,7 @@ GRADE_1200_MAKE = $(MAKE) --no-print-directory SPARES=0 VARIANT=1200 BUILD=$(GRA
 	SIGNOFF_CONFIG=signoff/nautical_cc_1200.toml VIEW_CELL=nautical_cc_1200 COMMITTED_VIEWS=views/1200 \
 	COMPARE_NAME=1200 PICTURE=$(GRADE_1200_BUILD)/flow/layout_placed.png PICTURE_ROUTED=doc/layout_1200_routed.png
 
-.PHONY: 1200-source check-1200-source signoff-1200 own-checks-1200
+.PHONY: 1200-source check-1200-source equiv-1200-weights signoff-1200 own-checks-1200
 
 1200-source: $(GRADE_1200_SOURCE)
 
@@ -33,6 +33,12 @@ check-1200-source: $(GRADE_1200_SOURCE)
 	python3 flow/check_grade_1200_source.py --rtl rtl --rtl-patch eco/rtl.patch --timing-patch $(GRADE_1200_PATCH) \
 	  --tb tb --tb-patch eco/tb.patch --copy $(GRADE_1200_BUILD)
 
+# The timing patch keeps every register and its next-state function, so the
+# grade's routed netlist must also equal the weights RTL without that patch
+equiv-1200-weights: $(GRADE_1200_SOURCE) $(ECO_RTL_DONE)
+	$(GRADE_1200_MAKE) equiv EQUIV_NETLIST=$(GRADE_1200_BUILD)/flow/6_final.v \
+	  EQUIV_RTL_FILES="$(abspath $(ECO_RTL_FILES))" EQUIV_DIR=$(GRADE_1200_BUILD)/equiv-weights
+
 # Whole sign-off of the grade: the command, then its own checks
 signoff-1200: $(GRADE_1200_SOURCE)
 	@status=0; \
@@ -44,6 +50,7 @@ signoff-1200: $(GRADE_1200_SOURCE)
 own-checks-1200: $(GRADE_1200_SOURCE)
 	@failed=0; \
 	for check in "$(MAKE) --no-print-directory check-1200-source" \
+	    "$(MAKE) --no-print-directory equiv-1200-weights" \
 	    "$(GRADE_1200_MAKE) check-views"; do \
 	  echo "own check: $$check"; \
 	  if $$check; then echo "own check passed: $$check"; else echo "own check FAILED: $$check"; failed=$$((failed + 1)); fi; \
