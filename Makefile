@@ -282,10 +282,12 @@ DRC_DEF = $(if $(filter nautical_cc_eco,$(DRC_CONFIG)),$(BUILD)/eco/flow/6_final
 DRC_DRAWS = $(BUILD)/signoff/drc-$(DRC_CONFIG)
 # Each draw's window list is kept in runs/drc-windows, so that coverage counts
 # the draws of earlier machines too. Every database was laid out again for
-# release 3.1, so its lists are kept in runs/drc-windows/3.1; those of earlier
-# GDS stay in runs/drc-windows (release 2.0 and the derivatives) and
-# runs/drc-windows/3.0.
-DRC_LISTS = runs/drc-windows/3.1
+# release 3.1, so its lists are kept in runs/drc-windows/3.1, but the grade's,
+# which was laid out again for release 3.2 and keeps its lists in
+# runs/drc-windows/3.2. Those of earlier GDS stay in runs/drc-windows (release
+# 2.0 and the derivatives), runs/drc-windows/3.0 and, for the grade,
+# runs/drc-windows/3.1.
+DRC_LISTS = runs/drc-windows/$(if $(filter nautical_cc_1200,$(DRC_CONFIG)),3.2,3.1)
 .PHONY: drc-draw
 drc-draw:
 	signoff run signoff/$(DRC_CONFIG).toml --only drc --seed $(DRC_SEED) -j 3 --out $(DRC_DRAWS)-seed$(DRC_SEED)
@@ -313,25 +315,25 @@ include flow/lanes4.mk
 include flow/grade_1200.mk
 include flow/tall.mk
 
-# Release 3.1's netlists and routed DEFs of all six databases against the ones
-# built here. The list was written by make release-3.1-sums from a build of the
+# Release 3.2's netlists and routed DEFs of all six databases against the ones
+# built here. The list was written by make release-3.2-sums from a build of the
 # release commit; the GDS files carry the time they were written and are left
 # out. The lists of earlier releases stay in runs/ for builds of their own
-# commits: 2.0 (6f4992c), 2.1 (5364d69), 2.2 (4c1c31f), 2.3 (9159b33) and 3.0
-# (4706c01), where their make targets still run.
-RELEASE_3_1_SUMS := runs/release-3.1.sha256
-RELEASE_3_1_FILES := $(SYNTH_NETLIST) $(FLOW)/6_final.v $(FLOW)/6_final.def \
+# commits: 2.0 (6f4992c), 2.1 (5364d69), 2.2 (4c1c31f), 2.3 (9159b33), 3.0
+# (4706c01) and 3.1 (7b7054d), where their make targets still run.
+RELEASE_3_2_SUMS := runs/release-3.2.sha256
+RELEASE_3_2_FILES := $(SYNTH_NETLIST) $(FLOW)/6_final.v $(FLOW)/6_final.def \
 	$(ECO_SYNTH_NETLIST) $(ECO_JOINED) $(ECO_FLOW)/6_final.v $(ECO_FLOW)/6_final.def \
 	$(METAL_SYNTH_NETLIST) $(METAL_FLOW)/6_final.v $(METAL_FLOW)/6_final.def \
 	$(foreach variant,lanes4 1200 tall,$(BUILD)/$(variant)/synth/nautical_cc.v \
 	  $(BUILD)/$(variant)/flow/6_final.v $(BUILD)/$(variant)/flow/6_final.def)
-.PHONY: check-release-3.1 release-3.1-sums
-check-release-3.1:
-	@grep -v '^#' $(RELEASE_3_1_SUMS) | sha256sum -c -
+.PHONY: check-release-3.2 release-3.2-sums
+check-release-3.2:
+	@grep -v '^#' $(RELEASE_3_2_SUMS) | sha256sum -c -
 
-release-3.1-sums:
-	@{ echo "# Release 3.1 netlists and routed DEFs, written by make release-3.1-sums"; \
-	  sha256sum $(RELEASE_3_1_FILES); } > $(RELEASE_3_1_SUMS)
+release-3.2-sums:
+	@{ echo "# Release 3.2 netlists and routed DEFs, written by make release-3.2-sums"; \
+	  sha256sum $(RELEASE_3_2_FILES); } > $(RELEASE_3_2_SUMS)
 
 # Where placement put each unit's registers and their placed setup slack
 .PHONY: units-report

@@ -26,20 +26,20 @@ nautical_cc_1200,bench_tile_interval_cycles,16
 nautical_cc_1200,bench_weighted_latency_cycles,133
 nautical_cc_1200,bench_weighted_tile_interval_cycles,16
 nautical_cc_1200,bench_weights_cycles,3157
-nautical_cc_1200,cell_area_um2,17237.8
-nautical_cc_1200,cell_power_mw,47.7146
+nautical_cc_1200,cell_area_um2,17140.9
+nautical_cc_1200,cell_power_mw,47.2838
 nautical_cc_1200,core_area_um2,36124.5
 nautical_cc_1200,die_area_um2,37784.6
 nautical_cc_1200,excepted_endpoints,472
 nautical_cc_1200,exceptions,17
-nautical_cc_1200,hold_slack_ns,0.004471
+nautical_cc_1200,hold_slack_ns,0.005934
 nautical_cc_1200,max_delays_ns,0.8
 nautical_cc_1200,period_ns,0.833
-nautical_cc_1200,power_mw,127.122
-nautical_cc_1200,setup_slack_ns,0.011698
-nautical_cc_1200,synth_cells,108851
-nautical_cc_1200,timed_endpoints,85508
-nautical_cc_1200,wire_length_um,667183
+nautical_cc_1200,power_mw,126.706
+nautical_cc_1200,setup_slack_ns,0.029241
+nautical_cc_1200,synth_cells,108858
+nautical_cc_1200,timed_endpoints,85512
+nautical_cc_1200,wire_length_um,671925
 nautical_cc_eco,bench_cycles,5354
 nautical_cc_eco,bench_latency_cycles,133
 nautical_cc_eco,bench_quadrant_latency_cycles,133
