@@ -517,11 +517,12 @@ all four databases in *signoff-07*.
        mid-traffic and an access in the first cycle after each reset, and
        only changes that keep every register and its next-state function
        are proved.
-     - The grade's timing patch is empty, so no register was moved or added,
-       and ``make check-1200-source`` holds the grade's RTL to the weights
-       RTL exactly. The routed netlist is proved equal to that RTL, and the
-       twelve bench runs, the reset runs among them, pass on the grade's RTL
-       and netlists (*grade-01*).
+     - The grade's timing patch writes the output queue's in-flight count
+       as gates and moves or adds no register. ``make check-1200-source``
+       holds the grade's RTL to the weights RTL and that patch, and ``make
+       equiv-1200-weights`` proves the grade's routed netlist equal to the
+       weights RTL without the patch. The twelve bench runs, the reset
+       runs among them, pass on the grade's RTL and netlists (*models-04*).
 
 
 Release 2.3

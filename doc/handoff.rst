@@ -547,28 +547,33 @@ lane's RTL gate (*Error weights ECO*, section Clocks).
 Timing models against the block
 ===============================
 
-``write_timing_model`` leaves out path exceptions with ``-to`` or
-``-through``, which in the functional constraints are those between ``clk``
-and ``cfg_clk``. ``make compare-models`` and ``make compare-models-eco`` time
-each model at SS and FF against its routed block, port by port, under the
-committed functional constraints, and fail on a difference beyond 1 ps that
-is not listed in ``flow/models.mk``. Each figure counts from the clock port's
-edge, without port delay or uncertainty. Setup is the data delay plus the
-library setup less the capture clock latency, hold the reverse, and
-clock-to-output the arrival at the port. The table gives the worst figure
-over each group's ports, with driving cells as committed, the block's first
-and then the model's. The figures come from ``make compare-models`` and
-``make compare-models-eco`` on the release 2.0 views (run record
-*signoff-05*).
+``write_timing_model`` leaves out two kinds of path. It drops path
+exceptions with ``-to`` or ``-through``, which in the functional constraints
+are those between ``clk`` and ``cfg_clk``. No port path crosses between the
+two clocks, so these exceptions touch no port arc. It also drops every path
+through an arc from one output of a cell to another output of the same cell.
+In the kit's libraries only the full and half adders have such an arc (``CON``
+to ``SN``). A port path through one would make the model ask too little of
+that port. The only input with logic before its registers is ``line_ready``,
+and none of its worst paths passes such an arc in any database: the grade
+builds the count behind it from gates (see Timing models of the grade), and
+in the other databases the adders behind it lie off its worst paths, so that
+every port figure of their blocks stays the same with those arcs disabled
+(run record *models-04*).
 
-Since release 2.2 the same targets also compare the TT models and both modes,
-the scan shift mode under the committed shift constraints, and pass in all
-eighteen comparisons of each database (run record *models-02*). The TT
-differences lie between those of SS and FF. Until release 2.3 the shift sets
-compared the functional models, which have no timing at ``scan_in`` and
-``scan_out``, and listed those ports as left out. Since release 2.4 they
-compare the scan shift models, every port included (see Scan shift timing
-models).
+``make compare-models`` and ``make compare-models-eco`` time each model at
+SS, TT and FF against its routed block, port by port, in both modes, and fail
+on a difference beyond 1 ps that is not listed in ``flow/models.mk``. Each
+mode is compared in three constraint sets: the committed constraints
+(full), the same without driving cells, as the models are written (bare),
+and the bare set with a 40 ps transition on every input (slew). Each figure
+counts from the clock port's edge, without port delay or uncertainty. Setup
+is the data delay plus the library setup less the capture clock latency,
+hold the reverse, and clock-to-output the arrival at the port.
+
+On the release 3.1 views both targets pass in all eighteen comparisons (run
+record *port-01*). The table gives the worst figure over each group's ports
+in the functional full set, the block's first and then the model's.
 
 .. list-table::
    :header-rows: 1
@@ -579,109 +584,108 @@ models).
      - frozen FF (ps)
      - ECO SS (ps)
      - ECO FF (ps)
-   * - tile inputs
+   * - ``tile_inputs``
      - setup
-     - 172.6 / 171.2
-     - 66.2 / 64.6
-     - 172.2 / 170.9
-     - 66.0 / 64.4
-   * - tile inputs
+     - 178.7 / 177.8
+     - 72.7 / 71.5
+     - 178.4 / 177.5
+     - 72.6 / 71.4
+   * - ``tile_inputs``
      - hold
-     - 158.7 / 160.5
-     - 113.0 / 115.2
-     - 159.0 / 160.9
-     - 113.2 / 115.4
+     - 195.0 / 196.7
+     - 124.0 / 126.2
+     - 197.0 / 198.7
+     - 124.8 / 126.9
    * - ``tile_ready``
      - clock to output, max
-     - 526.1 / 528.0
-     - 320.4 / 322.6
-     - 536.1 / 538.0
-     - 325.8 / 328.1
+     - 529.4 / 531.0
+     - 317.3 / 319.1
+     - 591.4 / 593.4
+     - 344.1 / 346.0
    * - ``tile_ready``
      - clock to output, min
-     - 384.0 / 385.1
-     - 230.7 / 232.2
-     - 384.3 / 385.4
-     - 230.9 / 232.4
-   * - line outputs
+     - 349.8 / 350.6
+     - 208.3 / 209.5
+     - 350.1 / 350.9
+     - 208.4 / 209.6
+   * - ``line_outputs``
      - clock to output, max
-     - 563.1 / 565.2
-     - 324.6 / 326.8
-     - 565.9 / 567.9
-     - 326.8 / 329.1
-   * - line outputs
+     - 496.8 / 498.4
+     - 307.4 / 309.2
+     - 559.0 / 560.9
+     - 334.4 / 336.2
+   * - ``line_outputs``
      - clock to output, min
-     - 323.8 / 325.0
-     - 197.9 / 199.5
-     - 325.4 / 326.6
-     - 198.7 / 200.3
+     - 323.2 / 324.0
+     - 195.7 / 196.8
+     - 324.3 / 325.1
+     - 196.3 / 197.5
    * - ``line_ready``
      - setup
-     - 70.5 / 69.1
-     - 14.6 / 13.0
-     - 77.5 / 76.1
-     - 17.9 / 16.3
+     - 55.3 / 54.3
+     - 14.5 / 13.3
+     - 56.3 / 55.4
+     - 14.6 / 13.4
    * - ``line_ready``
      - hold
-     - 137.5 / 139.3
-     - 100.8 / 102.8
-     - 135.9 / 137.7
-     - 99.9 / 102.0
-   * - register inputs
+     - 130.8 / 132.1
+     - 99.7 / 101.2
+     - 133.1 / 134.4
+     - 100.9 / 102.4
+   * - ``register_inputs``
      - setup
-     - 35.6 / 35.4
-     - 9.8 / 9.6
-     - 65.4 / 65.3
-     - 16.8 / 16.7
-   * - register inputs
+     - 39.3 / 39.0
+     - 11.5 / 11.4
+     - 67.8 / 67.7
+     - 17.8 / 17.7
+   * - ``register_inputs``
      - hold
-     - 25.4 / 25.8
-     - 24.7 / 25.0
-     - 24.7 / 25.1
-     - 24.3 / 24.6
-   * - register outputs
+     - 29.4 / 29.7
+     - 26.9 / 27.1
+     - 29.3 / 29.6
+     - 26.9 / 27.1
+   * - ``register_outputs``
      - clock to output, max
-     - 379.4 / 379.9
-     - 210.6 / 211.0
-     - 396.5 / 397.0
-     - 218.9 / 219.3
-   * - register outputs
+     - 393.6 / 394.1
+     - 217.7 / 218.0
+     - 407.2 / 407.7
+     - 224.1 / 224.5
+   * - ``register_outputs``
      - clock to output, min
-     - 191.4 / 191.7
-     - 108.2 / 108.3
-     - 191.4 / 191.7
-     - 107.9 / 108.0
-   * - resets
+     - 192.2 / 192.4
+     - 108.6 / 108.7
+     - 192.2 / 192.5
+     - 108.6 / 108.6
+   * - ``reset_inputs``
      - setup, ``cfg_clk`` flops
-     - 35.5 / -37.5
-     - 18.2 / -29.8
-     - 34.1 / -41.6
-     - 16.8 / -32.6
-   * - resets
+     - 36.0 / -36.8
+     - 18.6 / -29.2
+     - 36.0 / -36.9
+     - 18.6 / -29.3
+   * - ``reset_inputs``
      - setup, ``clk`` flops
-     - 33.3 / -182.5
-     - 16.4 / -128.1
-     - 33.3 / -182.8
-     - 16.4 / -128.3
+     - 34.0 / -175.5
+     - 16.6 / -118.8
+     - 33.9 / -176.3
+     - 16.6 / -119.2
 
-No port path crosses between ``clk`` and ``cfg_clk``, so the exceptions
-that the models leave out touch no port arc. Two differences beyond 1 ps
-remain, each traced to its cause and listed:
+Three differences beyond 1 ps remain, each traced to its cause and listed in
+``flow/models.mk``:
 
-* The reset inputs' setup reads 142 to 217 ps lower in the models on
-  ``clk`` (46 to 81 ps on ``cfg_clk``). The block bounds these wires with
-  ``set_max_delay 900 -ignore_clock_latency``, while the model's check has
-  the capture latency taken off, so the difference is the clock latency at
-  the reset synchronizers. It grew from release 1.0.1 (124 to 186 ps) with
-  the second gate level, and on ``cfg_clk``, whose registers are now gated
-  too. Do not apply the block's reset bound to the models.
+* The reset inputs' setup reads up to 211.1 ps lower in the models on ``clk``
+  flops and up to 77.6 ps lower on ``cfg_clk`` flops. The block bounds these
+  wires with ``set_max_delay -ignore_clock_latency``, while the model's check
+  has the capture latency taken off, so the difference is the clock latency
+  at the reset synchronizers' first flops. Do not apply the block's reset
+  bound to the models.
 * With the driving cell on ``clk``, every ``clk`` figure moves by up to
-  2.6 ps, because the driver sees the model's pin as a lumped load. Without
-  drivers, every other group agrees within 0.9 ps.
+  2.1 ps, because the driver sees the model's pin as a lumped load.
+* At a 40 ps transition the models' slew tables read the setup of the
+  ``tile_addr`` pins with the longest wires to their input buffers up to
+  3.6 ps low (``tile_addr[10]``, FF). With the driving cells the miss is up
+  to 3.0 ps there.
 
-At a 40 ps transition on every input no other group differs by more than
-1.0 ps. Release 1.0.1 read up to 2.4 ps low there at the ``tile_addr`` pins
-with long wires, and that bound stays listed in ``flow/models.mk``.
+In the bare set every other figure agrees within 0.9 ps.
 
 The models' checks hold the block's 5% derate, while their delay arcs take
 the derate of the session that reads them, so apply the chip's on-chip
@@ -1380,9 +1384,10 @@ The register port agrees within 0.6 ps in the full set.
 =====================
 
 The speed grade is the function of the 2.0 ECO database, synthesized from the
-weights RTL at ``LANES`` = 3 for an 833 ps ``clk`` and laid out anew, so it
-has the 15 register files of the 2.0 block. Its whole sign-off run is
-recorded in the run record *grade-01: the 1,200 MHz grade*.
+weights RTL and the grade's timing patch at ``LANES`` = 3 for an 833 ps
+``clk`` and laid out anew, so it has the 15 register files of the 2.0 block.
+Its first whole sign-off run is recorded in the run record *grade-01: the
+1,200 MHz grade*, and that of its release 3.2 layout in *models-04*.
 
 Views of the grade
 ------------------
@@ -1453,8 +1458,8 @@ section 1,200 MHz speed grade, describes.
 Clock insertion, 1,200 MHz grade
 --------------------------------
 
-All figures below come from ``make 1200-clock-report`` on the grade's routed
-database with its extracted parasitics. Insertion, skew and their limits are
+All figures below come from ``make 1200-clock-report`` on the grade's release
+3.2 routed database with its extracted parasitics (run record *models-04*). Insertion, skew and their limits are
 defined as under Clock insertion, frozen database.
 
 .. list-table::
@@ -1468,94 +1473,94 @@ defined as under Clock insertion, frozen database.
      - ``wclk`` FF (ps)
    * - ``g_lmem[0].u_lmem.g_macro.u_macro``
      - 64x64
+     - 255.5
      - 255.7
-     - 255.0
-     - 166.3
-     - 165.7
+     - 166.5
+     - 166.6
    * - ``g_lmem[1].u_lmem.g_macro.u_macro``
      - 64x64
-     - 273.0
-     - 272.9
-     - 179.9
-     - 179.8
+     - 248.3
+     - 248.4
+     - 159.9
+     - 160.1
    * - ``g_trial[0].u_trial.g_macro.u_macro``
      - 64x64
-     - 254.5
-     - 255.0
-     - 165.0
-     - 165.3
+     - 258.0
+     - 269.6
+     - 168.5
+     - 175.4
    * - ``g_trial[1].u_trial.g_macro.u_macro``
      - 64x64
-     - 255.2
-     - 255.3
-     - 165.8
-     - 165.9
+     - 268.5
+     - 268.8
+     - 174.9
+     - 175.2
    * - ``g_trial[2].u_trial.g_macro.u_macro``
      - 64x64
-     - 273.7
-     - 274.0
-     - 177.1
-     - 177.3
+     - 244.6
+     - 272.1
+     - 159.9
+     - 174.2
    * - ``u_queue0.g_macro.u_macro``
      - 64x64
-     - 264.8
-     - 261.1
-     - 174.7
-     - 171.7
+     - 260.5
+     - 260.1
+     - 168.4
+     - 168.0
    * - ``u_queue1.g_macro.u_macro``
      - 64x64
-     - 264.4
-     - 264.1
-     - 174.5
-     - 173.7
+     - 259.7
+     - 260.5
+     - 167.7
+     - 168.3
    * - ``u_queue2.g_macro.u_macro``
      - 64x64
-     - 272.4
-     - 272.6
-     - 175.8
-     - 175.9
+     - 243.9
+     - 243.6
+     - 159.0
+     - 158.7
    * - ``u_queue3.g_macro.u_macro``
      - 64x64
-     - 272.1
-     - 272.3
-     - 175.6
-     - 175.8
+     - 243.2
+     - 244.6
+     - 158.5
+     - 159.8
    * - ``u_r1.g_macro.u_macro``
      - 64x64
-     - 271.2
-     - 270.1
-     - 176.3
-     - 175.7
+     - 256.6
+     - 256.8
+     - 167.3
+     - 167.6
    * - ``u_r2.g_macro.u_macro``
      - 64x64
-     - 273.6
-     - 273.4
-     - 180.3
-     - 180.1
+     - 249.0
+     - 260.3
+     - 160.6
+     - 167.8
    * - ``u_raw0.g_macro.u_macro``
      - 128x64
-     - 269.3
-     - 269.5
-     - 175.1
-     - 175.2
+     - 263.4
+     - 264.0
+     - 169.3
+     - 169.8
    * - ``u_raw1.g_macro.u_macro``
      - 128x64
-     - 268.5
-     - 268.9
-     - 174.3
-     - 174.7
+     - 263.2
+     - 263.8
+     - 169.1
+     - 169.5
    * - ``u_raw2.g_macro.u_macro``
      - 128x64
-     - 274.3
-     - 275.0
-     - 181.0
-     - 181.7
+     - 259.2
+     - 260.1
+     - 166.8
+     - 167.9
    * - ``u_raw3.g_macro.u_macro``
      - 128x64
-     - 273.4
-     - 274.6
-     - 180.2
-     - 181.2
+     - 258.3
+     - 258.5
+     - 166.1
+     - 166.3
 
 .. list-table::
    :header-rows: 1
@@ -1569,30 +1574,30 @@ defined as under Clock insertion, frozen database.
    * - ``clk``
      - SS
      - 20,458
-     - 237.5 to 262.7
-     - 284.3
-     - 25.3
+     - 227.1 to 259.2
+     - 281.2
+     - 32.1
    * - ``clk``
      - FF
      - 20,458
-     - 150.7 to 170.1
-     - 181.7
-     - 19.4
+     - 146.9 to 165.5
+     - 177.5
+     - 18.6
    * - ``cfg_clk``
      - SS
-     - 74
-     - 83.2 to 85.3
-     - 92.6
-     - 2.1
+     - 75
+     - 81.3 to 85.3
+     - 93.4
+     - 4.0
    * - ``cfg_clk``
      - FF
-     - 74
-     - 51.0 to 55.6
-     - 59.6
-     - 4.7
+     - 75
+     - 49.8 to 55.3
+     - 59.2
+     - 5.5
 
 Against the mean arrival at the registers, the register file pins arrive from
-11.9 ps early to 7.2 ps late at SS, and from 5.1 ps early to 10.7 ps late at
+17.3 ps early to 10.3 ps late at SS, and from 7.1 ps early to 9.6 ps late at
 FF. Taken over all 20,458 clock pins of ``clk``, the 30 register file pins
 included, the report passes both limits.
 
@@ -1601,11 +1606,10 @@ Timing models of the grade
 
 ``make 1200-compare-models`` compares the grade's models with its routed
 block as described under Timing models against the block, and writes its
-table to ``build/1200/models-compare/1200/table.txt``. It compares the SS, TT
-and FF models, in the functional mode and in scan shift, each with the full,
-bare and slew constraint sets, and it passed in all eighteen. The table gives
-the worst figure over each group's ports in the functional full set, the
-block's first and then the model's.
+table to ``build/1200/models-compare/1200/table.txt``. On the release 3.2
+views it passes in all eighteen comparisons (run record *models-04*). The
+table gives the worst figure over each group's ports in the functional full
+set, the block's first and then the model's.
 
 .. list-table::
    :header-rows: 1
@@ -1615,89 +1619,87 @@ block's first and then the model's.
      - SS (ps)
      - TT (ps)
      - FF (ps)
-   * - tile inputs
-     - hold
-     - 183.4 / 185.1
-     - 143.5 / 145.2
-     - 123.6 / 125.5
-   * - tile inputs
+   * - ``tile_inputs``
      - setup
-     - 131.8 / 130.6
-     - 73.2 / 71.9
-     - 41.8 / 40.2
+     - 152.4 / 150.8
+     - 87.2 / 85.6
+     - 51.9 / 50.0
+   * - ``tile_inputs``
+     - hold
+     - 165.4 / 167.5
+     - 130.2 / 132.2
+     - 115.4 / 117.7
    * - ``tile_ready``
      - clock to output, max
-     - 518.8 / 520.8
-     - 389.2 / 391.3
-     - 319.8 / 322.0
+     - 565.7 / 568.0
+     - 421.8 / 424.0
+     - 342.9 / 345.4
    * - ``tile_ready``
      - clock to output, min
-     - 381.7 / 382.9
-     - 283.2 / 284.6
-     - 228.2 / 229.7
-   * - line outputs
+     - 355.8 / 357.2
+     - 267.6 / 269.2
+     - 217.0 / 218.8
+   * - ``line_outputs``
      - clock to output, max
-     - 478.5 / 480.6
-     - 361.2 / 363.3
-     - 296.6 / 298.7
-   * - line outputs
+     - 520.0 / 522.3
+     - 392.1 / 394.4
+     - 320.5 / 323.0
+   * - ``line_outputs``
      - clock to output, min
-     - 336.3 / 337.4
-     - 251.4 / 252.7
-     - 204.5 / 205.8
-   * - ``line_ready``
-     - hold
-     - 144.8 / 146.5
-     - 118.6 / 120.3
-     - 106.3 / 108.2
+     - 323.7 / 325.1
+     - 241.1 / 242.6
+     - 195.6 / 197.3
    * - ``line_ready``
      - setup
-     - 21.0 / 19.8
-     - -2.1 / -3.5
-     - -14.3 / -15.8
-   * - register inputs
+     - 11.5 / 9.9
+     - -8.0 / -9.7
+     - -18.0 / -19.9
+   * - ``line_ready``
      - hold
-     - 18.9 / 19.2
-     - 18.7 / 19.0
-     - 21.4 / 21.7
-   * - register inputs
+     - 170.6 / 172.6
+     - 135.7 / 137.7
+     - 116.4 / 118.7
+   * - ``register_inputs``
      - setup
-     - 38.1 / 37.8
-     - 19.4 / 19.2
-     - 11.1 / 10.9
-   * - register outputs
+     - 41.5 / 41.2
+     - 21.6 / 21.4
+     - 12.8 / 12.6
+   * - ``register_inputs``
+     - hold
+     - 17.7 / 18.1
+     - 18.2 / 18.5
+     - 23.0 / 23.3
+   * - ``register_outputs``
      - clock to output, max
-     - 380.0 / 380.5
-     - 272.6 / 273.1
-     - 210.7 / 211.1
-   * - register outputs
+     - 377.0 / 377.5
+     - 270.4 / 271.0
+     - 209.2 / 209.6
+   * - ``register_outputs``
      - clock to output, min
-     - 190.4 / 190.7
-     - 138.5 / 138.7
-     - 108.1 / 108.2
-   * - resets
+     - 193.1 / 193.4
+     - 140.2 / 140.3
+     - 109.0 / 109.1
+   * - ``reset_inputs``
      - setup, ``cfg_clk`` flops
-     - 36.3 / -37.3
-     - 24.3 / -33.1
-     - 19.1 / -29.9
-   * - resets
+     - 36.2 / -37.2
+     - 24.2 / -33.0
+     - 18.9 / -29.8
+   * - ``reset_inputs``
      - setup, ``clk`` flops
-     - 31.4 / -192.3
-     - 22.1 / -152.2
-     - 16.0 / -132.0
+     - 32.6 / -178.9
+     - 22.7 / -141.8
+     - 16.4 / -123.2
 
-Every difference beyond 1 ps lies within release 2.0's listed bounds: the
-reset inputs' checks (down to -224.3 ps on ``clk`` flops against 230 ps, and
--73.6 ps on ``cfg_clk`` flops against 90 ps), the driving cell of ``clk`` (up
-to 2.6 ps against 3 ps) and the slew tables at ``tile_addr`` (up to 2.8 ps at
-a 40 ps transition against 3 ps). The TT figures lie between those of SS and
-FF. In scan shift every figure of a functional port equals its functional
-figure within 0.002 ps. The models are written from the functional
-constraints, which hold ``scan_en`` and ``scan_in`` at 0, so they have no arc
-at ``scan_in`` and no timing group at ``scan_out``. Until release 2.3 the 72
-figures of the scan ports in each shift set were therefore listed as left out
-of the models. Since release 2.4 the shift sets compare the scan shift
-models, which time those ports too (see Scan shift timing models).
+The grade's timing patch writes the output queue's in-flight beat count as
+gates, so synthesis puts no full adder between ``line_ready`` and its
+registers, and the models keep every ``line_ready`` path. In the bare and
+slew sets ``line_ready`` agrees within 0.05 ps, and every figure but the
+reset inputs' within 0.7 ps. The differences beyond 1 ps lie within the
+listed bounds: the reset inputs' checks (up to 211.7 ps on ``clk`` flops and
+78.0 ps on ``cfg_clk`` flops), the driving cell of ``clk`` (up to 2.6 ps) and,
+in the scan shift models, the scan inputs' wires (4.0 ps at ``scan_in[2]`` in
+the slew set, 4.3 ps with the driving cells). The TT figures lie between
+those of SS and FF.
 
 
 Tall outline

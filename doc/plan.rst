@@ -1117,14 +1117,20 @@ from the released ones only in the period and that bound.
 Source
 ------
 
-The grade's RTL is ``rtl/`` (ce10e80) with the weights patch at ``LANES`` = 3
+The grade's RTL is ``rtl/`` (c7429bc) with the weights patch at ``LANES`` = 3
 and the grade's timing patch ``speed/nautical_cc_1200.patch``, copied by make
 into ``build/1200/rtl``. The testbench is ``tb/`` with the weights testbench
-patch. ``make check-1200-source`` holds the copy to exactly these patches. The
-timing patch is empty at release 2.2, because the first placement at 833 ps
-showed no failing path that an RTL change would mend (see `Timing changes`_).
-The grade is therefore the weights RTL exactly: ``ID`` reads 0x0000_0103, the
-interval is 16 cycles and the latency 133 cycles, as in the 2.0 ECO database.
+patch. ``make check-1200-source`` holds the copy to exactly these patches.
+The first placement at 833 ps showed no failing path that an RTL change would
+mend (see `Timing changes`_), so the timing patch changes no register. It
+writes the output queue's in-flight beat count as gates instead of a sum.
+Synthesis builds a sum from full adders, and the timing model's writer leaves
+out paths through a full adder's arc from ``CON`` to ``SN``, so a
+``line_ready`` path through one would make the model ask too little of that
+port. Every register and its next-state function stay those of the weights
+RTL: ``make equiv-1200-weights`` proves the grade's routed netlist equal to
+the weights RTL without the timing patch. ``ID`` reads 0x0000_0103, the
+interval is 16 cycles and the latency 133 cycles, as in the ECO database.
 
 Port budgets
 ------------

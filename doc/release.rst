@@ -2,6 +2,75 @@
 Nautical-CC release notes
 ===========================
 
+Release 3.2
+===========
+
+Release 3.2 corrects the timing models of the 1,200 MHz grade. The grade's
+release 3.1 models asked up to 3.2 ps too little setup of ``line_ready``,
+because the model writer leaves out paths through an arc between two outputs
+of one cell, and the grade's worst ``line_ready`` paths passed a full
+adder's ``CON`` to ``SN`` arc. The grade was laid out again, and its
+abstract is byte-identical to release 3.1's, so it is a drop-in replacement
+for its 3.1 release in a chip layout. Its netlist, routed database and
+timing models are new. The frozen, ECO, metal, four-lane and tall databases
+are release 3.1's, unchanged.
+
+What changed
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - item
+     - change
+   * - grade RTL
+     - The grade's timing patch writes the output queue's in-flight beat
+       count as gates, so synthesis puts no full adder behind
+       ``line_ready``. Every register and its next-state function are the
+       weights RTL's, and ``make equiv-1200-weights``, a new own check of
+       the grade, proves the routed netlist equal to the weights RTL.
+   * - grade layout
+     - Laid out again on the released core: 108,858 synthesized cells and
+       126,341 placed.
+   * - grade timing models
+     - ``make 1200-compare-models`` passes in all eighteen comparisons.
+       ``line_ready``'s setup agrees within 0.05 ps without driving cells.
+   * - release sums
+     - ``make check-release-3.2`` (``runs/release-3.2.sha256``) holds the
+       netlists and routed DEFs of all six databases. Release 3.1 is built
+       and checked at 7b7054d.
+
+What was run
+------------
+
+The grade's whole sign-off ran from clean clones with the release bars
+(*models-04*). The run of 30f2cbb passed every check but ``record``, whose
+setup figure had moved by more than its allowance; after the grade's layout
+figures were recorded again, the run of 456680d gave SIGNOFF PASS with 30
+checks and every own check. The other five databases were not run again:
+their inputs are unchanged since 7b7054d, and their netlists and routed
+DEFs equal the release 3.1 sums.
+
+.. list-table::
+   :header-rows: 1
+
+   * - database
+     - setup SS
+     - hold FF
+     - cell power
+   * - grade (833 ps)
+     - +29.2 ps
+     - +5.9 ps
+     - 47.28 mW
+
+What stays open
+---------------
+
+* DRC covers the grade's default draw, 77 of 384 windows, on its new GDS.
+* The open items of release 3.1 below stand, but for the grade's model
+  comparison, which is mended.
+
 Release 3.1
 ===========
 

@@ -81,3 +81,6 @@ signoff-11 release grade,2026-12-25,31e86c6,whole sign-off with release bars (cl
 signoff-11 release tall,2026-12-25,31e86c6,whole sign-off with release bars (clean clone): record failed on cell power; floorplan check failed on its buffer depth,0.026,0.000,0.005,,0,16628
 signoff-11 release four-lane again,2026-12-25,a48e0b1,whole sign-off with release bars (clean clone),0.032,0.000,0.003,,0,19466
 signoff-11 release tall again,2026-12-25,7b7054d,whole sign-off with release bars (clean clone),0.026,0.000,0.005,,0,16628
+models-04 grade,2026-12-25,30f2cbb,global and detailed route and GDS (flow estimate): in-flight count built from gates,0.022,0.000,0.007,,0,17141
+models-04 release grade,2026-12-25,30f2cbb,whole sign-off with release bars (clean clone): record failed on setup slack,0.029,0.000,0.006,,0,17141
+models-04 release grade again,2026-12-25,456680d,whole sign-off with release bars (clean clone),0.029,0.000,0.006,,0,17141
